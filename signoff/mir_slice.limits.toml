@@ -24,3 +24,15 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.2
+
+# Outline at 52% utilization, fixed at RTL freeze: 78.192 x 116.910 um
+[[goal]]
+figure = "die_area_um2"
+max = 9300
+
+# 3:2 rectangle, long edge vertical
+[[goal]]
+figure = "slice_aspect"
+value = "die_height_um / die_width_um"
+min = 1.47
+max = 1.53

@@ -67,3 +67,8 @@ max = 40
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 9
+
+# Outline of two slice pairs beside the spine, fixed at RTL freeze: 211.464 x 246.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 53000
