@@ -3,6 +3,7 @@ module mir_depth_file (
     input  wire          enq_clk,
     input  wire          deq_clk,
     input  wire          depth_clk,
+    input  wire          root_clk,
     input  wire          rst_n,
     input  wire          test_enable,
 
@@ -113,7 +114,8 @@ module mir_depth_file (
     end
 
     // Write the depth file. The reset arrives as zero write data, so an entry needs no reset
-    // or hold logic of its own.
+    // or hold logic of its own. Each entry gate hangs on the root clock, beside the shadow's word
+    // gates, so that a depth word and the shadow flops that copy it sit at the same gate depth.
     genvar q;
     generate
         for (q = 0; q < 64; q = q + 1) begin : g_queue
@@ -124,7 +126,7 @@ module mir_depth_file (
             reg [23:0] value;
 
             mir_clock_gate u_entry_gate (
-                .clk         (depth_clk),
+                .clk         (root_clk),
                 .enable      (~rst_n | enq_hit | deq_hit),
                 .test_enable (test_enable),
                 .gated_clk   (entry_clk)

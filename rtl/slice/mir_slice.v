@@ -36,8 +36,8 @@ module mir_slice #(
     wire enq_clk;
     wire deq_clk;
     wire depth_clk;
-    wire shadow_clk;
     wire cfg_clk;
+    wire trigger_clk;
     wire bist_clk;
 
     // Enqueue pipeline
@@ -117,6 +117,7 @@ module mir_slice #(
     wire          record_side;
     wire          record_tag;
     wire          record_waiting;
+    wire          record_pending;
     wire          bist_start;
     wire          bist_busy;
     wire          bist_done;
@@ -175,23 +176,26 @@ module mir_slice #(
     end
 
     // Gate requests
-    wire reset          = ~rst_n_c0;
-    wire enq_request    = enq_valid_c0 | (record_waiting & ~record_side) | enq_busy | bist_busy;
-    wire deq_request    = deq_valid_c0 | (record_waiting & record_side) | deq_busy | bist_busy;
-    wire depth_request  = enq_c2_event | deq_c2_event;
-    wire shadow_request = snap_req_c0;
-    wire cfg_request    = cfg_req_c0 | cfg_ack;
-    wire bist_request   = bist_start | bist_busy;
-    wire root_request   = snap_busy | (trig_valid & trig_ready_c0);
+    wire reset           = ~rst_n_c0;
+    wire enq_request     = enq_valid_c0 | (record_waiting & ~record_side) | enq_busy | bist_busy;
+    wire deq_request     = deq_valid_c0 | (record_waiting & record_side) | deq_busy | bist_busy;
+    wire depth_request   = enq_c2_event | deq_c2_event;
+    wire shadow_request  = snap_req_c0;
+    wire cfg_request     = cfg_req_c0 | cfg_ack | record_pending;
+    wire bist_request    = bist_start | bist_busy;
+    wire trigger_request = enq_busy | deq_busy | trig_valid;
+    wire root_request    = snap_busy;
 
     // Open every gate in reset
-    wire enq_enable    = reset | enq_request;
-    wire deq_enable    = reset | deq_request;
-    wire depth_enable  = reset | depth_request;
-    wire shadow_enable = reset | shadow_request;
-    wire cfg_enable    = reset | cfg_request;
-    wire bist_enable   = reset | bist_request;
-    wire root_enable   = enq_enable | deq_enable | depth_enable | shadow_enable | cfg_enable | bist_enable | root_request;
+    wire enq_enable     = reset | enq_request;
+    wire deq_enable     = reset | deq_request;
+    wire depth_enable   = reset | depth_request;
+    wire shadow_enable  = reset | shadow_request;
+    wire cfg_enable     = reset | cfg_request;
+    wire bist_enable    = reset | bist_request;
+    wire trigger_enable = reset | trigger_request;
+    wire root_enable    = enq_enable | deq_enable | depth_enable | shadow_enable | cfg_enable | bist_enable
+                        | trigger_enable | root_request;
 
     // Tie the test enable to both test inputs. Every gate then passes shift and capture edges
     // whatever its functional enable holds.
@@ -226,11 +230,11 @@ module mir_slice #(
         .gated_clk   (depth_clk)
     );
 
-    mir_clock_gate u_shadow_gate (
+    mir_clock_gate u_trigger_gate (
         .clk         (root_clk),
-        .enable      (shadow_enable),
+        .enable      (trigger_enable),
         .test_enable (test_enable),
-        .gated_clk   (shadow_clk)
+        .gated_clk   (trigger_clk)
     );
 
     mir_clock_gate u_cfg_gate (
@@ -374,6 +378,7 @@ module mir_slice #(
         .enq_clk          (enq_clk),
         .deq_clk          (deq_clk),
         .depth_clk        (depth_clk),
+        .root_clk         (root_clk),
         .rst_n            (rst_n_c0),
         .test_enable      (test_enable),
         .enq_event_queue  (enq_queue_c0),
@@ -402,7 +407,7 @@ module mir_slice #(
     mir_profiles #(
         .NUM_PROFILES (NUM_PROFILES)
     ) u_profiles (
-        .clk          (cfg_clk),
+        .clk          (root_clk),
         .rst_n        (rst_n_c0),
         .test_enable  (test_enable),
         .write_enable (cfg_req_c0 & cfg_write_c0),
@@ -423,7 +428,7 @@ module mir_slice #(
 
     // Trigger queue
     mir_trigger_queue u_trigger_queue (
-        .clk                     (root_clk),
+        .clk                     (trigger_clk),
         .rst_n                   (rst_n_c0),
         .ready                   (trig_ready_c0),
         .depth_trigger_valid     (enq_trigger_valid),
@@ -443,20 +448,20 @@ module mir_slice #(
 
     // Snapshot
     mir_snapshot u_snapshot (
-        .shadow_clk (shadow_clk),
-        .clk        (root_clk),
-        .rst_n      (rst_n_c0),
-        .request    (snap_req_c0),
-        .delay      (slice_id_c0),
-        .depths     (snapshot_depths),
-        .snap_data  (snap_data),
-        .busy       (snap_busy)
+        .clk           (root_clk),
+        .shadow_enable (shadow_enable),
+        .test_enable   (test_enable),
+        .rst_n         (rst_n_c0),
+        .request       (snap_req_c0),
+        .delay         (slice_id_c0),
+        .depths        (snapshot_depths),
+        .snap_data     (snap_data),
+        .busy          (snap_busy)
     );
 
     // Registers
     mir_slice_regs u_regs (
         .cfg_clk              (cfg_clk),
-        .clk                  (root_clk),
         .rst_n                (rst_n_c0),
         .request              (cfg_req_c0),
         .write                (cfg_write_c0),
@@ -482,6 +487,7 @@ module mir_slice #(
         .record_side          (record_side),
         .record_tag           (record_tag),
         .record_waiting       (record_waiting),
+        .record_pending       (record_pending),
         .enq_record_valid     (enq_record_valid),
         .enq_record_read_only (enq_record_read_only),
         .enq_record_tag       (enq_record_tag),
@@ -521,6 +527,10 @@ module mir_slice #(
     assert property (@(posedge clk) !shadow_enable || root_enable);
     assert property (@(posedge clk) !cfg_enable || root_enable);
     assert property (@(posedge clk) !bist_enable || root_enable);
+    assert property (@(posedge clk) !trigger_enable || root_enable);
+
+    // Triggers reach the queue only while its gate is open
+    assert property (@(posedge clk) !(enq_trigger_valid || deq_trigger_valid) || trigger_enable);
 
     // Bank enables only for an event, a record read or BIST
     assert property (@(posedge clk) !enq_macro_read || (enq_valid_c0 || (record_waiting && !record_side) || bist_busy));

@@ -1,7 +1,6 @@
 // Slice registers and record reads
 module mir_slice_regs (
     input  wire        cfg_clk,
-    input  wire        clk,
     input  wire        rst_n,
 
     // Configuration port, registered at the pins
@@ -33,6 +32,7 @@ module mir_slice_regs (
     output reg         record_side,
     output reg         record_tag,
     output reg         record_waiting,
+    output reg         record_pending,
 
     input  wire        enq_record_valid,
     input  wire        enq_record_read_only,
@@ -46,7 +46,6 @@ module mir_slice_regs (
     input  wire [63:0] deq_record_word
 );
 
-    reg        record_pending;
     reg [63:0] record_data;
     reg [31:0] read_value;
 
@@ -120,7 +119,7 @@ module mir_slice_regs (
     wire deq_capture = ~select_write & record_pending & record_side & deq_record_valid & deq_match;
 
     // A new select replaces a pending read
-    always @(posedge clk) begin
+    always @(posedge cfg_clk) begin
         if (!rst_n) begin
             record_pending <= 1'b0;
             record_waiting <= 1'b0;
@@ -138,7 +137,7 @@ module mir_slice_regs (
     end
 
     // RECORD_LO and RECORD_HI
-    always @(posedge clk) begin
+    always @(posedge cfg_clk) begin
         if (!rst_n)
             record_data <= 64'd0;
         else if (enq_capture)

@@ -1,7 +1,8 @@
 // Snapshot shadow and stream
 module mir_snapshot (
-    input  wire          shadow_clk,
     input  wire          clk,
+    input  wire          shadow_enable,
+    input  wire          test_enable,
     input  wire          rst_n,
     input  wire          request,
     input  wire [1:0]    delay,
@@ -16,10 +17,25 @@ module mir_snapshot (
     reg [1:0]    countdown;
     reg [4:0]    word;
 
-    // Copy the depths on the shadow clock, which runs only on the edge after a request
-    always @(posedge shadow_clk) begin
-        shadow <= depths;
-    end
+    // Copy the depths on the edge after a request. One gate for each 32-bit word keeps the shadow
+    // flops at the same gate depth as the depth words that they copy.
+    genvar index;
+    generate
+        for (index = 0; index < 32; index = index + 1) begin : g_word
+            wire word_clk;
+
+            mir_clock_gate u_word_gate (
+                .clk         (clk),
+                .enable      (shadow_enable),
+                .test_enable (test_enable),
+                .gated_clk   (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                shadow[32*index +: 32] <= depths[32*index +: 32];
+            end
+        end
+    endgenerate
 
     // Wait slice_id cycles, then send 32 words
     wire send = streaming | (waiting & (countdown == 2'd0));
