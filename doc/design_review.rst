@@ -12,9 +12,17 @@ fixed there.
 A serious fault gives wrong results or a hang in ordinary operation. A
 moderate one does so only after a reset, under back-pressure or contention, or
 stops the floorplan from closing. A minor one is a gap in the contract or the
-plan that a later step would have hit. The twelve testbench runs and the two
-Murphi models named below pass on the current RTL. The top's routing run and
-the IR map run named for DR13 have not been made yet.
+plan that a later step would have hit.
+
+The testbench runs named below are the twelve of ``make sim``. Each passes on
+the RTL frozen at commit ``a48092d`` and on the synthesized and final netlists
+of both levels, in the bench and gatesim checks of the sign-off runs that
+passed (``runs/mir_slice_signoff_final.txt`` and
+``runs/mir_top_lanes_signoff.txt``). ``make ci`` repeats them on the RTL at
+both levels. The two Murphi models pass with ``make model``, and every fault
+variant named below is stopped by its check (``doc/model_checking.rst``,
+section Results). The models check the design's rules and not the RTL. Where a
+row's case is not reached or its check fails, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +44,11 @@ the IR map run named for DR13 have not been made yet.
      - Serious
      - Each pipeline forwards the whole record (count, hysteresis state and
        trigger count) from its last three writes, newest first.
-     - ``model/depth_pipeline.m``, and the ``coherence`` run with same-queue
-       events at distances 1 to 4 in each pipeline, expecting one trigger and
-       exact counts
+     - ``model/depth_pipeline.m``, whose ``NO_FORWARDING``,
+       ``TWO_DEEP_FORWARDING`` and ``COUNT_ONLY_FORWARDING`` variants are
+       stopped, and the ``coherence`` run with same-queue events at distances
+       1 to 4 in each pipeline and four enqueues in a row, expecting one
+       trigger and exact counts
    * - DR2
      - An enqueue and a dequeue of 1,500 B on one queue in neighbouring
        cycles. If each pipeline bypasses its depth read from its own C3
@@ -48,8 +58,10 @@ the IR map run named for DR13 have not been made yet.
      - Serious
      - One merged depth write per queue per cycle (``depth + Le - Ld``), and
        both pipelines bypass from that write data.
-     - ``model/depth_pipeline.m``, and the ``coherence`` run with same-queue
-       pairs in neighbouring cycles, checked through snapshots
+     - ``model/depth_pipeline.m``, whose ``OWN_PIPELINE_BYPASS`` variant is
+       stopped, and the ``coherence`` run with an enqueue and a dequeue of one
+       queue at distances 0 to 4, checked through ``DEPTH`` reads and the
+       copies
    * - DR3
      - Ring words built from word k of all four slices hold two queues of each
        slice, so a beat of 16 consecutive queues needs eight reads. A copy then
@@ -59,8 +71,9 @@ the IR map run named for DR13 have not been made yet.
      - ``capture`` builds each ring word from four consecutive words of one
        slice, with the slices' streams one cycle apart, so a beat is two
        consecutive ring words.
-     - ``full`` run, figure ``bench_mirror_cycles_per_trigger`` at most 40,
-       with the beat order checked against the model
+     - ``full`` run, 40 cycles per copy, which the top's sign-off holds to
+       its goal ``bench_mirror_cycles_per_trigger`` of at most 40, with the
+       beat order of every copy checked against the model
    * - DR4
      - In ``partial``, slices 1 to 3 have their root gates closed. Their
        ``snap_req`` and ``cfg_*`` registers sat behind the root gate, so the
@@ -70,7 +83,11 @@ the IR map run named for DR13 have not been made yet.
      - Every slice input port register is clocked from the ungated root, and
        the root enable is built from them.
      - ``partial``, ``idle`` and ``wake`` runs, checking every snapshot and a
-       register access to each idle slice
+       register access to each idle slice. ``make power-ratios`` runs
+       ``partial`` and ``idle`` again on the routed netlists
+       (``runs/power_ratios.txt``). Idle power passes at 10.3% of full, but
+       partial power fails at 42.6% against 40% and is open in
+       ``signoff/pending``.
    * - DR5
      - Slice 1's events stop, so its root gate closes, and ``rst_n`` is then
        held low for 20 cycles. No gated flop gets an edge, so valid bits and
@@ -79,7 +96,10 @@ the IR map run named for DR13 have not been made yet.
      - Serious
      - The registered reset is ORed into every root and branch enable, and
        the synchronized reset lasts at least four cycles.
-     - ``core_reset`` run with idle slices, and the four-state Icarus run
+     - ``core_reset`` run, with slice 1 idle so that its root gate is closed
+       when the reset comes, and the four-state Icarus run (``make fourstate``
+       and its bad input ``make fourstate-bad``, both in ``make ci``). No
+       report of the four-state run is kept in ``runs/``.
    * - DR6
      - Under full load, a register read of a bank record waits for a free read
        cycle that never comes. The one outstanding access then blocks every
@@ -88,8 +108,8 @@ the IR map run named for DR13 have not been made yet.
      - Record reads are posted through RECORD_SELECT and served by the first
        free read cycle or the next record write of that queue, with the
        pending read shown in STATUS. No register access waits on a bank.
-     - ``records`` run, reading records under full load, at idle, and of a
-       queue with no events under load
+     - ``records`` run, reading records under full load, at idle, of a
+       queue with no events under load, and with one free enqueue cycle in 32
    * - DR7
      - A queue holds 3,000 B when only the engine's core reset pulses. A
        1,500 B dequeue afterwards wraps its depth to 16,775,716 B, and the
@@ -98,6 +118,8 @@ the IR map run named for DR13 have not been made yet.
      - The depth saturates at zero on a dequeue, and each saturation is
        counted in the slice's SATURATION register.
      - ``core_reset`` run, with dequeues of bytes enqueued before the reset
+       and the saturation count read back, and the ``records`` run, with more
+       than 2,048 saturating dequeues in every slice
    * - DR8
      - ``trig_ready`` is registered at the slice pin, and the spine held one
        entry per slice. With two triggers queued, the slice pops the second on
@@ -106,8 +128,10 @@ the IR map run named for DR13 have not been made yet.
      - Moderate
      - Two spine entries per slice, and ``trig_ready`` high only while both
        are free.
-     - ``overflow`` run, with both pipelines of several slices triggering in
-       one cycle under arbitration contention
+     - ``overflow`` run, with all four slices triggering in the same cycles
+       while the ring and the FIFO fill, and the ``coherence`` run, with both
+       pipelines of every slice triggering in one cycle and the copies checked
+       in round-robin order
    * - DR9
      - A core reset cleared the core side's acknowledge about 4.7 ns after it
        rose, less than one ``reg_clk`` period. The register side may or may
@@ -116,15 +140,21 @@ the IR map run named for DR13 have not been made yet.
      - The core side clears its acknowledge and read data only while its
        synchronized request is low. A request that arrives during a core
        reset waits.
-     - ``model/reg_handshake.m``, and the ``core_reset`` run with the reset at
-       each phase of the handshake
+     - ``model/reg_handshake.m``, whose ``CORE_RESET_CLEARS_ACK`` and
+       ``REQUEST_SYNC_RESET`` variants are stopped, and the ``core_reset`` run
+       with the reset during a read in flight, while ``reg_ack`` is high, and
+       after ``reg_req`` has fallen. The bench does not move the reset through
+       every core cycle of the handshake, as the directed test in
+       ``doc/model_checking.rst`` asks.
    * - DR10
      - With ``mir_ready`` low for more than 16 cycles while copy k is sent,
        the capture of copy k+2 starts in the same single-port bank, and
        ``snap_data`` cannot pause.
      - Moderate
      - A capture has priority on its bank's port and stalls emission there.
-     - ``backpressure`` run with long ``mir_ready`` gaps, every copy checked
+     - ``backpressure`` run, with ``mir_ready`` low for 17 to 66 cycles ten
+       times and random stalls, in which a capture meets an emission in one
+       bank, every copy checked
    * - DR11
      - A spine 45 um wide cannot hold both 16.72 x 84 um ring banks side by
        side with ``capture``, ``emit`` and a header store of 16 slots (about
@@ -132,15 +162,23 @@ the IR map run named for DR13 have not been made yet.
      - Moderate
      - The spine is about 55 um wide, the banks stand against its edges with
        their pins inward, and the header store is counted in the top's cells.
-     - First top floorplan and placement, and the floorplan check in CI
+     - Top floorplan and placement of run ``mir_top_place`` (spine 55.08 um,
+       ring banks at its north end with ``emit`` between them), routed and
+       signed off in run ``mir_top_lanes``. The floorplan check in CI
+       (``make check-floorplan``) holds only the slice, so no own check holds
+       the spine. The top's die-area goal of at most 53,000 um2 was added to
+       the locked limits after that sign-off run and has not been judged.
    * - DR12
      - ``trig_data[63:0]`` with a two-bit slice number added is 66 bits,
        against the FIFO's 64.
      - Minor
      - Bits 63:62 of ``trig_data`` are reserved for the slice number that the
        top adds.
-     - Okapi-MIR interface (section Trigger message), the FIFO width in the
-       RTL, and the slice number in every header checked by the ``full`` run
+     - Okapi-MIR interface (section Trigger message), the 64-bit FIFO in the
+       RTL, the slice number in every header checked against the model in
+       every run, and the structure check of the slice's sign-off, whose
+       configuration allows ``trig_data[63:62]`` as constant outputs for that
+       reason
    * - DR13
      - North-bound event wires were planned on M6, which is horizontal in the
        kit. The hand-off also needs IR maps at 1.25 times full load, which
@@ -149,7 +187,13 @@ the IR map run named for DR13 have not been made yet.
      - North-bound runs use M5 and M7, and the M6 bands carry east-west
        wiring. The project's own IR run draws the maps at 1.25 times the
        currents.
-     - Top routing run, the M6 reservation script, and the IR map run
+     - Routed top of run ``mir_top_lanes``. ``make m6-reservation``
+       (``runs/m6_reservation.txt``) finds 630 of the 1,827 M6 tracks of the
+       slice free in its bands and the top's M6 wires over the slices only in
+       them. ``make ir-maps`` (``runs/ir_maps.txt``, maps ``runs/ir_*.png``)
+       gives VDD 1.933% and VSS 1.160% at 1.25 times full load, against 3%.
+       Both checks fail on their bad inputs (``runs/own_checks_bad.txt``). No
+       check reads which layers the event wires take.
    * - DR14
      - The four slices are one netlist with identical ports, so no slice can
        know its number. All four streams would then start on the same
@@ -158,16 +202,17 @@ the IR map run named for DR13 have not been made yet.
      - Serious
      - A ``slice_id[1:0]`` input, tied to a constant at the top, sets each
        slice's stagger.
-     - ``full`` and ``partial`` runs, with the beat order checked against the
-       model
+     - ``full`` and ``partial`` runs, with the beat order of every copy
+       checked against the model
    * - DR15
      - A core reset during a copy cuts it off partway. The receiver cannot
        tell where the next copy starts and takes its header as a depth beat.
      - Moderate
      - ``mir_first`` marks the header beat, and the receiver drops an
        unfinished copy when it takes a beat with ``mir_first``.
-     - ``core_reset`` run, with the reset during a copy and the next copy
-       checked
+     - Not covered. The ``core_reset`` run resets the core three times, each
+       while the stream is idle, so no copy is cut off. The bench checks
+       ``mir_first`` on the first beat of every copy.
    * - DR16
      - Threshold levels reset to zero. Every event after a reset then meets
        its on level, which raises false triggers and leaves the queues fired,
@@ -176,7 +221,8 @@ the IR map run named for DR13 have not been made yet.
      - On levels reset to all ones, which disables them, and a disabled level
        leaves the state as it is.
      - ``core_reset`` run, expecting no trigger before a profile is loaded,
-       and ``profiles`` run, loading a profile after traffic has started
+       and ``profiles`` run, with a depth above a level that is still disabled
+       and a profile loaded after traffic has started
    * - DR17
      - With ``trig_ready`` registered at the slice pin, the plan left open in
        which cycle a word moves, so the slice and the spine could count the
@@ -184,5 +230,6 @@ the IR map run named for DR13 have not been made yet.
      - Moderate
      - A word moves in each cycle in which ``trig_valid`` is high and
        ``trig_ready`` was high in the cycle before.
-     - ``overflow`` run, with ``trig_ready`` toggling while the FIFO is full,
-       and every trigger accounted for
+     - ``overflow`` run, in which ``trig_ready`` changes while the FIFO is
+       full, and the ``coherence`` run, with four and six triggers of one
+       slice in consecutive cycles, every trigger sent or counted as dropped

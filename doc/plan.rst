@@ -32,23 +32,29 @@ The engine and its levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells (planned)
      - Macros
      - Sign-off configuration
    * - Slice
      - ``mir_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 24,000 each planned; 27,873 synthesized at 8 profiles
+     - about 27,900 each (27,873 synthesized at 8 profiles, first
+       estimated at 24,000 for 16)
      - 2 x ``fakeregfile_64x64``
      - ``signoff/mir_slice.toml``
    * - Top
      - ``mir_top``
      - one, the engine
-     - 14,000 outside the slices
+     - about 13,000 outside the slices (12,970 synthesized, first estimated
+       at 14,000)
      - ``fakeregfile_128x64``, 2 x ``fakeram_256x128``
      - ``signoff/mir_top.toml``
 
-The engine holds about 110,000 cells and 11 macros as placed. Slice s
+The engine holds about 125,000 cells as synthesized (4 x 27,873 + 12,970 =
+124,462) and 11 macros. The requirements estimated about 110,000 cells as
+placed. Layout adds the clock trees and the hold buffers, and the routed engine
+has 139,636 cells (``make cell-share`` on runs ``mir_slice_grid`` and
+``mir_top_lanes``). Slice s
 tracks global queues 64s to 64s+63, which are the 16 classes of ports 4s to
 4s+3. The four slices share one netlist and one layout. A slice learns its
 number from its ``slice_id`` input, which the top ties to a constant. The
@@ -60,8 +66,9 @@ The plan set it at 16, and the accepted range is 8 to 20. It moves the slice
 size more than anything else (about 280 to 450 cells a profile, see `Cell
 budget`_), so it was set once from the first synthesis count and is now held
 at 8. The first synthesis gave 30,268 cells at 16 profiles and 27,873 at 8, so
-8 comes nearest the 24,000 planned. Most of the excess is the depth file, whose
-three 64-entry read ports take about 13,000 cells.
+8 comes nearest the first estimate of 24,000. The planned sizes now follow the
+synthesized counts. Most of the excess is in the depth file, which takes 16,816
+cells against 7,400 estimated, most of them in its three 64-entry read ports.
 
 Each configuration includes its locked limits file,
 ``signoff/mir_slice.limits.toml`` or ``signoff/mir_top.limits.toml``. The slice
@@ -1027,94 +1034,182 @@ pin sides and layers, routing layers and the eight chains.
 Cell budget
 -----------
 
-The estimates count the registers of each unit and the logic around them. The
-flop counts also set the scan chain lengths in `Test`_.
+The estimates count the registers of each unit and the logic around them, for
+the 16 profiles first planned. The estimated flops also gave the chain lengths
+in `Test`_. Beside each estimate stands the unit's synthesized count at
+``NUM_PROFILES`` = 8, from the RTL instances named in the first column.
 
 .. list-table::
    :header-rows: 1
 
    * - Slice unit
-     - Flops
-     - Cells
-   * - Port registers and root gate
+     - Flops, estimate
+     - Flops, synthesized
+     - Cells, estimate
+     - Cells, synthesized
+   * - Port registers and root gate (``mir_slice`` itself, ``u_root_gate``)
+     - 113
      - 113
      - 200
-   * - Enqueue pipeline, forwarding and trigger message
+     - 258
+   * - Enqueue pipeline, forwarding and trigger message (``u_enq_pipe``)
      - 640
+     - 427
      - 2,300
-   * - Dequeue pipeline, forwarding and trigger message
+     - 1,790
+   * - Dequeue pipeline, forwarding and trigger message (``u_deq_pipe``)
      - 680
+     - 487
      - 2,500
-   * - Depth file (64 x 24), bypass and three read ports
+     - 2,085
+   * - Depth file (64 x 24), bypass and three read ports (``u_depth_file``,
+       with its 64 entry gates)
      - 1,600
+     - 1,841
      - 7,400
+     - 16,816
    * - Record valid bits
      - 128
+     - 128, counted in the pipelines
      - 300
-   * - Profiles (16 x 88 bits) and profile selects
+     - counted in the pipelines
+   * - Profiles (88 bits each, 16 estimated and 8 synthesized) and profile
+       selects (``u_profiles``, with its 96 gates)
      - 1,730
+     - 1,024
      - 5,500
-   * - Snapshot shadow, counter and output register
+     - 4,948
+   * - Snapshot shadow, counter and output register (``u_snapshot``)
      - 1,060
+     - 1,065
      - 1,700
-   * - Trigger queue
+     - 2,796
+   * - Trigger queue (``u_trigger_queue``)
      - 320
+     - 264
      - 700
-   * - Configuration, record read and counters
+     - 1,638
+   * - Configuration, record read and counters (``u_regs``)
      - 150
+     - 108
      - 800
-   * - BIST and bank wrappers
+     - 771
+   * - BIST and bank wrappers (``u_bist``, ``u_enq_bank``, ``u_deq_bank``)
      - 30
+     - 15
      - 400
+     - 410
    * - Clock gates, clock tree, hold and repair buffers
      -
+     -
      - 2,000
+     - 6 (branch gates only)
    * - Total
      - 6,450
+     - 5,344 (5,220 flat)
      - 23,800
+     - 31,518 (27,873 flat)
 
 .. list-table::
    :header-rows: 1
 
    * - Top unit
-     - Flops
-     - Cells
+     - Flops, estimate
+     - Flops, synthesized
+     - Cells, estimate
+     - Cells, synthesized
    * - ``header`` (16 x 112 bits)
      - 1,790
+     - 1,792
      - 2,900
+     - 4,763
    * - ``emit`` and skid buffer
      - 820
+     - 712
      - 2,200
+     - 2,598
    * - ``trig_arb`` (two entries per slice)
      - 530
+     - 578
      - 1,100
+     - 1,654
    * - ``capture``
      - 400
+     - 534
      - 900
-   * - ``cfg_hub``, ``reg_port``, ``timebase``, resets
+     - 1,609
+   * - ``cfg_hub``, ``reg_port``, ``timebase``, reset synchronizer
      - 330
+     - 278
      - 900
+     - 1,456
+   * - Reset register and idle-lane zeroing (``mir_top`` itself)
+     -
+     - 4
+     -
+     - 606
    * - ``trig_fifo`` and ring wrappers
      - 100
+     - 23
      - 700
-   * - ``mbist``
+     - 590
+   * - ``mbist`` (``u_bist``)
      - 40
+     - 21
      - 300
+     - 467
    * - Repeaters on the spine's long wires
      -
-     - 1,500
-   * - Clock tree, hold and repair buffers
      -
      - 1,500
+     - added in layout
+   * - Clock tree, hold and repair buffers
+     -
+     -
+     - 1,500
+     - added in layout
    * - Total
      - 4,010
+     - 3,942 (3,942 flat)
      - 12,000
+     - 13,743 (12,970 flat)
 
-The slice estimate agrees with the requirements' 24,000. The top's
-itemized estimate comes to about 12,000, which leaves about 2,000 cells of the
-14,000 in the architecture as reserve. The whole engine is then about
-4 x 24,000 + 14,000 = 110,000 cells. The specification's limits name 48,000
-cells for the slice and 28,000 for the top as the planned sizes of the sign-off
-size check, which lets the synthesized netlist reach 1.5 times those figures.
-That check is a ceiling and not this budget. The slice is held to its budget
-by the utilization window above.
+The synthesized columns were made at commit ``eb30d79``, whose RTL and
+synthesis script are those of the RTL freeze (``a48092d``). The flow's script
+flattens each level, so the per-unit counts come from a copy of it that keeps
+the hierarchy:
+
+.. code-block:: shell
+
+   mkdir -p /tmp/units
+   sed -e 's/ -flatten//' -e 's/--ignore-assertions/& --keep-hierarchy/' \
+       flow/synth/synth.tcl > /tmp/units/synth.tcl
+   make synth-slice synth-top BUILD=/tmp/units SYNTH_SCRIPTS=/tmp/units
+
+With ``--keep-hierarchy``, which its help calls experimental, ``read_slang``
+gives every instance a module of its own, and ``stat.txt`` lists it under a
+name such as ``mir_depth_file$mir_slice.u_depth_file``. A unit's figure adds
+the kit cells of its instances and of the clock gates below them. The units do
+not add up to the flat counts of ``make synth-slice synth-top``
+(``cells.txt``), because a kept boundary stops synthesis from removing logic
+across it, and the hierarchical netlist holds more buffers (4,182 against 2,901
+in the slice). For example, the enqueue pipeline keeps 80 latency flops whose
+input the slice ties to zero. The slice's units add up to 31,518 cells and
+5,344 flops against 27,873 cells and 5,220 flops flat, and the top's to 13,743
+cells against 12,970, with 3,942 flops both ways.
+
+The planned sizes are now the flat synthesized counts, about 27,900 cells for
+each slice and about 13,000 for the top, so the engine holds 4 x 27,900 +
+13,000, or about 125,000 cells, before layout. The design was neither padded
+nor trimmed to meet the first estimates, which came to 23,800 for the slice
+against the requirements' 24,000 and to 12,000 for the top against 14,000. The
+slice is larger mainly in the depth file, and also in the snapshot and the
+trigger queue, while 8 profiles take less than the 16 estimated. The clock
+trees, the hold and repair buffers and the spine's repeaters are added in
+layout and are not in the synthesized columns. The routed counts are in the
+README's table of targets.
+
+The specification's limits name 48,000 cells for the slice and 28,000 for the
+top as the planned sizes of the sign-off size check, which lets the
+synthesized netlist reach 1.5 times those figures. That check is a ceiling and
+not this budget.
