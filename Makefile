@@ -16,19 +16,32 @@ include $(wildcard scripts/checks.mk)
 
 # Rebuild both levels to GDS, then run sign-off and the own checks. Each level is a make of its own,
 # because the top reads the slice's views only where they exist when make starts.
-OWN_CHECKS := fourstate scan-shift scan-shift-top cell-share flat-timing power-ratios ir-maps clock-report m6-reservation
-OWN_CHECKS_BAD := fourstate-bad scan-shift-bad cell-share-bad flat-timing-bad power-ratios-bad ir-maps-bad \
+OWN_CHECKS := sim-partial sim-idle fourstate scan-shift scan-shift-top cell-share flat-timing power-ratios ir-maps clock-report m6-reservation
+OWN_CHECKS_BAD := enables-bad fourstate-bad scan-shift-bad cell-share-bad flat-timing-bad power-ratios-bad ir-maps-bad \
 	clock-report-bad m6-reservation-bad
 
 signoff:
-	$(MAKE) synth-slice synth-top
+	$(MAKE) -j2 synth-slice synth-top
 	$(MAKE) slice-final slice-views
 	$(MAKE) top-views top-final top-reports
 	status=0; \
-	signoff run signoff/mir_slice.toml --out $(BUILD)/signoff/mir_slice || status=1; \
-	signoff run signoff/mir_top.toml --out $(BUILD)/signoff/mir_top || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_BAD) || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-slice signoff-top power-activity $(SIGNOFF_FIRST) || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) $(SIGNOFF_SECOND) || status=1; \
 	exit $$status
+
+# The sign-off runs and the own checks read the finished databases and run side by side. The IR maps
+# and the power analyses read the activity of the power simulation, so they run after it.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_SECOND := power-analysis power-ratios-bad ir-maps ir-maps-bad
+SIGNOFF_FIRST := $(filter-out power-ratios $(SIGNOFF_SECOND),$(OWN_CHECKS) $(OWN_CHECKS_BAD))
+
+.PHONY: signoff-slice signoff-top
+
+signoff-slice:
+	signoff run signoff/mir_slice.toml --out $(BUILD)/signoff/mir_slice
+
+signoff-top:
+	signoff run signoff/mir_top.toml --out $(BUILD)/signoff/mir_top
 
 clean:
 	rm -rf $(BUILD)/*

@@ -467,9 +467,9 @@ proc free_test_inputs_at_tree {ports clock} {
     set_false_path -setup -from [get_ports $ports]
 }
 
-# Swap the clock gates of the first levels below the clock port to a stronger master, since the
-# smallest ICG gives the trunk below it a slow edge
-proc upsize_clock_gates {clock_port master_name levels} {
+# Swap the clock gates of the first levels below the clock port that drive more than min_sinks pins to
+# a stronger master, since the smallest ICG gives the trunk below it a slow edge
+proc upsize_clock_gates {clock_port master_name levels min_sinks} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set nets [list [[$block findBTerm $clock_port] getNet]]
@@ -480,11 +480,12 @@ proc upsize_clock_gates {clock_port master_name levels} {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} { continue }
-                if {[$inst getMaster] ne $master} {
+                set gated_net [[$inst findITerm GCLK] getNet]
+                if {[$inst getMaster] ne $master && [llength [$gated_net getITerms]] > $min_sinks + 1} {
                     $inst swapMaster $master
                     incr swapped
                 }
-                lappend next [[$inst findITerm GCLK] getNet]
+                lappend next $gated_net
             }
         }
         set nets $next

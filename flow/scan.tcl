@@ -100,10 +100,20 @@ proc scan_stitch_chains {chain_count in_port out_port serpentine_pitch} {
             lassign $entry inst x y
             set row [expr {($y - [$core yMin]) / $pitch}]
             set along [expr {$row % 2 == 0 ? -$x : $x}]
-            lappend keyed [list $inst $row $along]
+            lappend keyed [list $inst $row $along [[[$inst findITerm CLK] getNet] getName]]
         }
         set ordered [lsort -integer -index 2 $keyed]
         set ordered [lsort -integer -index 1 $ordered]
+
+        # Walk one gated clock at a time, in the order the serpentine first meets them. A chain that
+        # changed branch at every other flop needed about 2,300 hold buffers on its scan inputs,
+        # because each change of branch puts up to 40 ps of skew across a path with no logic.
+        set branch_rank [dict create]
+        foreach entry $ordered {
+            set clock_net [lindex $entry 3]
+            if {![dict exists $branch_rank $clock_net]} { dict set branch_rank $clock_net [dict size $branch_rank] }
+        }
+        set ordered [lsort -integer -index 4 [lmap entry $ordered {linsert $entry end [dict get $branch_rank [lindex $entry 3]]}]]
 
         # Connect scan-in, each QN to the next SI, and the last QN to scan-out
         set in_term [lindex [port_bits $in_port] $chain]
@@ -126,6 +136,6 @@ proc scan_stitch_chains {chain_count in_port out_port serpentine_pitch} {
             remove_dead_logic $old
         }
         $out_term connect $previous
-        puts "Scan chain $chain: [llength $ordered] flops"
+        puts "Scan chain $chain: [llength $ordered] flops on [dict size $branch_rank] gated clocks"
     }
 }

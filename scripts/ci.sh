@@ -37,6 +37,9 @@ step lock signoff lock
 step signoff_slice signoff run signoff/mir_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff_slice"
 step signoff_top signoff run signoff/mir_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff_top"
 
+# Count the macro enables of the idle slices and of the idle engine, and show the count failing
+step memory_enables make TB_JOBS=8 sim-partial sim-idle enables-bad
+
 # Take the slice through global placement
 step slice_place make slice-ci
 

@@ -11,13 +11,17 @@ POWER_TOP_SPEF ?= $(TOP_FINAL)/6_final.spef
 POWER_RTL_BENCH ?= $(or $(TB_BINARY),$(BUILD)/tb/obj/Vmir_tb)
 POWER_INPUTS = $(POWER_SLICE) $(POWER_SLICE_SPEF) $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF)
 
-.PHONY: power-ratios power-activity power-ratios-bad
+.PHONY: power-ratios power-activity power-analysis power-ratios-bad
 
 # The RTL bench only finds each run's window
 power-activity: $(POWER_RTL_BENCH)
 	POWER_RTL_BENCH=$(POWER_RTL_BENCH) bash scripts/power/run.sh simulate $(POWER_OUT) $(POWER_SLICE) $(POWER_TOP_NETLIST)
 
 power-ratios: power-activity
+	bash scripts/power/run.sh analyse $(POWER_OUT) $(POWER_OUT) $(POWER_INPUTS)
+
+# Analyse the activity that power-activity left
+power-analysis:
 	bash scripts/power/run.sh analyse $(POWER_OUT) $(POWER_OUT) $(POWER_INPUTS)
 
 # Give the idle run the full run's activity, so the idle ratio must fail

@@ -635,6 +635,7 @@ module mir_tb;
       sample_edge();
       #(drive_delay);
       drive_cycle();
+      enable_cycle();
       #(sample_delay - drive_delay);
       monitor_cycle();
     end
@@ -1202,6 +1203,171 @@ module mir_tb;
     else
       $display("BENCH PASS");
     $finish;
+  endtask
+
+  // Macro enable counts
+
+  // Groups 0 to 3 are the slices and group 4 the top. An event sampled at edge t
+  // writes its record at edge t+4, and a record read takes the same pipeline, so a
+  // slice is counted only from ENABLE_SETTLE edges after its last event, record
+  // read or BIST.
+  localparam int ENABLE_GROUPS = SLICES + 1;
+  localparam int ENABLE_SETTLE = 8;
+  localparam int ENABLE_LISTED = 10;
+
+  string enable_macro[$];
+  string enable_kind[$];
+  int enable_group[$];
+  int enable_count[$];
+  bit enable_scope[ENABLE_GROUPS] = '{default: 0};
+  bit enable_checked[ENABLE_GROUPS] = '{default: 0};
+  bit enable_open[ENABLE_GROUPS] = '{default: 0};
+  int enable_quiet_from[ENABLE_GROUPS] = '{default: 0};
+  int enable_edges[ENABLE_GROUPS] = '{default: 0};
+  int enable_left_out[ENABLE_GROUPS] = '{default: 0};
+  int enable_edge = 0;
+  int enable_listed = 0;
+
+  function automatic string group_name(int g);
+    return (g < SLICES) ? $sformatf("slice %0d", g) : "top";
+  endfunction
+
+  // Enroll a watch from its path, as mir_tb.dut.u_slice1.u_enq_bank.u_macro.u_read_enable
+  function automatic int enable_enroll(string path);
+    string macro;
+    string kind;
+    int group = SLICES;
+    int cut = 0;
+    int digit;
+    for (int i = 0; i < path.len(); i++)
+      if (path.getc(i) == ".")
+        cut = i;
+    macro = path.substr(0, cut - 1);
+    kind = path.substr(cut + 1, path.len() - 1);
+    if (macro.substr(0, 10) == "mir_tb.dut.")
+      macro = macro.substr(11, macro.len() - 1);
+
+    // Find the slice by its number alone, because the netlists rename it (u_u_slice1)
+    for (int i = 0; i + 5 < macro.len(); i++) begin
+      digit = macro.getc(i + 5) - "0";
+      if (macro.substr(i, i + 4) == "slice" && digit >= 0 && digit < SLICES)
+        group = digit;
+    end
+
+    case (kind)
+      "u_read_enable": kind = "read";
+      "u_write_enable": kind = "write";
+      "u_chip_enable": kind = "chip";
+      default: ;
+    endcase
+    enable_macro.push_back(macro);
+    enable_kind.push_back(kind);
+    enable_group.push_back(group);
+    enable_count.push_back(0);
+    return enable_macro.size() - 1;
+  endfunction
+
+  // Count an enable seen at a macro clock edge, if that edge is counted
+  function automatic void enable_seen(int index);
+    int g = enable_group[index];
+    if (!enable_open[g])
+      return;
+    enable_count[index]++;
+    if (enable_listed < ENABLE_LISTED) begin
+      enable_listed++;
+      $display("ENABLE %s %s asserted at event time %0d (%0t)", enable_macro[index], enable_kind[index],
+               event_time(enable_edge), $realtime);
+    end
+  endfunction
+
+  // Decide before each edge which groups it counts for
+  function automatic void enable_cycle();
+    int next_edge = edge_count + 1;
+    bit running = epoch_started && !in_reset && rst_n;
+    for (int g = 0; g < ENABLE_GROUPS; g++) begin
+      if (g < SLICES && (evt_enq_valid[g] || evt_deq_valid[g] || slice_bist[g] == 1
+                         || (model.records[g].active && !model.records[g].closed)))
+        enable_quiet_from[g] = next_edge + ENABLE_SETTLE;
+      if (g == SLICES && top_bist == 1)
+        enable_quiet_from[g] = next_edge + ENABLE_SETTLE;
+      enable_open[g] = enable_scope[g] && running && next_edge >= enable_quiet_from[g];
+      if (enable_open[g])
+        enable_edges[g]++;
+      else if (enable_scope[g] && running)
+        enable_left_out[g]++;
+    end
+    enable_edge = next_edge;
+  endfunction
+
+  function automatic void enable_scope_open(int first, int last);
+    for (int g = first; g <= last; g++) begin
+      enable_scope[g] = 1;
+      enable_checked[g] = 1;
+    end
+  endfunction
+
+  function automatic void enable_scope_close();
+    for (int g = 0; g < ENABLE_GROUPS; g++)
+      enable_scope[g] = 0;
+  endfunction
+
+  // Print the counts of the checked groups and fail on any enable
+  task automatic enable_report(string figure, string span);
+    string groups = "";
+    string lines[string];
+    string problems[$];
+    int watches[ENABLE_GROUPS];
+    int total = 0;
+
+    // Wait for the watches of the last counted edge, which fire in the same time step as the caller.
+    // Half the drive delay keeps the run's next step in the same cycle.
+    #(drive_delay / 2);
+
+    // Only make's own builds bind the watches, because the sign-off bench may not reach inside the design
+`ifndef MIR_ENABLE_WATCH
+    $display("ENABLES not counted: this build binds no macro enable watch");
+    return;
+`endif
+
+    // Check that every macro enrolled its enables
+    for (int g = 0; g < ENABLE_GROUPS; g++)
+      watches[g] = 0;
+    foreach (enable_macro[i])
+      watches[enable_group[i]]++;
+    for (int g = 0; g < ENABLE_GROUPS; g++)
+      if (watches[g] != ((g < SLICES) ? 4 : 6))
+        problems.push_back($sformatf("%s has %0d enable watches, expected %0d (two per macro)", group_name(g),
+                                     watches[g], (g < SLICES) ? 4 : 6));
+
+    for (int g = 0; g < ENABLE_GROUPS; g++)
+      if (enable_checked[g])
+        groups = (groups == "") ? group_name(g) : {groups, ", ", group_name(g)};
+    $display("ENABLES window: every edge of %s %s, except the %0d edges after each event, record read or BIST of a slice",
+             groups, span, ENABLE_SETTLE);
+    for (int g = 0; g < ENABLE_GROUPS; g++)
+      if (enable_checked[g]) begin
+        $display("ENABLES %s: %0d edges counted, %0d left out", group_name(g), enable_edges[g], enable_left_out[g]);
+        if (enable_edges[g] == 0)
+          problems.push_back($sformatf("no edge of %s was counted", group_name(g)));
+      end
+
+    foreach (enable_macro[i])
+      if (enable_checked[enable_group[i]]) begin
+        total += enable_count[i];
+        if (!lines.exists(enable_macro[i]))
+          lines[enable_macro[i]] = "";
+        lines[enable_macro[i]] = {lines[enable_macro[i]], $sformatf(" %s %0d", enable_kind[i], enable_count[i])};
+      end
+    foreach (lines[macro])
+      $display("ENABLES %s:%s", macro, lines[macro]);
+    $display("FIGURE %s %0d", figure, total);
+
+    if (total > 0)
+      problems.push_back($sformatf("%0d macro enables asserted in the counted window, the first are listed as ENABLE", total));
+    foreach (problems[i])
+      $display("ENABLES FAIL: %s", problems[i]);
+    if (problems.size() > 0)
+      fail("macro enable check failed, see the ENABLES FAIL lines");
   endtask
 
   // Runs

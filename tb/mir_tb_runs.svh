@@ -158,7 +158,9 @@
   // Slice 0 at full rate, slices 1 to 3 idle
   task automatic run_partial();
     int start;
+    enable_scope_open(1, SLICES - 1);
     start_run();
+    note("macro enables of slices 1 to 3 counted while each slice is idle, to the end of the run");
     note("events on every slice, then on slice 0 alone");
     set_all_traffic(100, 60);
     setup_trigger_queues(0);
@@ -183,6 +185,7 @@
     wait_requests(48 * 40 + 400);
     drain(2000);
     final_checks();
+    enable_report("partial_idle_slice_enables", "from the end of the reset to the end of the run");
   endtask
 
   // No events and no register traffic, then one copy
@@ -196,7 +199,11 @@
     wait_cycles(10);
 
     note("idle");
+    note("macro enables of every slice and the top counted until the trigger");
+    enable_scope_open(0, SLICES);
     wait_cycles(1500);
+    enable_scope_close();
+    enable_report("idle_macro_enables", "from the note 'idle' to the note 'one trigger after the idle time'");
 
     note("one trigger after the idle time");
     index = model.triggers[2].size();

@@ -4,19 +4,21 @@ TB_BUILD := $(BUILD)/tb
 TB_JOBS ?= 2
 TB_PERIOD ?= 1.176
 TB_RUNS := full partial idle wake core_reset reg_reset backpressure overflow profiles records bist coherence
-TB_SOURCES := $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v macros/*.v tb/cells/*.v) tb/mir_tb.sv
+TB_RTL ?=
+TB_FLAGS ?=
+TB_SOURCES := $(wildcard $(addprefix $(TB_RTL),rtl/common/*.v rtl/slice/*.v rtl/top/*.v macros/*.v) tb/cells/*.v tb/watch/*.sv tb/*.sv)
 TB_DEPENDS := $(TB_SOURCES) $(wildcard tb/*.svh model/*.sv)
 TB_BINARY := $(TB_BUILD)/obj/Vmir_tb
 
-.PHONY: sim tb-build $(addprefix sim-,$(TB_RUNS))
+.PHONY: sim tb-build enables-bad $(addprefix sim-,$(TB_RUNS))
 
 tb-build: $(TB_BINARY)
 
 $(TB_BINARY): $(TB_DEPENDS)
 	@mkdir -p $(TB_BUILD)
 	@echo "building the testbench"
-	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-		--timescale 1ns/1ps --top-module mir_tb -Itb -Imodel \
+	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style $(TB_FLAGS) \
+		--timescale 1ns/1ps --top-module mir_tb -Itb -Imodel -DMIR_ENABLE_WATCH \
 		-Mdir $(TB_BUILD)/obj $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
 		|| (tail -40 $(TB_BUILD)/build.log; exit 1)
 
@@ -25,7 +27,24 @@ $(addprefix sim-,$(TB_RUNS)): sim-%: $(TB_BINARY)
 	@echo "run $*"
 	@cd $(CURDIR) && /usr/bin/time -f "$* wall %e s" $(TB_BINARY) +test=$* +period_ns=$(TB_PERIOD) \
 		> $(TB_BUILD)/$*.log 2>&1; \
-	grep -E "^(FIGURE|BENCH)" $(TB_BUILD)/$*.log; grep " wall " $(TB_BUILD)/$*.log; \
+	grep -E "^(FIGURE|BENCH|ENABLES?) " $(TB_BUILD)/$*.log; grep " wall " $(TB_BUILD)/$*.log; \
 	sed '/^- .*Verilog \$$finish/,$$d' $(TB_BUILD)/$*.log | tail -1 | grep -qx "BENCH PASS"
 
 sim: $(addprefix sim-,$(TB_RUNS))
+
+# Run partial and idle on a copy of the RTL that reads the dequeue bank of idle slices, and expect
+# both to fail. The copy is built without assertions, as a netlist is, because the slice's own
+# assertion on the bank enables would otherwise stop the run before the bench's check is reached.
+ENABLES_BAD := $(TB_BUILD)/enables_bad
+ENABLES_BAD_MAKE := $(MAKE) --no-print-directory TB_BUILD=$(ENABLES_BAD) TB_RTL=$(ENABLES_BAD)/source/ TB_FLAGS=--no-assert
+
+enables-bad:
+	@rm -rf $(ENABLES_BAD)
+	@mkdir -p $(ENABLES_BAD)/source
+	cp -r rtl macros $(ENABLES_BAD)/source/
+	patch -d $(ENABLES_BAD)/source -p1 --no-backup-if-mismatch < tests/cases/enables_bad.patch
+	$(ENABLES_BAD_MAKE) tb-build
+	$(call expect_failure,the partial enable check,$(ENABLES_BAD)/partial.run.log,\
+		$(ENABLES_BAD_MAKE) sim-partial,tests/cases/enables_bad_partial.expected)
+	$(call expect_failure,the idle enable check,$(ENABLES_BAD)/idle.run.log,\
+		$(ENABLES_BAD_MAKE) sim-idle,tests/cases/enables_bad_idle.expected)

@@ -12,5 +12,8 @@ set cts_cluster_diameter 40
 set cts_gate_master ICGx4_ASAP7_75t_L
 set cts_gate_levels 2
 
+# Leave the gates of single depth words, shadow words and profile levels at ICGx1
+set cts_gate_min_sinks 40
+
 # Delay cells, allowed for hold repair alone
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -74,7 +74,10 @@ set core_clock core_clk
 set cts_corners {SS FF}
 set sram_gate_master ICGx4_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer BUFx12f_ASAP7_75t_L
+
+# The tree builder also takes the root buffer for the delay chains that hold the registers back to
+# the slices' insertion delay. As BUFx12f, 138 of them took 0.92 mW in every workload.
+set cts_root_buffer BUFx4_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 

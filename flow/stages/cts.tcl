@@ -15,7 +15,7 @@ estimate_parasitics -placement
 # Build the tree for the registers alone, then hang the banks on its leaves, because a macro tree of
 # its own would clock them long before the flops that they exchange data with
 set detached [detach_macro_clocks]
-upsize_clock_gates clk $cts_gate_master $cts_gate_levels
+upsize_clock_gates clk $cts_gate_master $cts_gate_levels $cts_gate_min_sinks
 detailed_placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
