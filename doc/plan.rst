@@ -467,10 +467,9 @@ The input port registers sit on the free-running clock beside the root gate.
      - Clocks
      - Enable (each ORed with the registered reset)
    * - Root
-     - All branch gates, the trigger queue, the snapshot counter and output
-       register, and the slice registers
-     - OR of the branch enables, the snapshot stream running, and a trigger
-       word leaving the slice
+     - All branch gates, the gates of single depth words, shadow words and
+       profile registers, and the snapshot counter and output register
+     - OR of the branch enables and the snapshot stream running
    * - Enqueue
      - Enqueue pipeline and its bank
      - Registered enqueue valid, pipeline busy, a posted enqueue record read,
@@ -480,20 +479,41 @@ The input port registers sit on the free-running clock beside the root gate.
      - Registered dequeue valid, pipeline busy, a posted dequeue record read,
        or BIST running
    * - Depth file
-     - Depth file and its bypass registers, with one gate per depth word
-       below it
+     - Bypass registers of the depth file
      - An event in C2 of either pipeline, which means a write on the next
        edge
-   * - Shadow
-     - Snapshot shadow
+   * - Depth word (64)
+     - One 24-bit depth word
+     - An event in C2 of either pipeline on that queue
+   * - Shadow word (32)
+     - 32 bits of the snapshot shadow
      - Registered ``snap_req``, so the shadow is clocked only on the copy edge
+   * - Profile register (96)
+     - One profile select or one profile level
+     - A configuration write to that register
+   * - Trigger queue
+     - Trigger queue and its drop counter
+     - Either pipeline busy, or a trigger waiting in the queue
    * - Configuration
-     - Profiles and profile selects, with one gate per select and per profile
-       level below it
-     - Registered ``cfg_req``, and the acknowledge cycle that follows
+     - Slice registers and the record read
+     - Registered ``cfg_req``, the acknowledge cycle that follows, or a
+       record read pending
    * - BIST
      - BIST controller
      - BIST started or running
+
+Every flop is at most two gates from the slice's clock pin. The depth words
+and the shadow words that copy them therefore hang at the same depth on the
+root clock, and the tree builder balances them like any two branches. With the
+depth words one gate deeper than the shadow, the copy paths needed about 1,100
+hold buffers (run ``mir_slice_grid``).
+
+The root clock stays open for the 33 cycles of each snapshot stream in every
+slice, so nothing that an idle slice does not use hangs on it directly. The
+trigger queue and the record read have their own branches for that reason.
+Their first measurement (run record ``mir_top_power``, before these gates)
+gave each idle slice 0.21 mW of its 1.30 mW in ``partial`` on those 305
+flops.
 
 The tree keeps the rules that the reference document *Power Domains at Scale:
 The Domain Tree, Gating and Sequencing* (section The Rules) gives for a tree of

@@ -102,14 +102,18 @@ dict for {part watts} $parts {
 }
 puts "POWER CELLS $run [llength $cell_powers]"
 
-# Sum the cells by name with the numbers taken out, such as holdN for the hold buffers
+# Sum the cells of each level by name with the numbers taken out, such as u_slice1:holdN for the
+# hold buffers of one slice
 set kinds [dict create]
 foreach entry $cell_powers {
-    set kind [regsub -all {[0-9]+} [lindex [split [lindex $entry 0] /] end] N]
+    set name [lindex $entry 0]
+    set part [lindex [split $name /] 0]
+    if {![dict exists $parts $part] || $part eq $name} { set part top }
+    set kind $part:[regsub -all {[0-9]+} [lindex [split $name /] end] N]
     dict incr counts $kind
     dict set kinds $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] + [lindex $entry 2] : [lindex $entry 2]}]
 }
 set ranked [lsort -real -decreasing -stride 2 -index 1 $kinds]
-foreach {kind watts} [lrange $ranked 0 29] {
+foreach {kind watts} [lrange $ranked 0 159] {
     puts [format "power %s: %8.4f mW in %6d cells named %s" $run [expr {$watts * 1e3}] [dict get $counts $kind] $kind]
 }
