@@ -7,7 +7,9 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below was shown with its failing case, and the plan was
 then fixed. Rows DR1 to DR13 come from that reading. Rows DR14 to DR17 came
 from a second reading once the Okapi-MIR interface was written, and each is
-fixed there.
+fixed there. Rows DR18 and DR19 came from working the slice's new gate tree
+(the trigger queue and record read moved off the root clock after the power
+measurement of run ``mir_top_lanes``) through the same cases.
 
 A serious fault gives wrong results or a hang in ordinary operation. A
 moderate one does so only after a reset, under back-pressure or contention, or
@@ -233,3 +235,25 @@ row's case is not reached or its check fails, the row says so.
      - ``overflow`` run, in which ``trig_ready`` changes while the FIFO is
        full, and the ``coherence`` run, with four and six triggers of one
        slice in consecutive cycles, every trigger sent or counted as dropped
+   * - DR18
+     - The trigger queue gets a gate of its own. A trigger that leaves C4 in
+       a cycle in which that gate is closed is never written, and one that is
+       waiting when the gate closes is never sent.
+     - Serious
+     - The gate opens while either pipeline is busy, which covers C1 to C5
+       of every event, and while a trigger waits at the head of the queue.
+       An assertion in the slice fails when a trigger arrives with the gate
+       closed.
+     - ``full``, ``partial``, ``overflow`` and ``coherence`` runs, every
+       trigger sent or counted as dropped, with the assertion compiled in
+       (``make sim``)
+   * - DR19
+     - The record read moves from the root clock to the configuration
+       branch. A record write that comes long after the select write, with
+       no register access in between, finds that branch closed and is never
+       captured, so the read stays pending.
+     - Moderate
+     - The configuration branch also opens while a record read is pending.
+     - ``records`` run, in which a pending read is served when the enqueue
+       side goes idle, 20 cycles after the last register access. A read
+       served by a record write long after the select is not run.
