@@ -16,8 +16,8 @@ include $(wildcard scripts/checks.mk)
 
 # Rebuild both levels to GDS, then run sign-off and the own checks. Each level is a make of its own,
 # because the top reads the slice's views only where they exist when make starts.
-OWN_CHECKS := sim-partial sim-idle fourstate scan-shift scan-shift-top cell-share flat-timing power-ratios ir-maps clock-report m6-reservation
-OWN_CHECKS_BAD := enables-bad fourstate-bad scan-shift-bad cell-share-bad flat-timing-bad power-ratios-bad ir-maps-bad \
+OWN_CHECKS := sim-partial sim-idle utilization fourstate scan-shift scan-shift-top cell-share flat-timing power-ratios ir-maps clock-report m6-reservation
+OWN_CHECKS_BAD := enables-bad utilization-bad fourstate-bad scan-shift-bad cell-share-bad flat-timing-bad power-ratios-bad ir-maps-bad \
 	clock-report-bad m6-reservation-bad
 
 signoff:

@@ -87,3 +87,16 @@ cell-share-bad:
 
 # Checks of the routed levels
 include $(wildcard scripts/flat_timing.mk scripts/power.mk scripts/ir_maps.mk scripts/clock_m6.mk)
+
+# Final slice utilization against the plan's window of 50% to 54%
+.PHONY: utilization utilization-bad
+
+utilization:
+	$(OPENROAD_PYTHON) scripts/utilization/check.py --db $(BUILD)/mir_slice/6_final.odb
+
+# The top's final database, at about 81%, must fail the slice's window
+utilization-bad:
+	@mkdir -p $(CHECKS)/utilization_bad
+	$(call expect_failure,utilization,$(CHECKS)/utilization_bad/run.log,\
+		$(OPENROAD_PYTHON) scripts/utilization/check.py --db $(BUILD)/mir_top/6_final.odb,\
+		tests/cases/utilization_bad.expected)

@@ -79,6 +79,12 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # the slices' insertion delay. As BUFx12f, 138 of them took 0.92 mW in every workload.
 set cts_root_buffer BUFx4_ASAP7_75t_L
 set cts_cluster_size 20
+
+# Mean slice register arrival less the top's at the tree, at SS, taking the middle of the view's
+# insertion range for the slice. In run mir_top_lanes the slice's register mean lay 23 ps after that
+# middle, and routing moved the slices' pins about 20 ps ahead of the top's registers, so the two
+# cancel and the tree aims at zero.
+set slice_balance_target 0.0
 set cts_cluster_diameter 40
 
 # Repair after the tree

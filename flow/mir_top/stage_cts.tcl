@@ -184,6 +184,58 @@ free_test_inputs $test_inputs $core_clock
 set_propagated_clock [all_clocks]
 time_test_inputs_from_tree $test_inputs
 estimate_parasitics -placement
+
+# Delay each slice's clock pin until the mean arrival at its registers, the pin's arrival plus the
+# middle of its view's insertion delay, lies slice_balance_target ps after the top registers' mean at
+# the slow corner. The tree builder holds the top's registers back to the slices' largest insertion,
+# which left them 80 to 100 ps behind the slices' mean once routed.
+set view [open [slice_view _SS.lib]]
+set view_text [read $view]
+close $view
+foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\S\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $view_text -> slice_insertion($kind)]} {
+        utl::error FLW 75 "no ${kind}_clock_tree_path in the slice's SS view"
+    }
+}
+set slice_middle [expr {($slice_insertion(min) + $slice_insertion(max)) / 2.0}]
+set target [expr {[mean_clock_arrival $core_clock SS] + $slice_balance_target}]
+foreach slice [get_cells -filter "ref_name == mir_slice"] {
+    set name [get_full_name $slice]
+    set pin $name/clk
+    set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set base [regsub -all {[^A-Za-z0-9_]} $name _]
+    set arrival [expr {[clock_pin_arrival $pin SS] + $slice_middle}]
+    set count 0
+    while {$arrival < $target - $delay_step / 2.0} {
+        if {[incr count] > $delay_chain_max} {
+            utl::error FLW 76 [format "%s still %.1f ps early after %d delay buffers" $pin [expr {$target - $arrival}] $delay_chain_max]
+        }
+        set feed [$iterm getNet]
+        set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $delay_buffer] \
+            ${base}_clock_delay_$count]
+        set delayed [odb::dbNet_create [ord::get_db_block] ${base}_clock_delayed_$count]
+        $delayed setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $delayed
+        $iterm connect $delayed
+        $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+        $buffer setPlacementStatus PLACED
+        global_connect
+        estimate_parasitics -placement
+
+        # Update the arrivals, which the path iterator alone does not do after an edit of the database
+        sta::worst_slack -scene SS -max
+        set arrival [expr {[clock_pin_arrival $pin SS] + $slice_middle}]
+    }
+    puts [format "%s: %d delay buffers, registers at %.1f ps against %.1f ps" $pin $count $arrival $target]
+}
+
+# Legalize the delay buffers beside the slices' pins
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew
 report_clock_balance
 

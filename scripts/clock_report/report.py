@@ -12,6 +12,13 @@ from pathlib import Path
 # (5% of the period or 30 ps, whichever is larger) for reference only.
 PORT_SKEW_SHARE = 0.05
 PORT_SKEW_FLOOR_PS = 30.0
+
+# The plan's clock tree criteria: the slice's insertion delay at SS, and the mean register arrival of
+# each slice against the top's at SS and FF
+SLICE_INSERTION_LIMIT_PS = 250.0
+SLICE_INSERTION_CORNER = "SS"
+BALANCE_LIMIT_PS = 30.0
+BALANCE_CORNERS = ("SS", "FF")
 MODE = "func"
 PAIR_COUNT = 5
 
@@ -169,9 +176,14 @@ def report_session(session, limits, view, verdicts, out):
         low, mean, high = statistics_of([sink[3] for sink in timed])
         earliest = min(timed, key=lambda sink: sink[3])
         latest = max(timed, key=lambda sink: sink[3])
-        verdicts.add("INFO", f"insertion {name} {clock}",
-                     f"{len(timed)} register and macro clock pins, {low:.1f} / {mean:.1f} / {high:.1f} ps, "
-                     f"skew {high - low:.1f} ps between {latest[5]} and {earliest[5]}")
+        detail = (f"{len(timed)} register and macro clock pins, {low:.1f} / {mean:.1f} / {high:.1f} ps, "
+                  f"skew {high - low:.1f} ps between {latest[5]} and {earliest[5]}")
+        if session.level == "mir_slice" and session.corner == SLICE_INSERTION_CORNER:
+            status = "PASS" if high <= SLICE_INSERTION_LIMIT_PS else "FAIL"
+            verdicts.add(status, f"insertion {name} {clock}",
+                         detail + f", the plan allows {SLICE_INSERTION_LIMIT_PS:.0f} ps")
+        else:
+            verdicts.add("INFO", f"insertion {name} {clock}", detail)
         for sink in timed:
             if sink[1] == "macro":
                 out.append(f"{name} {clock}: macro clock pin {sink[5]} late {sink[3]:.1f} ps, early {sink[4]:.1f} ps")
@@ -246,6 +258,14 @@ def report_slices(session, slice_sessions, view, verdicts, out):
         verdicts.add("INFO", f"slice view {name}",
                      f"view insertion {view_min:.1f} to {view_max:.1f} ps, the slice's own session "
                      f"{min(own_early):.1f} (early) to {max(own_late):.1f} ps (late)")
+    own_mean = None
+    if own is not None:
+        own_registers = [sink[3] for sink in own.sinks if sink[1] == "register" and sink[3] is not None]
+        if own_registers:
+            own_mean = statistics.fmean(own_registers)
+    judged = session.corner in BALANCE_CORNERS
+    if judged and own_mean is None:
+        verdicts.add("FAIL", f"balance {name}", "no session of the slice at this corner for its register mean")
     rows = []
     for clock in session.clocks:
         top = [sink[3] for sink in session.sinks
@@ -265,6 +285,17 @@ def report_slices(session, slice_sessions, view, verdicts, out):
             if top_mean is not None:
                 detail += f", top registers' mean less the slice's centre {top_mean - centre:+.1f} ps"
             verdicts.add("INFO", f"slice clock {name} {clock} {sink[5]}", detail)
+
+            # The plan's balance: the slice's register mean is its pin's arrival plus the mean that its
+            # own session gives
+            if judged and own_mean is not None and top_mean is not None:
+                slice_mean = sink[3] + own_mean
+                balance = top_mean - slice_mean
+                status = "PASS" if abs(balance) <= BALANCE_LIMIT_PS else "FAIL"
+                verdicts.add(status, f"balance {name} {clock} {sink[5]}",
+                             f"top registers' mean {top_mean:.1f} ps, slice registers' mean {slice_mean:.1f} ps "
+                             f"(pin {sink[3]:.1f} + {own_mean:.1f}), top less slice {balance:+.1f} ps, "
+                             f"the plan allows {BALANCE_LIMIT_PS:.0f} ps")
             rows.append((session.corner, clock, sink[5], sink[3], sink[4], view_min, view_max, earliest, latest,
                          top_mean - centre if top_mean is not None else None))
     return rows
