@@ -567,15 +567,18 @@ Core at 52%                             8,881
 ======================================= ==============
 
 A 2:3 die of width w with that core satisfies
-(w - 2.16)(1.5w - 2.16) = 8,881, which gives w = 78.8 um. Rounded to the
-0.432 um grid in width and to whole rows in height, the slice die is
-78.624 x 117.990 um, and the estimate then sits at 52.1%. The Okapi-MIR
+(w - 2.16)(1.5w - 2.16) = 8,881, which gives w = 78.8 um. The Okapi-MIR
 architecture gave about 74 x 110 um. That figure matches the core alone at an
 average cell area of about 0.155 um2, and this page differs from it on both
-counts. The 24,000 cells and the 52% are figures of the final placed slice,
-with the clock tree, hold and repair buffers included, so a floorplan sized
-from the synthesized netlist must allow for that growth. The outline is fixed
-from the first scan netlist, together with ``NUM_PROFILES``, and then held.
+counts. The 52% is a figure of the floorplan, so the flow sizes the die from
+the synthesized netlist: it takes the cell, tap and macro area at 52%, a
+height of 1.5 times the width, and rounds the width to the 0.432 um grid and
+the height to whole rows. The RTL of commit ``a48092d`` gave 78.192 x 116.910
+um, and the RTL with the slice's own trigger and record branches (commit
+``b9b75a7``) gives 77.760 x 117.180 um, or 9,112 um2 at a height of 1.507
+times the width. The locked outline goals are at most 9,300 um2 and 1.47 to
+1.53. Layout then adds the clock tree, hold and repair buffers, which the
+final window of 50% to 54% allows for.
 One profile moves the utilization by about 0.6 point.
 
 Inside the slice
@@ -625,8 +628,8 @@ left free by the macros.
 ================================== ===================================
 Dimension                          Value
 ================================== ===================================
-Width                              2 x 78.624 + 55 + 2 x 1.08 = 214.4 um
-Height                             2 x 117.99 + 12 + 2 x 1.08 = 250.1 um
+Width                              2 x slice width + 55 um
+Height                             2 x slice height + channel + 2 rows
 ================================== ===================================
 
 The Okapi-MIR architecture gave about 205 x 235 um, which follows from its
@@ -767,13 +770,25 @@ Clock tree
 ~~~~~~~~~~
 
 The insertion delay of a slice, from its clock pin to its registers, is
-budgeted at 250 ps at SS. The tree builder of the top reads that delay from
-the Liberty view of each slice and reaches the slice clock pin that much
-earlier than the registers of the top. The mean clock arrival at the registers
-of each slice then lies within 30 ps of the mean arrival at the registers of
-the top, at SS and at FF. Hold inside a slice is closed with 10 ps of margin,
-because flat timing reads a few picoseconds worse hold inside a block than a
-run of the block alone.
+budgeted at 250 ps at SS. The mean clock arrival at the registers of each
+slice must lie within 30 ps of the mean arrival at the registers of the top, at
+SS and at FF. Hold inside a slice is closed with 10 ps of margin, because flat
+timing reads a few picoseconds worse hold inside a block than a run of the
+block alone.
+
+The top's tree builder reads each slice's insertion delay from its Liberty
+view and holds the top's registers back to the largest of it. Left at that,
+the top's registers ran 80 to 100 ps behind the slices' mean once routed (run
+``mir_top_lanes``). The clock tree stage therefore delays each slice's clock
+pin instead, with BUFx4 cells beside the pin, until the pin's arrival plus the
+middle of the view's insertion range meets the top registers' mean at SS. The
+slice's register mean lies about 23 ps after that middle at SS, and routing
+moved the slices' pins about 20 ps ahead of the top's registers in the same
+run, so the two are left to cancel.
+
+``make clock-report`` judges both criteria on the routed levels, from the
+slice's own timing session for its register mean. Port-register skew is judged
+by sign-off and only reported there.
 
 
 Power and IR drop
@@ -876,7 +891,12 @@ are brought out on ``scan_in`` and ``scan_out`` as the Okapi-MIR interface
      - about 40
 
 At 100 MHz the longest chain shifts in about 13.2 us. Each chain holds flops
-of one clock only, so no lockup latch is needed between clocks. The stages of a
+of one clock only, so no lockup latch is needed between clocks. Within a
+chain's stripe the flops are stitched one gated clock at a time. A shift path
+has no logic, so every change of gated branch along a chain puts the skew
+between two branches straight against hold. Stitched by location alone, the
+slice's chains changed branch at every other flop and needed about 2,300 hold
+buffers on their scan inputs. The stages of a
 synchronizer are stitched in order, first stage straight into the second, and
 no chain ends on a first stage. ASAP7's ``SDFHx1`` has only an inverted output,
 so each chain inverts once per flop, and the shift simulation accounts for the
@@ -896,7 +916,8 @@ Verification
 
 The installed ``signoff`` command judges function, logic, timing, layout,
 DRC and LVS at each level. The rest is covered by the testbench, the Murphi
-models and the project's scripts below. None of them has run yet.
+models and the project's scripts below. The runs, their figures and the
+commits they come from are listed in ``runs/runs.rst``.
 
 Testbench runs
 ~~~~~~~~~~~~~~
@@ -967,8 +988,8 @@ Murphi models
 ~~~~~~~~~~~~~
 
 Two models are checked with ``make model``, outside CI, before the RTL they
-describe is final. Neither has been run yet, and their results and any
-counterexamples will be recorded here. Each counterexample becomes a case of
+describe is final. Their results are in ``doc/model_checking.rst``, section
+Results. Each counterexample becomes a case of
 the ``coherence`` or ``core_reset`` run. A model that runs past five minutes is
 cut down, and what it leaves out is recorded here.
 
