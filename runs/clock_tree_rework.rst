@@ -1,0 +1,90 @@
+Slice gate tree, chain stitching and top balance
+================================================
+
+The routed engine of runs ``mir_slice_grid`` and ``mir_top_lanes`` missed
+three of the plan's clock and size criteria: the slice's insertion delay
+(336 to 394 ps at SS against 250), each slice's register mean against the
+top's (+57 to +77 ps at SS against 30, from ``make clock-report`` with the
+slice's own register mean) and the final slice utilization (58.14% against
+50% to 54%, with 3,270 hold buffers, 10.6% of the slice's cells).
+
+Causes
+------
+
+The hold buffers were read off the routed slice, by the cell that each one
+feeds. About 2,300 sat on the scan inputs of the depth words, the shadow and
+the profile registers, and about 1,100 on logic inputs between the depth words
+and the shadow. The chains were stitched by location alone, so they changed
+gated branch at every other flop, and a shift path has no logic to cover the
+skew between two branches. The depth words hung one gate level deeper than the
+shadow that copies them, so the tree builder could not balance the pair.
+
+The top's tree builder holds the top's registers back to the largest
+insertion delay that the slice's view gives. The slice's registers average
+well below that largest value, so the top's registers ran late.
+
+Changes
+-------
+
+* The slice's leaf gates (64 depth words, 96 profile registers and 32 new
+  shadow word gates) hang on the root clock, so every flop is at most two
+  gates from the clock pin (commit ``b9b75a7``).
+* Each chain's stripe is stitched one gated clock at a time.
+* Only gates with more than 40 sinks are upsized to ICGx4.
+* The top's clock tree stage delays each slice's clock pin with BUFx4 cells
+  until the pin's arrival plus the middle of the view's insertion range meets
+  the top registers' mean at SS.
+
+Results at the clock tree stage
+-------------------------------
+
+Slice, at the clock tree stage after hold repair, estimated parasitics.
+
+============================== ============ ============ ============ ============
+Slice run                      before       leaf gates   + stitching  + BUFx4 root
+============================== ============ ============ ============ ============
+Hold buffers                   3,270 (1)    2,991        621          545
+Utilization                    58.1% (1)    58.42%       55.63%       54.59%
+Setup at SS                    +18.6 ps (1) +15.2 ps     +18.6 ps     -2.4 ps
+Insertion at SS, min to max    336-394 (1)  328-391 ps   328-391 ps   417-521 ps
+Tree buffers (clkbuf)          222 (1)      817          817          817
+============================== ============ ============ ============ ============
+
+(1) The routed and signed-off slice of run ``mir_slice_grid``.
+
+The leaf gates alone removed the hold buffers between the depth words and the
+shadow (192 left on logic inputs against about 1,100), and stitching by gated
+clock removed most of those on scan inputs. The insertion delay did not move.
+The tree builder now puts a small tree of two buffer levels (817 buffers in
+all) under each of the 193 leaf gates, so a path from the clock pin runs
+through about ten stages (two buffers ahead of the root gate, the root gate,
+three levels of the root clock's tree, the leaf gate and two more levels), at
+30 to 40 ps each at SS. A BUFx4 root buffer, which the tree builder also takes
+for the root of every small tree, cut the utilization to 54.59% but put the
+insertion up to 521 ps and setup at -2.4 ps, and was not kept. The third
+column is what the sign-off run builds.
+
+Top, at the clock tree stage on the views of ``mir_slice_grid``, with BUFx4 as
+the top's root buffer (90 BUFx4 delay cells in place of 138 BUFx12f).
+
+============================== ====================== ======================
+Top                            without pin delays     with pin delays
+============================== ====================== ======================
+Delay cells at the slice pins  0                      1 to 3 a slice
+Top less slice, SS (estimate)  +26 to +71 ps          -10 to +9 ps
+Top less slice, FF (estimate)  -6 to +23 ps           -12 to -23 ps
+Setup at SS before repair      +5.7 ps                +56.3 ps
+Setup at SS after repair       +14.3 ps               +31.1 ps
+Hold buffers                   2,329                  2,244
+============================== ====================== ======================
+
+The estimate takes the middle of the view's range for a slice. The routed
+figures that the criteria are judged on come from ``make clock-report`` on the
+sign-off build and are listed in the README.
+
+What was not done
+-----------------
+
+The insertion delay of 250 ps needs the small trees under the leaf gates
+gone, which means driving 24 to 32 flops straight from a stronger gate and
+building the tree only to the gates. That was not tried in this round.
