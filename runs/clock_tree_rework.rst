@@ -88,3 +88,22 @@ What was not done
 The insertion delay of 250 ps needs the small trees under the leaf gates
 gone, which means driving 24 to 32 flops straight from a stronger gate and
 building the tree only to the gates. That was not tried in this round.
+
+Routed top with the pin delays
+------------------------------
+
+The top flow of commit ``829f7fb`` was taken to GDS on the views of
+``mir_slice_grid`` in the working build (not the sign-off build) and measured
+with ``make clock-report`` against that slice's routed database.
+
+=============================== ====================== ======================
+Routed top                      ``mir_top_lanes``      pin delays
+=============================== ====================== ======================
+Top less slice, SS              +56.8 to +76.6 ps      -2.6 to +16.1 ps
+Top less slice, FF              +30.1 to +44.8 ps      -15.6 to -5.5 ps
+Setup at SS before the ECO      +29.5 ps (sign-off)    +53.5 ps
+Hold at FF before the ECO       +0.7 ps (sign-off)     +4.0 ps
+=============================== ====================== ======================
+
+Both corners now pass the plan's 30 ps. The slice's insertion delay still
+fails (393.8 ps at SS against 250).
