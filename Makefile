@@ -23,17 +23,26 @@ OWN_CHECKS_BAD := enables-bad utilization-bad fourstate-bad scan-shift-bad cell-
 signoff:
 	$(MAKE) -j2 synth-slice synth-top
 	$(MAKE) slice-final slice-views
-	$(MAKE) top-views top-final top-reports
 	status=0; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-slice signoff-top power-activity $(SIGNOFF_FIRST) || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) top-layout signoff-slice $(SIGNOFF_RTL) || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-top power-activity $(SIGNOFF_FIRST) || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(SIGNOFF_SECOND) || status=1; \
 	exit $$status
 
-# The sign-off runs and the own checks read the finished databases and run side by side. The IR maps
-# and the power analyses read the activity of the power simulation, so they run after it.
+# The top is laid out while the slice is signed off and the RTL checks run. The top's sign-off run and
+# the own checks then read the finished databases side by side. The IR maps and the power analyses read
+# the activity of the power simulation, so they run after it.
 SIGNOFF_JOBS ?= 3
+SIGNOFF_RTL := sim-partial sim-idle enables-bad fourstate fourstate-bad
 SIGNOFF_SECOND := power-analysis power-ratios-bad ir-maps ir-maps-bad
-SIGNOFF_FIRST := $(filter-out power-ratios $(SIGNOFF_SECOND),$(OWN_CHECKS) $(OWN_CHECKS_BAD))
+SIGNOFF_FIRST := $(filter-out power-ratios $(SIGNOFF_RTL) $(SIGNOFF_SECOND),$(OWN_CHECKS) $(OWN_CHECKS_BAD))
+
+.PHONY: top-layout
+
+# Each level is a make of its own, because the top reads the slice's views only where they exist when
+# make starts
+top-layout:
+	$(MAKE) top-views top-final top-reports
 
 .PHONY: signoff-slice signoff-top
 

@@ -6,6 +6,9 @@ proc stage_begin {name} {
     set ::stage_name $name
     set ::stage_start [clock seconds]
     set_thread_count $::threads
+
+    # Make the report folder, which no stage before detailed routing needs on a clean build
+    file mkdir $::build_dir/reports
     puts "== $::design $name: start"
 }
 

@@ -2,7 +2,7 @@
 
 set design mir_slice
 set build_dir build/mir_slice
-set threads 8
+set threads 12
 
 # Inputs
 set netlist $build_dir/synth/mir_slice.v

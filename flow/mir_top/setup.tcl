@@ -2,7 +2,7 @@
 
 set design mir_top
 set build_dir build/mir_top
-set threads 8
+set threads 12
 
 # Inputs
 set netlist $build_dir/synth/mir_top.v
