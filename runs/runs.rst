@@ -136,3 +136,43 @@ clocks and wires estimated from placement.
      - 0
      - not run
      - core 8,765.7 um2 (28,291 synthesized cells), 58.2%
+   * - slice leaf gates on the root clock, trigger and record branches (``runs/clock_tree_rework.rst``)
+     - clock tree
+     - +15.2 ps / not run
+     - 0 / not run
+     - +9.6 ps FF after 2,991 hold buffers
+     - not run
+     - not run
+     - 77.760 x 117.180 um, 58.42%
+   * - the same, chains stitched one gated clock at a time (``runs/clock_tree_rework.rst``)
+     - global route; detailed route reached 0 violations in a clean clone that then stopped on a missing report folder
+     - -2.1 ps at global route / not run
+     - not run
+     - +7.3 ps FF at global route, 621 hold buffers at the tree
+     - 0
+     - 0 (router's checker, iteration 11)
+     - 77.760 x 117.180 um, 55.93% at global route
+   * - the same with a BUFx4 root buffer (not kept)
+     - clock tree
+     - -2.4 ps / not run
+     - not run
+     - +10.0 ps FF, 545 hold buffers
+     - not run
+     - not run
+     - 77.760 x 117.180 um, 54.59%
+   * - top with slice pin delays, on the ``mir_slice_grid`` views (working build)
+     - detailed route, GDS
+     - +53.5 ps before the ECO (extracted)
+     - 0 / 0 ps
+     - +4.0 ps FF before the ECO
+     - 0
+     - 0 (router's checker)
+     - 211.464 x 246.240 um
+   * - top lane gates at the south pins (``runs/top_lane_gates.rst``, not kept)
+     - clock tree
+     - -85.6 ps after repair
+     - -1,359.6 ps after repair
+     - +9.5 ps SS
+     - not run
+     - not run
+     - 211.464 x 246.240 um
