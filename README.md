@@ -13,72 +13,94 @@ logic.
 The picture is the routed top of run `mir_top_lanes` (M1 to M7, the M8 and M9
 supply straps left out), with the four slices as placed macros.
 
-**Status: both levels pass sign-off; one own check is open.** Both levels are
-routed to GDS. The slice's whole sign-off run gives SIGNOFF PASS with 28
-checks (`runs/mir_slice_signoff_final.txt`), and the top's gives SIGNOFF PASS
-with 30 (`runs/mir_top_lanes_signoff.txt`), its record checked against the
-row that an earlier run of the same database wrote into `runs/signoff.csv`. Of the project's own checks, the partial-load power
-ratio fails (42.6% of full against 40%). `signoff/pending` lists every open
-item with its figure and cause.
+**Status: a sign-off run from a clean clone is open.** The last design that
+passed sign-off at both levels is the RTL of commit `a48092d`, routed as runs
+`mir_slice_grid` and `mir_top_lanes` (SIGNOFF PASS with 28 and 30 checks,
+`runs/mir_slice_signoff_final.txt` and `runs/mir_top_lanes_signoff.txt`). Its
+partial-load power was 42.6% of full against 40%. The RTL and the flow have
+changed since, for that figure and for the plan's clock criteria (see
+[Changes after the freeze](#changes-after-the-freeze)). `make signoff` from a
+clean clone of this flow is the run that judges the new design, and its
+results are not in this README yet. `signoff/pending` lists every open item.
 
 ## Targets and results
 
-The figures come from the runs named in the last column, recorded in `runs/`,
-on the RTL of commit `a48092d` and the flow of the commit that carries this
-README. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and the SDC's
+The figures come from the runs named in the last column, recorded in `runs/`.
+Rows marked *a48092d* are the signed-off design before the changes; the other
+rows come from the working build of the current RTL and flow, at the stage
+named. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and the SDC's
 uncertainty. The SRAM views are typical only, so every figure that rests on
 them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells, slice | about 24,000 | 27,873 synthesized, 30,767 routed (3,270 of them hold buffers) | `mir_slice_grid`, `make cell-share` |
-| Cells, top | about 14,000 | 12,970 synthesized, 16,568 routed | `mir_top_lanes`, `make cell-share` |
-| Cells, engine | about 110,000 | 139,636 routed (top and four slices) | `make cell-share` |
+| Cells, slice | about 27,900 (plan) | 27,728 synthesized; 28,539 at global route | `make synth-slice`, clean clone of `829f7fb` |
+| Cells, top | about 13,000 (plan) | 12,970 synthesized | `make synth-top` |
+| Cells, engine | about 125,000 synthesized (plan) | 123,882 synthesized; 139,636 routed *a48092d* | `make cell-share` |
 | Macros | 11 | 11 (2 per slice, 3 at the top) | `mir_top_lanes` |
-| Setup, slice, 1176 ps | met in both modes | sign-off +18.6 ps at SS | slice sign-off |
-| Hold, slice | met | sign-off +5.8 ps at FF | slice sign-off |
-| Setup, top | met in both modes | sign-off +29.5 ps at SS | top sign-off |
-| Hold, top | met | sign-off +0.7 ps at FF | top sign-off |
-| Clock slew, top | 60 ps at TT | 46.7 ps | top sign-off |
-| Flat timing across the hierarchy | met | setup +10.1 ps (SS), hold +0.5 ps (FF), both modes | `make flat-timing`, `runs/flat_timing.txt` |
-| Clock slew, slice | 60 ps at TT | 58.7 ps | slice sign-off |
-| SLVT share | at most 25% of cells | slice 2.08%, top 2.28%, engine 2.11% | `make cell-share` |
-| Slice utilization | 52% | 52.06% at the floorplan, 58.1% after hold repair | `mir_slice_grid` |
-| M6 over the slices | a third of the tracks for the top | 630 of 1,827 tracks free, top wires only in them | `make m6-reservation`, `runs/m6_reservation.txt` |
+| Setup and hold, slice | met in both modes | *a48092d* sign-off +18.6 ps SS, +5.8 ps FF; now -2.1 ps SS and +7.3 ps FF at global route | `mir_slice_grid`; `runs/runs.rst` |
+| Setup and hold, top | met in both modes | *a48092d* sign-off +29.5 ps, +0.7 ps; top with slice pin delays +53.5 ps, +4.0 ps routed | `mir_top_lanes`; `runs/clock_tree_rework.rst` |
+| Clock slew | 60 ps at TT | *a48092d* slice 58.7 ps, top 46.7 ps | sign-off |
+| Flat timing across the hierarchy | met | *a48092d* setup +10.1 ps (SS), hold +0.5 ps (FF) | `make flat-timing`, `runs/flat_timing.txt` |
+| SLVT share | at most 25% of cells | *a48092d* engine 2.11% | `make cell-share` |
+| Slice insertion delay | at most 250 ps at SS (plan) | **328 to 391 ps** at the clock tree (open) | `runs/clock_tree_rework.rst` |
+| Slice register mean against the top's | within 30 ps at SS and FF (plan) | -2.6 to +16.1 ps SS, -15.6 to -5.5 ps FF, routed top on the *a48092d* slice | `make clock-report`, `runs/clock_tree_rework.rst` |
+| Slice utilization, final | 50% to 54% (plan) | **55.93%** at global route (open); *a48092d* 58.14% | `make utilization` |
+| Slice hold buffers | (plan: listed) | 621 at the clock tree; *a48092d* 3,270 | `runs/clock_tree_rework.rst` |
+| M6 over the slices | a third of the tracks for the top | *a48092d* 630 of 1,827 tracks free | `make m6-reservation`, `runs/m6_reservation.txt` |
 | Trigger rate | one per 40 cycles | 40 cycles per copy | bench run `full` |
 | Trigger latency | 9 cycles | 8 cycles | bench run `full` |
-| Static IR drop, slice | 0.6% at full load | 0.304% VDD, 0.318% VSS | slice sign-off |
-| Static IR drop, top | 1.8% at full load, from the bumps | 1.259% VDD, 1.130% VSS, fed at the bump map's points | top sign-off |
-| IR drop at 1.25 x full load | 3% per rail, both levels | VDD 1.933% (slice 0.362 + top 1.571), VSS 1.160%; maps `runs/ir_*.png` | `make ir-maps`, `runs/ir_maps.txt` |
-| Idle power | at most 15% of full | 10.3% (4.107 of 39.702 mW) | `make power-ratios`, `runs/power_ratios.txt` |
-| Partial power | at most 40% of full | **42.6%** (16.905 mW, open) | `make power-ratios`, `runs/power_ratios.txt` |
-| Mutants | 26 of 30, 14 of 20 | top 28 and 18, slice 27 and 19 | `bench_mutants` |
-| Coverage | 90% lines and branches | top 98.3% and 97.9%, slice 98.7% and 98.8% | `bench_mutants` |
+| Memory enables | none in an idle slice; none at idle but register reads and BIST | 0 in slices 1 to 3 (partial), 0 in all 11 macros (idle) | `make sim-partial sim-idle`, `make enables-bad` |
+| Static IR drop | slice 0.6%, top 1.8% at full load | *a48092d* slice 0.304%/0.318%, top 1.259%/1.130% | sign-off |
+| IR drop at 1.25 x full load | 3% per rail, both levels | *a48092d* VDD 1.933%, VSS 1.160% | `make ir-maps`, `runs/ir_maps.txt` |
+| Idle power | at most 15% of full | *a48092d* 10.3% | `make power-ratios`, `runs/power_ratios.txt` |
+| Partial power | at most 40% of full | *a48092d* **42.6%** (open) | `make power-ratios`, `runs/power_ratios.txt` |
+| Mutants | 26 of 30, 14 of 20 | current RTL passes both levels' bars | `make ci` |
+| Coverage | 90% lines and branches | current RTL passes both levels' bars | `make ci` |
 
 ## RTL freeze
 
-The RTL is frozen at commit `a48092d`. Its last change, the zeroing of idle
-event lanes at the top, came from the first power measurement on the routed
-netlists (run record `mir_top_power`). After the freeze an RTL change needs a
+The RTL was frozen at commit `a48092d`. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
+
+## Changes after the freeze
+
+- **Slice gate tree (RTL, commit `b9b75a7`).** The per-level power groups of
+  the `a48092d` power run (`runs/power_groups_mir_top_lanes.txt`) showed each
+  idle slice spending 1.30 mW in `partial` against 0.42 mW at idle, much of it
+  on the root clock, which stays open for every snapshot stream. The trigger
+  queue and the record read got branches of their own, and the leaf gates
+  (depth words, shadow words, profile registers) hang on the root clock, so
+  every flop is at most two gates deep. Review rows DR18 and DR19.
+- **Chain stitching (flow).** The slice's chains are stitched one gated clock
+  at a time, which cut the slice's hold buffers from 2,991 to 621 at the
+  clock tree.
+- **Top clock tree (flow).** BUFx4 is the root buffer and delay cell (90 in
+  place of 138 BUFx12f), and each slice's clock pin is delayed until the
+  slices' register mean meets the top's.
+- **Own checks.** `make clock-report` judges the plan's insertion and balance
+  criteria, `make utilization` the final slice utilization, and the bench
+  counts every macro enable in `partial` and `idle`.
+- The lane gates at the south pins were tried and dropped
+  (`runs/top_lane_gates.rst`).
 
 ## Open items
 
-- Partial-load power is 42.6% of full against 40%. In the partial run each of
-  the three idle slices takes 1.3 mW against 0.42 mW in the idle run, because
-  every trigger captures and streams the snapshot of all four slices.
+- The clean-clone `make signoff` of the current flow. Its first start stopped
+  after the slice's detailed route, at zero violations, because no stage had
+  made the slice's report folder. Every stage now makes it.
+- Partial-load power: 42.6% on `a48092d`, not yet measured on the current
+  design.
+- Slice insertion delay: 328 to 391 ps at SS against 250. About ten stages of
+  30 to 40 ps lie between the clock pin and a flop, two of them in the small
+  tree under each leaf gate.
+- Slice utilization: 55.93% at global route against 54%.
 - The top's hold ECO stage (`flow/mir_top/stage_eco.tcl`) swaps slew-limited
   drivers to their SLVT twins without rerouting. Its hold path, which adds
-  buffers, ends in a detailed route that reroutes every net; it was not needed
-  in the final run.
-- Size: the engine has 139,636 routed cells against about 110,000. The slice
-  has 27,873 cells at the smallest accepted profile count, against 24,000
-  planned, because the depth file's three read ports take about 13,000 cells,
-  and hold repair adds 3,270 buffers to each slice.
-- `make signoff` (both levels from a clean checkout to GDS, sign-off and the
-  own checks) was written in this state but has not been run from a clean
-  checkout in one piece. Its steps were run one by one on the build that the
-  figures come from.
+  buffers, ends in a detailed route that reroutes every net.
+- The bench's enable watch runs only in `make sim`, because sign-off's bench
+  check refuses a `bind` into the design, so sign-off's netlist runs do not
+  count enables.
 
 ## Tools
 
@@ -98,14 +120,14 @@ changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench at both levels, slice through global placement, early sign-off of both levels, floorplan check |
+| `make ci` | The test command: bench at both levels with coverage and mutants, macro enable counts, slice through global placement, early sign-off of both levels, floorplan check |
 | `make signoff` | Both levels from synthesis to GDS, both sign-off runs and the own checks with their bad inputs |
 | `make sim` | The testbench runs on the RTL with Verilator |
 | `make model` | The Murphi models of the handshake and the depth pipelines |
 | `make synth-slice synth-top` | Synthesis of both levels |
 | `make slice-final slice-views` | Slice floorplan to GDS, and its views for the top (LEF, Liberty per corner, netlist, SPEF) |
 | `make top-final` | Top floorplan to GDS on the slice's views |
-| `make flat-timing power-ratios ir-maps clock-report m6-reservation` | The own checks of the routed levels |
+| `make flat-timing power-ratios ir-maps clock-report m6-reservation utilization` | The own checks of the routed levels |
 | `make checks` | Four-state run, scan shift at both levels, SLVT share |
 
 Each own check was run once on a bad input and failed as it should
