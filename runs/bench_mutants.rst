@@ -50,8 +50,10 @@ top 109        A slice access sent again within its own handshake. Repeats of
                interface lets a RECORD_SELECT write land anywhere between
                ``reg_req`` and ``reg_ack``.
 slice 0        Extra bank reads while idle. They break the rule that no SRAM
-               enable is asserted in an idle slice, which only the RTL's
-               assertions and the power figures can show.
+               enable is asserted in an idle slice, which the RTL's
+               assertions, the power figures and the enable count of
+               ``make sim`` can show. Sign-off's bench does not compile the
+               enable watch, and this mutant was not run against it.
 slice 3        A March element of the slice BIST skips its reads. As for top 6.
 slice 9        The snapshot stream keeps cycling after word 31. The top ignores
                it, and only the root gate stays open.
