@@ -13,15 +13,19 @@ logic.
 The picture is the routed top of run `mir_top_lanes` (M1 to M7, the M8 and M9
 supply straps left out), with the four slices as placed macros.
 
-**Status: a sign-off run from a clean clone is open.** The last design that
-passed sign-off at both levels is the RTL of commit `a48092d`, routed as runs
-`mir_slice_grid` and `mir_top_lanes` (SIGNOFF PASS with 28 and 30 checks,
-`runs/mir_slice_signoff_final.txt` and `runs/mir_top_lanes_signoff.txt`). Its
-partial-load power was 42.6% of full against 40%. The RTL and the flow have
-changed since, for that figure and for the plan's clock criteria (see
-[Changes after the freeze](#changes-after-the-freeze)). `make signoff` from a
-clean clone of this flow is the run that judges the new design, and its
-results are not in this README yet. `signoff/pending` lists every open item.
+**Status: the clean-clone sign-off run of the current design is open and
+its slice fails.** The last design that passed sign-off at both levels is the
+RTL of commit `a48092d`, routed as runs `mir_slice_grid` and `mir_top_lanes`
+(SIGNOFF PASS with 28 and 30 checks, `runs/mir_slice_signoff_final.txt` and
+`runs/mir_top_lanes_signoff.txt`). Its partial-load power was 42.6% of full
+against 40%. The RTL and the flow have changed since, for that figure and for
+the plan's clock criteria (see [Changes after the freeze](#changes-after-the-freeze)).
+`make signoff` from a clean clone of commit `9a8e7fa` routed the new slice and
+gave SIGNOFF FAIL on it (`runs/mir_slice_signoff_clean.txt`): setup +6.4 ps
+and hold +7.7 ps pass, but 37 to 63 data pins exceed the 320 ps slew limit,
+8 clock pins exceed 60 ps, and the record moved. The top's part of that run
+had not finished when this README was written. `signoff/pending` lists every
+open item.
 
 ## Targets and results
 
