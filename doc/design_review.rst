@@ -17,10 +17,10 @@ stops the floorplan from closing. A minor one is a gap in the contract or the
 plan that a later step would have hit.
 
 The testbench runs named below are the twelve of ``make sim``. Each passes on
-the RTL frozen at commit ``a48092d`` and on the synthesized and final netlists
-of both levels, in the bench and gatesim checks of the sign-off runs that
-passed (``runs/mir_slice_signoff_final.txt`` and
-``runs/mir_top_lanes_signoff.txt``). ``make ci`` repeats them on the RTL at
+the RTL of commit ``b9b75a7`` and, in the bench and gatesim checks of the
+clean-clone sign-off run of commit ``9a8e7fa``, on the synthesized and final
+netlists of both levels (``runs/mir_slice_signoff_clean.txt`` and
+``runs/mir_top_signoff_clean.txt``). ``make ci`` repeats them on the RTL at
 both levels. The two Murphi models pass with ``make model``, and every fault
 variant named below is stopped by its check (``doc/model_checking.rst``,
 section Results). The models check the design's rules and not the RTL. Where a
@@ -87,9 +87,10 @@ row's case is not reached or its check fails, the row says so.
      - ``partial``, ``idle`` and ``wake`` runs, checking every snapshot and a
        register access to each idle slice. ``make power-ratios`` runs
        ``partial`` and ``idle`` again on the routed netlists
-       (``runs/power_ratios.txt``). Idle power passes at 10.3% of full, but
-       partial power fails at 42.6% against 40% and is open in
-       ``signoff/pending``.
+       (``runs/power_ratios.txt``). Idle power passes at 7.8% of full, but
+       partial power fails at 40.5% against 40% and is open in
+       ``signoff/pending``. The bench counts every macro enable in
+       ``partial`` and ``idle`` (0 in both).
    * - DR5
      - Slice 1's events stop, so its root gate closes, and ``rst_n`` is then
        held low for 20 cycles. No gated flop gets an edge, so valid bits and

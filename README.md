@@ -10,57 +10,53 @@ logic.
 
 ![Routed top](runs/mir_top_route.png)
 
-The picture is the routed top of run `mir_top_lanes` (M1 to M7, the M8 and M9
-supply straps left out), with the four slices as placed macros.
+The picture is the routed top of the clean-clone sign-off run of commit
+`9a8e7fa` (M1 to M7, the M8 and M9 supply straps left out), with the four
+slices as placed macros.
 
-**Status: the clean-clone sign-off run of the current design is open and
-its slice fails.** The last design that passed sign-off at both levels is the
-RTL of commit `a48092d`, routed as runs `mir_slice_grid` and `mir_top_lanes`
-(SIGNOFF PASS with 28 and 30 checks, `runs/mir_slice_signoff_final.txt` and
-`runs/mir_top_lanes_signoff.txt`). Its partial-load power was 42.6% of full
-against 40%. The RTL and the flow have changed since, for that figure and for
-the plan's clock criteria (see [Changes after the freeze](#changes-after-the-freeze)).
-`make signoff` from a clean clone of commit `9a8e7fa` routed the new slice and
-gave SIGNOFF FAIL on it (`runs/mir_slice_signoff_clean.txt`): setup +6.4 ps
-and hold +7.7 ps pass, but 37 to 63 data pins exceed the 320 ps slew limit,
-8 clock pins exceed 60 ps, and the record moved. The top's part of that run
-had not finished when this README was written. `signoff/pending` lists every
-open item.
+**Status: not signed off.** `make signoff` ran once in one piece from a
+clean clone of commit `9a8e7fa` (`runs/clean_signoff.rst`). The top passes
+every sign-off check but `levels`, which follows the slice. The slice gives
+SIGNOFF FAIL on routed slew: 37 to 63 data pins over 320 ps and 8 clock pins
+over 60 ps. Setup and hold pass at both levels and flat. Of the own checks,
+partial power (40.5% of full against 40%), the slice's insertion delay and its
+final utilization fail. The last design that passed sign-off at both levels is
+the RTL of commit `a48092d` (runs `mir_slice_grid` and `mir_top_lanes`), with
+partial power at 42.6%. `signoff/pending` lists every open item with its
+figure and cause.
 
 ## Targets and results
 
-The figures come from the runs named in the last column, recorded in `runs/`.
-Rows marked *a48092d* are the signed-off design before the changes; the other
-rows come from the working build of the current RTL and flow, at the stage
-named. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV and the SDC's
-uncertainty. The SRAM views are typical only, so every figure that rests on
-them is an estimate.
+The figures come from the clean-clone run of commit `9a8e7fa` unless the last
+column names another run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV
+and the SDC's uncertainty. The SRAM views are typical only, so every figure
+that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells, slice | about 27,900 (plan) | 27,728 synthesized; 28,539 at global route | `make synth-slice`, clean clone of `829f7fb` |
-| Cells, top | about 13,000 (plan) | 12,970 synthesized | `make synth-top` |
-| Cells, engine | about 125,000 synthesized (plan) | 123,882 synthesized; 139,636 routed *a48092d* | `make cell-share` |
-| Macros | 11 | 11 (2 per slice, 3 at the top) | `mir_top_lanes` |
-| Setup and hold, slice | met in both modes | *a48092d* sign-off +18.6 ps SS, +5.8 ps FF; now -2.1 ps SS and +7.3 ps FF at global route | `mir_slice_grid`; `runs/runs.rst` |
-| Setup and hold, top | met in both modes | *a48092d* sign-off +29.5 ps, +0.7 ps; top with slice pin delays +53.5 ps, +4.0 ps routed | `mir_top_lanes`; `runs/clock_tree_rework.rst` |
-| Clock slew | 60 ps at TT | *a48092d* slice 58.7 ps, top 46.7 ps | sign-off |
-| Flat timing across the hierarchy | met | *a48092d* setup +10.1 ps (SS), hold +0.5 ps (FF) | `make flat-timing`, `runs/flat_timing.txt` |
-| SLVT share | at most 25% of cells | *a48092d* engine 2.11% | `make cell-share` |
-| Slice insertion delay | at most 250 ps at SS (plan) | **328 to 391 ps** at the clock tree (open) | `runs/clock_tree_rework.rst` |
-| Slice register mean against the top's | within 30 ps at SS and FF (plan) | -2.6 to +16.1 ps SS, -15.6 to -5.5 ps FF, routed top on the *a48092d* slice | `make clock-report`, `runs/clock_tree_rework.rst` |
-| Slice utilization, final | 50% to 54% (plan) | **55.93%** at global route (open); *a48092d* 58.14% | `make utilization` |
-| Slice hold buffers | (plan: listed) | 621 at the clock tree; *a48092d* 3,270 | `runs/clock_tree_rework.rst` |
-| M6 over the slices | a third of the tracks for the top | *a48092d* 630 of 1,827 tracks free | `make m6-reservation`, `runs/m6_reservation.txt` |
+| Cells, slice | about 27,900 (plan) | 27,728 synthesized, 28,541 routed (852 of them hold buffers) | `make cell-share` |
+| Cells, top | about 13,000 (plan) | 12,970 synthesized, 16,715 routed | `make cell-share` |
+| Cells, engine | about 125,000 synthesized (plan) | 123,882 synthesized, 130,879 routed | `make cell-share` |
+| Macros | 11 | 11 (2 per slice, 3 at the top) | sign-off `macros` |
+| Outline | slice at most 9,300 um2, height 1.47 to 1.53 times the width; top at most 53,000 um2 | slice 77.760 x 117.180 um (9,112 um2, 1.507), top 51,972 um2 | sign-off `goals` |
+| Setup and hold, slice | met in both modes | +6.4 ps SS, +7.7 ps FF | slice sign-off |
+| Setup and hold, top | met in both modes | +49.6 ps SS, +3.4 ps FF | top sign-off |
+| Flat timing across the hierarchy | met | setup +16.2 ps (SS), hold +3.4 ps (FF), both modes | `make flat-timing`, `runs/flat_timing.txt` |
+| Slew and capacitance, slice | Liberty limits | **37 to 63 pins over 320 ps**, worst 352 ps (open) | slice sign-off `electrical` |
+| Clock slew | 60 ps at TT | top passes; **slice 76.4 ps on 8 pins** (open) | sign-off `clocks` |
+| SLVT share | at most 25% of cells | engine 2.28% | `make cell-share` |
+| Slice insertion delay | at most 250 ps at SS (plan) | **301 to 380 ps** (open) | `make clock-report`, `runs/clock_report.txt` |
+| Slice register mean against the top's | within 30 ps at SS and FF (plan) | +6.0 to +29.2 ps SS, -10.4 to +3.6 ps FF | `make clock-report` |
+| Slice utilization, final | 50% to 54% (plan) | **55.93%** (open); hold buffers 852, against 3,270 in `a48092d` | `make utilization`, `runs/clock_tree_rework.rst` |
+| M6 over the slices | a third of the tracks for the top | 630 of 1,831 tracks free, top wires only in them | `make m6-reservation`, `runs/m6_reservation.txt` |
 | Trigger rate | one per 40 cycles | 40 cycles per copy | bench run `full` |
 | Trigger latency | 9 cycles | 8 cycles | bench run `full` |
 | Memory enables | none in an idle slice; none at idle but register reads and BIST | 0 in slices 1 to 3 (partial), 0 in all 11 macros (idle) | `make sim-partial sim-idle`, `make enables-bad` |
-| Static IR drop | slice 0.6%, top 1.8% at full load | *a48092d* slice 0.304%/0.318%, top 1.259%/1.130% | sign-off |
-| IR drop at 1.25 x full load | 3% per rail, both levels | *a48092d* VDD 1.933%, VSS 1.160% | `make ir-maps`, `runs/ir_maps.txt` |
-| Idle power | at most 15% of full | *a48092d* 10.3% | `make power-ratios`, `runs/power_ratios.txt` |
-| Partial power | at most 40% of full | *a48092d* **42.6%** (open) | `make power-ratios`, `runs/power_ratios.txt` |
-| Mutants | 26 of 30, 14 of 20 | current RTL passes both levels' bars | `make ci` |
-| Coverage | 90% lines and branches | current RTL passes both levels' bars | `make ci` |
+| Static IR drop | slice 0.6%, top 1.8% at full load | passes at both levels | sign-off `ir` |
+| IR drop at 1.25 x full load | 3% per rail, both levels | VDD 1.827% (slice 0.395 + top 1.432), VSS 1.194%; maps `runs/ir_*.png` | `make ir-maps`, `runs/ir_maps.txt` |
+| Idle power | at most 15% of full | 7.8% (3.283 of 41.861 mW) | `make power-ratios`, `runs/power_ratios.txt` |
+| Partial power | at most 40% of full | **40.5%** (16.956 mW, open) | `make power-ratios`, `runs/power_ratios.txt` |
+| Mutants and coverage | bars of both levels | pass at both levels | sign-off `mutants`, `coverage` |
 
 ## RTL freeze
 
@@ -90,21 +86,25 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-- The clean-clone `make signoff` of the current flow. Its first start stopped
-  after the slice's detailed route, at zero violations, because no stage had
-  made the slice's report folder. Every stage now makes it.
-- Partial-load power: 42.6% on `a48092d`, not yet measured on the current
-  design.
-- Slice insertion delay: 328 to 391 ps at SS against 250. About ten stages of
-  30 to 40 ps lie between the clock pin and a flop, two of them in the small
-  tree under each leaf gate.
-- Slice utilization: 55.93% at global route against 54%.
+- Partial-load power is 40.5% of full against 40%, 0.21 mW short. The idle
+  slices' root clock stays open for every snapshot stream and now reaches 193
+  leaf gates. A stream gate of its own beside the root gate would keep an idle
+  slice's root shut, which changes the plan's gate tree and needs a review.
+- The slice's routed slew: data pins behind long wires of strong buffers and
+  one clock leaf over the limits. They need a repeater ECO on the routed slice,
+  after which the top's `levels` check follows.
+- The slice's insertion delay (301 to 380 ps at SS against 250) and final
+  utilization (55.93% against 54%). Both come from the small trees that the
+  tree builder puts under each of the 193 leaf gates.
+- The power check's parasitics rule counts the clock tree's dummy loads, which
+  drive no net, as drivers without parasitics.
 - The top's hold ECO stage (`flow/mir_top/stage_eco.tcl`) swaps slew-limited
   drivers to their SLVT twins without rerouting. Its hold path, which adds
   buffers, ends in a detailed route that reroutes every net.
 - The bench's enable watch runs only in `make sim`, because sign-off's bench
   check refuses a `bind` into the design, so sign-off's netlist runs do not
   count enables.
+- Review row DR15 (a core reset during a copy) has no run.
 
 ## Tools
 
