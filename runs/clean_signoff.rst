@@ -37,7 +37,8 @@ is run by CI.
   area 4,550 to 4,341 um2, wire length 209,075 to 244,530 um, power 20.5 to
   21.2 mW; top power 93.9 to 96.2 mW), and the slice has a new figure
   (``slice_aspect``). ``runs/signoff.csv`` was renewed from this build with
-  ``signoff run --record``.
+  ``signoff run --record`` at both levels, whose verdicts were then SIGNOFF
+  FAIL with clocks and electrical (slice) and levels (top) alone failing.
 
 Own checks
 ----------

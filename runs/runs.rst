@@ -176,3 +176,12 @@ clocks and wires estimated from placement.
      - not run
      - not run
      - 211.464 x 246.240 um
+   * - ``make signoff`` from a clean clone of ``9a8e7fa`` (``runs/clean_signoff.rst``)
+     - sign-off, slice FAIL (clocks, electrical), top FAIL (levels)
+     - slice +6.4 ps, top +49.6 ps; flat +16.2 ps
+     - 0 / 0 ps
+     - slice +7.7 ps FF, top +3.4 ps FF, flat +3.4 ps FF
+     - 0
+     - 0 (router's checker), deck passed at both levels
+     - slice 77.760 x 117.180 um, 55.93%; top 51,972 um2
+
