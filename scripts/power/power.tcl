@@ -57,8 +57,29 @@ foreach slice $slices {
     }
 }
 
-# Clock load cells drive no net, so each counts as an unannotated driver
-report_parasitic_annotation
+# Count the unannotated drivers that drive no load, such as the clock tree's dummy loads and unread
+# inputs. The extraction leaves their nets out, and the summary takes them off.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set listing [sta::redirect_string_end]
+set floating 0
+foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} { continue }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} { set driver [get_ports -quiet $name] }
+    if {$driver eq ""} {
+        puts "POWER FAIL: $run: unannotated driver $name is neither a pin nor a port"
+        exit 1
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        incr floating
+    }
+}
+regexp -line {^Found [0-9]+ unannotated drivers\.$} $listing summary
+puts $summary
+puts "POWER FLOATING $run $floating"
 
 # Annotate the run's activity
 puts "power $run: reading $::env(POWER_SAIF) with scope $::env(POWER_SCOPE)"

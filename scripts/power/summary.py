@@ -10,6 +10,7 @@ PART = re.compile(r"^POWER PART (\S+) (\S+) (\S+)$")
 COUNT = re.compile(r"^(saif|unannotated)\s+(\d+)$")
 CELLS = re.compile(r"^POWER CELLS (\S+) (\d+)$")
 WIRES = re.compile(r"^Found (\d+) unannotated drivers\.$")
+FLOATING = re.compile(r"^POWER FLOATING (\S+) (\d+)$")
 
 
 def fail(message):
@@ -37,6 +38,9 @@ def read_log(path, run):
                 match = CELLS.match(line)
                 if match and match.group(1) == run:
                     counts["cells"] = int(match.group(2))
+                match = FLOATING.match(line)
+                if match and match.group(1) == run:
+                    counts["floating"] = int(match.group(2))
                 match = WIRES.match(line)
                 if match:
                     counts["drivers"] = int(match.group(1))
@@ -49,8 +53,10 @@ def read_log(path, run):
         fail(f"{run}: no power by level in {path}")
     if "saif" not in counts or "unannotated" not in counts:
         fail(f"{run}: no activity annotation counts in {path}")
-    if "cells" not in counts or "drivers" not in counts:
-        fail(f"{run}: no cell count or parasitic annotation count in {path}")
+    if "cells" not in counts or "drivers" not in counts or "floating" not in counts:
+        fail(f"{run}: no cell count, parasitic annotation count or floating output count in {path}")
+    if counts["floating"] > counts["drivers"]:
+        fail(f"{run}: {counts['floating']} floating outputs but only {counts['drivers']} unannotated drivers")
     return groups, parts, counts
 
 
@@ -87,9 +93,11 @@ def main():
               f"{counts['saif']} of {counts['saif'] + counts['unannotated']} pins annotated ({coverage:.1%})")
         if coverage < args.coverage:
             failures.append(f"{run}: {coverage:.1%} of the pins have activity, fewer than {args.coverage:.0%}")
-        print(f"power: {run}: {counts['drivers']} of {counts['cells']} cells drive no extracted net")
-        if counts["drivers"] > args.unextracted * counts["cells"]:
-            failures.append(f"{run}: {counts['drivers']} drivers without parasitics, more than "
+        unextracted = counts["drivers"] - counts["floating"]
+        print(f"power: {run}: {unextracted} of {counts['cells']} cells drive a net without parasitics, "
+              f"besides {counts['floating']} outputs that drive no net")
+        if unextracted > args.unextracted * counts["cells"]:
+            failures.append(f"{run}: {unextracted} drivers without parasitics, more than "
                             f"{args.unextracted:.0%} of the cells")
 
     # Divide by the full run
