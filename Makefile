@@ -13,12 +13,15 @@ include $(wildcard tb/tb.mk)
 include $(wildcard model/model.mk)
 include $(wildcard flow/flow.mk)
 include $(wildcard scripts/checks.mk)
+include $(wildcard scripts/handoff.mk)
+include $(wildcard scripts/bist_netlist.mk)
 
 # Rebuild both levels to GDS, then run sign-off and the own checks. Each level is a make of its own,
 # because the top reads the slice's views only where they exist when make starts.
-OWN_CHECKS := sim-partial sim-idle utilization fourstate scan-shift scan-shift-top cell-share flat-timing power-ratios ir-maps clock-report m6-reservation
+OWN_CHECKS := sim-partial sim-idle utilization fourstate scan-shift scan-shift-top cell-share flat-timing power-ratios ir-maps clock-report m6-reservation \
+	bist-netlist
 OWN_CHECKS_BAD := enables-bad utilization-bad fourstate-bad scan-shift-bad cell-share-bad flat-timing-bad power-ratios-bad ir-maps-bad \
-	clock-report-bad m6-reservation-bad
+	clock-report-bad m6-reservation-bad bist-netlist-bad
 
 signoff:
 	$(MAKE) -j2 synth-slice synth-top

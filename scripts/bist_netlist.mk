@@ -1,0 +1,30 @@
+# Memory BIST on the routed engine
+
+BIST_NETLIST_DIR = $(BUILD)/checks/bist_netlist
+BIST_NETLIST_BAD_DIR = $(BUILD)/checks/bist_netlist_bad
+BIST_NETLIST_JOBS ?= 4
+
+# Inputs, each overridable, e.g. to point at another routed run
+BIST_TOP_NETLIST ?= $(BUILD)/mir_top/6_final.v
+BIST_SLICE_NETLIST ?= $(BUILD)/mir_slice/views/mir_slice.v
+
+bist_netlist_run = BIST_NETLIST_JOBS=$(BIST_NETLIST_JOBS) bash scripts/bist_netlist/run.sh
+
+.PHONY: bist-netlist bist-netlist-bad
+
+bist-netlist:
+	$(bist_netlist_run) $(BIST_NETLIST_DIR) $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) macros/*.v
+
+# Hold one read data bit of the FIFO at 1 in a copy of its model. The FIFO is the only instance of
+# fakeregfile_128x64, so exactly one of the eleven macros is faulty.
+bist-netlist-bad:
+	@rm -rf $(BIST_NETLIST_BAD_DIR)
+	@mkdir -p $(BIST_NETLIST_BAD_DIR)/macros
+	cp macros/*.v $(BIST_NETLIST_BAD_DIR)/macros/
+	sed -f tests/cases/bist_netlist_bad.sed macros/fakeregfile_128x64.v > $(BIST_NETLIST_BAD_DIR)/macros/fakeregfile_128x64.v
+	@if cmp -s macros/fakeregfile_128x64.v $(BIST_NETLIST_BAD_DIR)/macros/fakeregfile_128x64.v; then \
+		echo "tests/cases/bist_netlist_bad.sed changed nothing in macros/fakeregfile_128x64.v"; exit 1; fi
+	$(call expect_failure,bist-netlist,$(BIST_NETLIST_BAD_DIR)/run.log,\
+		$(bist_netlist_run) $(BIST_NETLIST_BAD_DIR)/sim $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) \
+		$(BIST_NETLIST_BAD_DIR)/macros/*.v,\
+		tests/cases/bist_netlist_bad.expected)
