@@ -527,3 +527,98 @@ proc count_route_violations {report} {
     puts "Routing violations: $count"
     return $count
 }
+
+# Return the load pins whose slew exceeds the limit, net by net
+proc slow_loads {pins limit} {
+    set nets [dict create]
+    foreach pin $pins {
+        if {[get_property $pin slew_max] > $limit} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            dict lappend nets [$net getName] $pin
+        }
+    }
+    return $nets
+}
+
+# Group pins that lie within reach of a cluster's centre, at most size to a cluster
+proc cluster_pins {pins reach size} {
+    set clusters {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set placed 0
+        for {set i 0} {$i < [llength $clusters]} {incr i} {
+            lassign [lindex $clusters $i] cx cy members
+            if {abs($cx - $x) + abs($cy - $y) < $reach && [llength $members] < $size} {
+                lappend members $pin
+                set n [llength $members]
+                lset clusters $i [list [expr {($cx * ($n - 1) + $x) / $n}] [expr {($cy * ($n - 1) + $y) / $n}] $members]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend clusters [list $x $y [list $pin]] }
+    }
+    return $clusters
+}
+
+# Give each cluster of slow loads a buffer of its own at the cluster's centre. The slow loads are the far
+# ends of long nets, and one net can hold more than one cluster.
+proc buffer_clusters {nets master reach size prefix} {
+    set block [ord::get_db_block]
+    set count 0
+    dict for {net_name pins} $nets {
+        set clusters [cluster_pins $pins $reach $size]
+        set net [$block findNet $net_name]
+        if {[llength [$net getITerms]] == 2} {
+            # A single load behind a weak driver: buffer next to the driver, so that the wire sees the buffer
+            lassign [[$net getFirstOutput] getAvgXY] found x y
+            set clusters [list [list $x $y $pins]]
+        }
+        foreach cluster $clusters {
+            lassign $cluster x y members
+            set name ${prefix}_$count
+            set location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]]
+            insert_buffer -net $net_name -load_pins [lmap pin $members {get_full_name $pin}] -buffer_cell $master \
+                -location $location -buffer_name $name -net_name ${name}_net
+            puts "ECO: $name ($master) at $location drives [llength $members] loads of $net_name"
+            incr count
+        }
+    }
+    return $count
+}
+
+# Give each cluster of slow clock pins a copy of the leaf's driver, fed from the driver's input net and
+# placed at the cluster's centre. A copy in parallel keeps the insertion delay that a buffer in series
+# would add, and with it the hold of the flops behind it. A leaf behind a clock gate gets a buffer.
+proc clone_clock_drivers {nets reach size prefix buffer_master} {
+    set block [ord::get_db_block]
+    set count 0
+    dict for {net_name pins} $nets {
+        set net [$block findNet $net_name]
+        set driver [[$net getFirstOutput] getInst]
+        if {[$driver findITerm A] eq "NULL" || [$driver findITerm Y] eq "NULL"} {
+            incr count [buffer_clusters [dict create $net_name $pins] $buffer_master $reach $size ${prefix}_buffer]
+            continue
+        }
+        set input_net [[$driver findITerm A] getNet]
+        foreach cluster [cluster_pins $pins $reach $size] {
+            lassign $cluster x y members
+            set name ${prefix}_$count
+            set copy [odb::dbInst_create $block [$driver getMaster] $name]
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $input_net
+            [$copy findITerm Y] connect $copy_net
+            foreach pin $members {
+                set iterm [sta::sta_to_db_pin $pin]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation [expr {int($x)}] [expr {int($y)}]
+            $copy setPlacementStatus PLACED
+            puts "ECO: $name ([[$driver getMaster] getName]) beside [$driver getName] drives [llength $members] clock pins of $net_name"
+            incr count
+        }
+    }
+    return $count
+}

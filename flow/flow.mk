@@ -83,16 +83,17 @@ $(SLICE)/5_3_fill.sum: $(SLICE)/5_2_route.odb flow-inputs
 $(SLICE)/5_3_fill.odb: $(SLICE)/5_3_fill.sum
 	$(call openroad_stage,,flow/stages/fill.tcl,5_3_fill)
 
-# ECO on the routed database, with the slice's edits. It is not part of slice-final: its detailed
-# route rerouted every net over the old wires and stopped (see runs/mir_slice_signoff.rst).
+# ECO on the routed database: buffers for the loads that the extracted wires leave over the slew limits,
+# and timing repair. The first session extracts the wires and writes no database.
 $(SLICE)/5_4_eco.sum: $(SLICE)/5_3_fill.odb flow-inputs
 	$(call checksum,$< $(SLICE_SDC_FUNC) $(FLOW_COMMON) flow/mir_slice/clock.tcl flow/mir_slice/eco.tcl flow/stages/eco.tcl)
 
 $(SLICE)/5_4_eco.odb: $(SLICE)/5_4_eco.sum
-	$(call openroad_stage,,flow/stages/eco.tcl,5_4_eco)
+	$(call openroad_stage,ECO_STEP=extract,flow/stages/eco.tcl,5_4_eco_extract)
+	$(call openroad_stage,ECO_STEP=apply,flow/stages/eco.tcl,5_4_eco_apply)
 
 # Final database, DEF and extracted parasitics
-$(SLICE)/6_final.sum: $(SLICE)/5_3_fill.odb flow-inputs
+$(SLICE)/6_final.sum: $(SLICE)/5_4_eco.odb flow-inputs
 	$(call checksum,$< $(FLOW_COMMON) flow/stages/final.tcl)
 
 $(SLICE)/6_final.odb: $(SLICE)/6_final.sum

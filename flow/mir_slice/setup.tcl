@@ -76,6 +76,13 @@ set route_setup_margin 5
 # At global route: with 5 ps the extracted slice kept +0.8 ps of hold, and flat timing across the
 # hierarchy reads hold inside a block 4 to 6 ps worse than the block alone
 set route_hold_margin 12
+# Extraction raised the slew of long nets by 10 to 25% over the global-route estimate (352 ps against
+# 290 ps on a scan-enable net), so repair at global route aims a fifth under the limits
+set route_slew_margin 20
+# The global-route estimate of a clock leaf read 107 ps where extraction gave 87 ps at SS and 76 ps at
+# TT, against 60 ps. Leaf nets over 70 ps here get a copy of their driver for each cluster of slow flops.
+set route_clock_slew 70.0
+set clock_split_buffer BUFx12f_ASAP7_75t_L
 
 # Hand-off views
 set views_dir $build_dir/views
