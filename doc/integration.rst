@@ -1,227 +1,462 @@
 Okapi-MIR integration notes
 ===========================
 
-Okapi-MIR is delivered to the pipe integrator as one hardened block,
-``mir_top``, with the four hardened ``mir_slice`` partitions already placed
-inside it. You place one engine per pipe, connect its event ports to the
-buffer manager on the south side and its mirror stream to the replication
-engine on the north side, land the supply bumps over it, and drive its two
-clocks and two resets. The ports, registers and transfer rules are in the
-Okapi-MIR interface, and the floorplan and budgets are derived in the
-Okapi-MIR plan. This page tells you what you receive and how to connect it.
+You receive Okapi-MIR as one hardened block, ``mir_top``, of 210.600 x
+246.780 um. It holds the four hardened ``mir_slice`` partitions (77.760 x
+117.180 um each) as placed macros on either side of a 55.08 um spine. You place
+one engine per pipe, connect its events to the buffer manager on the south
+edge, its mirror stream to the replication engine on the north edge, its
+register port on the west edge and its test ports on the east edge, land the
+supply bumps over it, and drive its two clocks and two resets. The ports,
+registers and transfer rules are in the Okapi-MIR interface, and the floorplan
+and budgets are derived in the Okapi-MIR plan.
 
-Both levels are routed to GDS and pass sign-off (runs ``mir_slice_grid`` and
-``mir_top_lanes``), and the slice outline is 78.192 x 116.910 um. The views
-below are built by ``make slice-views`` and ``make top-final``. The status
-column of the table below still gives the plan's state where it says so.
+**The design is not signed off.** The top passes every sign-off check but
+``levels``, and the slice fails on routed slew (see `Open items`_).
+
+Every measured figure on this page comes from the clean-clone run of commit
+``9a8e7fa`` (``runs/clean_signoff.rst``), from the run record or build report
+named beside it. Timing is at SS (0.63 V, 100 C) and FF with 5% on-chip variation
+and the SDC's uncertainty. The kit's views of the three SRAM macro types are
+typical only, so every timing, power and IR figure that rests on them is an
+estimate.
 
 
 Hand-off views
 --------------
 
-The views are built by make from a clean checkout into ``build/``, which is
-not committed. Each Liberty view is written in a session with only its own
-corner loaded, from an SDC without a driving cell on the clock, so that the
-fast view carries fast clock-to-output times.
+``make handoff`` collects the views of a finished build into
+``build/handoff/mir_slice/`` and ``build/handoff/mir_top/``, with the power
+reports under ``power/`` and the IR maps under ``ir_maps/``, and writes the
+top's abstract and Liberty views itself. It lists every file with its size and
+sha256 in ``build/handoff/manifest.tsv``, then reads every LEF, Liberty and
+netlist back with OpenROAD and OpenSTA. A missing file or a read error fails
+the target.
+
+============ ============================== ============================
+View         Slice                          Top
+============ ============================== ============================
+GDS          ``mir_slice.gds``              ``mir_top.gds``
+LEF          ``mir_slice.lef``              ``mir_top.lef``
+Liberty      ``mir_slice_{SS,TT,FF}.lib``   ``mir_top_{SS,TT,FF}.lib``
+Netlist      ``mir_slice.v``                ``mir_top.v``
+SPEF         ``mir_slice.spef``             ``mir_top.spef``
+SDC          ``mir_slice_{func,shift}.sdc`` ``mir_top_{func,shift}.sdc``
+Power        see the top                    ``power/``
+IR maps      ``ir_maps/mir_slice/``         ``ir_maps/mir_top/``
+============ ============================== ============================
+
+* The slice's abstract leaves its 14 M6 bands free for the top's wires. The
+  top's is a block for the pipe and obstructs its whole outline on M1 to M9
+  apart from its pins.
+* Each Liberty corner is written in an OpenROAD session with only that
+  corner loaded, from the functional SDC read without a driving cell on the
+  clocks. With
+  several corners loaded, the fast view would get the slow clock-to-output
+  times and hide hold misses.
+* The top's netlist names ``mir_slice`` as a module and instantiates it four
+  times (``u_slice0`` to ``u_slice3``).
+* The flow has one extraction model (the kit's rules), so each level has one
+  SPEF, which serves every corner.
+* The power reports hold the ``full``, ``partial`` and ``idle`` runs by
+  level, and the IR maps the static drop of VDD and VSS at 1.25 times
+  full-load power, as CSV and PNG.
+* The fill, decap and tap cells have no Liberty view in the kit, so a linker
+  leaves them empty and warns about each master.
+
+Both SDC files source the sign-off tool's ``sdc.tcl`` for
+``at_mean_arrival``, which sets every port budget against the register whose
+clock arrival lies nearest the mean of the level. Set ``::clock_tree_built``
+to 1 before ``read_sdc``, so that the budgets count from the propagated clock.
+Without the sign-off tool, replace the two calls by ``-clock CLOCK
+-reference_pin PIN``. The pins differ by corner, and the flat timing run lists
+them in ``build/checks/flat_timing/*_references.txt`` (at SS,
+``u_emit.mir_data[152]_reg/CLK`` and ``u_reg_port.reg_rdata[8]_reg/CLK``).
+
+To time the top with the slice as a Liberty view, read the kit's L and SL
+cell libraries of one corner and then the following (``$kit`` is the ASAP7
+platform folder of OpenROAD-flow-scripts):
+
+.. code-block:: tcl
+
+   read_liberty $kit/lib/NLDM/fakeregfile_128x64.lib
+   read_liberty $kit/lib/NLDM/fakeram_256x128.lib
+   read_liberty mir_slice/mir_slice_SS.lib
+   read_verilog mir_top/mir_top.v
+   link_design mir_top
+   read_spef mir_top/mir_top.spef
+   set ::clock_tree_built 1
+   read_sdc mir_top/mir_top_func.sdc
+   set_propagated_clock [all_clocks]
+
+To time it flat, read the same libraries without the slice's view, add the
+slice's banks and netlist, and read the slice's SPEF once for each copy. The
+banks take the 10% derate of the slice's own SDC:
+
+.. code-block:: tcl
+
+   read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
+   read_verilog mir_slice/mir_slice.v
+   read_verilog mir_top/mir_top.v
+   link_design mir_top
+   read_spef mir_top/mir_top.spef
+   foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+       read_spef -path $slice mir_slice/mir_slice.spef
+   }
+   read_sdc mir_top_func_flat.sdc
+   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+   set_propagated_clock [all_clocks]
+
+``mir_top_func_flat.sdc`` is the top's SDC with the reference pins written in,
+because a mean taken flat would count the slices' registers too.
+``make flat-timing`` runs both sessions at SS and FF in both modes.
+
+============================ ============ ============ ========================
+Session, ``func``            Setup, SS    Hold, FF     Run
+============================ ============ ============ ========================
+Flat, both netlists          +16.22 ps    +3.40 ps     ``runs/flat_timing.txt``
+Top with the slice's views   +50.10 ps    +3.40 ps     ``runs/flat_timing.txt``
+============================ ============ ============ ========================
+
+On paths across a slice boundary the views read up to 20.6 ps more setup
+slack and up to 32.9 ps more hold slack at SS than flat timing does
+(``runs/flat_timing.txt``), so judge those paths on flat timing.
+
+``make handoff-timing`` repeats the comparison on the hand-off at SS, TT and
+FF. On the clean run the models read 12.2 to 24.4 ps more slack than flat
+timing on the tightest boundary path at each corner, and flat timing passed
+at every corner (``runs/handoff_timing.txt``).
+
+
+Pins
+----
+
+The signal pins of the top lie on the edges of the spine and at the mouths of
+its two channels (routed top, ``build/mir_top/6_final.def``). Coordinates are
+in um from the lower-left corner.
+
+====== ================================================ ===== ====== ====================
+Edge   Ports                                            Pins  Layers Position (um)
+====== ================================================ ===== ====== ====================
+South  ``evt_*`` (520), ``clk``, ``rst_n``              522   M5, M7 x 82.908 to 127.452
+North  ``mir_*``                                        260   M5, M7 x 91.788 to 118.928
+West   ``reg_*``                                        85    M4, M6 y 120.300 to 126.928
+East   ``test_mode``, ``scan_en``, ``scan_in``,         74    M4, M6 y 120.636 to 126.288
+       ``scan_out``
+====== ================================================ ===== ====== ====================
+
+The event lanes run from west to east as slices 0 and 1, then ``clk`` and
+``rst_n``, then slices 3 and 2. Note that the test pins are on the east edge,
+not beside the register port as in the plan's pin table.
+
+Place the buffer manager south of the engine, because the event inputs leave
+only 530 ps for the wiring outside it. The replication engine can sit farther
+away (590 ps).
+
+The slices stand with their lower-left corners at (0.000, 0.384) for
+``u_slice0``, (0.000, 129.216) for ``u_slice1``, (132.840, 0.384) for
+``u_slice2`` and (132.840, 129.216) for ``u_slice3``. The west pair is placed
+R0 and the east pair mirrored (MY).
+
+Each slice has 330 signal pins on M4 along its pin edge, which faces the spine
+(``mir_slice.lef``). In the slice's own coordinates they run from south to
+north as the enqueue events (y 3.084 to 15.372), the dequeue events (17.580 to
+29.868), ``clk``, ``rst_n``, ``slice_id``, ``test_mode`` and ``scan_en``
+(32.028 to 32.988), the trigger port (35.196 to 47.676), the snapshot port
+(49.884 to 56.028), the configuration port (58.188 to 73.164) and the scan
+chains (75.372 to 78.252). Its supply pins are 27 M6 straps per rail, 0.288
+um wide, between the bands.
+
+
+Port budgets
+------------
+
+Every port delay in the top's SDC counts from the mean clock arrival at the
+top's registers, and every minimum delay is 0. Inputs are driven by a
+``BUFx4_ASAP7_75t_L``, outputs carry 5 fF and the mirror outputs 10 fF.
+
+=================================================== ======== ====== ============
+Ports in ``func``                                   Outside  Share  Clock
+=================================================== ======== ====== ============
+``evt_*`` (inputs)                                  530 ps   45.1%  ``core_clk``
+``mir_*`` (``mir_ready`` in, the rest out)          590 ps   50.2%  ``core_clk``
+``reg_*`` in and out, but not the clock and reset   2,000 ps 40%    ``reg_clk``
+``scan_in``, ``scan_out`` 0 to 34                   352.8 ps 30%    ``core_clk``
+``scan_in[35]``, ``scan_out[35]``                   1,500 ps 30%    ``reg_clk``
+=================================================== ======== ====== ============
+
+``rst_n`` and ``reg_rst_n`` have a maximum delay of one period of their own
+clock (1176 ps and 5,000 ps) with hold cut. In ``shift`` both clocks have a 10
+ns period, every clocked port has 3,000 ps (30%) outside, and the resets have
+10 ns. The slice's SDC gives every slice port 823.2 ps (70%) outside, which is
+the spine's share.
+
+The budgets count from the arrivals below (``clock_arrival`` in
+``build/signoff/mir_top/report.json`` and ``mir_slice/report.json``). Balance
+your clock to the engine so that your registers next to it see ``clk`` at the
+top's mean, as you would for a register at the pin. The port registers of the
+top lie within 34.9 ps of that mean and those of the slice within 40.1 ps
+(``port_skew``).
+
+================================== ========= ========= =========
+Mean register arrival              SS        TT        FF
+================================== ========= ========= =========
+Top, ``core_clk``                  575.7 ps  417.2 ps  325.1 ps
+Top, ``reg_clk``                   160.5 ps  116.4 ps  90.9 ps
+Slice alone, from its clock pin    327.9 ps  243.1 ps  195.6 ps
+================================== ========= ========= =========
+
+The top's tree delays each slice's clock pin with BUFx4 cells, so that the
+slice's register mean meets the top's. The delay cells below are from the
+clock tree stage (``build/mir_top/logs/4_cts.log``), and the arrivals and
+balance from ``runs/clock_report.txt``, which takes late arrivals at register
+and macro pins and so puts the top's mean at 586.1 ps (SS) and 335.2 ps (FF).
+The plan allows 30 ps of balance.
+
+============== ====== ========= ============= ========= =============
+Slice pin      Delay  Pin, SS   Top less      Pin, FF   Top less
+               cells            slice, SS               slice, FF
+============== ====== ========= ============= ========= =============
+``u_slice0``   2      240.5 ps  +6.0 ps       142.8 ps  -10.4 ps
+``u_slice1``   2      230.8 ps  +15.7 ps      137.1 ps  -4.7 ps
+``u_slice2``   1      217.3 ps  +29.2 ps      128.8 ps  +3.6 ps
+``u_slice3``   3      229.6 ps  +16.9 ps      138.1 ps  -5.7 ps
+============== ====== ========= ============= ========= =============
+
+The flow's final report (``build/mir_top/logs/6_final.log``) reads every pin
+about 27 ps later at SS (244.6 to 267.8 ps). The cause has not been traced.
+
+
+M6 bands over the slices
+------------------------
+
+Each slice leaves the top 14 horizontal M6 bands, each 2.88 um (45 tracks)
+high on an 8.64 um pitch, at y = 8.64k to 8.64k + 2.88 um (k = 0 to 13) in the
+slice's coordinates. Add 0.384 um for the south slices and 129.216 um for the
+north ones. The bands hold 630 of the slice's 1,831 M6 tracks (34.4%), and
+the slice's abstract obstructs M6 between them.
+
+The bands carry the top's own east-west wires. In the clean run the top used
+52 of the 2,520 band tracks over the four slices (2.1%), with no top shape
+outside a band (``runs/m6_reservation.txt``). You cannot route over the engine
+on any layer, because its abstract obstructs M1 to M9.
+
+
+Bumps and supply straps
+-----------------------
+
+Your supply pins are the top's M9 straps. They run north over the full height,
+1.6 um wide, with VDD at x = 5 + 8k um (26 straps) and VSS at x = 1 + 8k um
+(27 straps). M8 straps of the same width and pitch run east-west below them.
+M7 straps (0.544 um on a 10.8 um pitch) over the whole die join M8 to the
+slices' M6 pins and to the spine's M5 and M6 straps.
+
+The IR runs take 20 bumps, each a 20 um pad on a 50 um grid centred on the
+die, 4 columns by 5 rows, with VDD and VSS alternating in a checkerboard (10
+per rail). Each bump feeds its rail's M9 straps under its pad at one point per
+um (``flow/mir_top/bumps.toml``, written by ``flow/mir_top/bumps.tcl``). The
+columns stand at x = 30.732 + 50k um and the rows at y = 23.120 + 50k um, and
+the south-west bump is VDD. The bumps are fixed 0.7 V sources there, so your
+drop above them is not in the figures below.
+
+
+Power and IR drop
+-----------------
+
+Standard-cell power at TT from the gate-level bench runs, in mW
+(``runs/power_ratios.txt``). Fill, decap and tap cells are not counted, nor
+are glitches, because the simulation has no delays.
+
+======== ======= ======== ======== ======== ======== ======= ======= =====
+Run      Top     Slice 0  Slice 1  Slice 2  Slice 3  Cells   Ratio   Limit
+======== ======= ======== ======== ======== ======== ======= ======= =====
+full     3.599   9.539    9.611    9.558    9.555    41.861  100.0%
+partial  3.314   9.555    1.338    1.373    1.375    16.956  40.5%   40%
+idle     1.643   0.410    0.410    0.410    0.410    3.283   7.8%    15%
+======== ======= ======== ======== ======== ======== ======= ======= =====
+
+The macros add an estimated 40.726 mW in ``full``, 13.277 mW in ``partial``
+and 1.418 mW in ``idle``.
+
+Static drop at 1.25 times full-load power, TT, 0.7 V (``runs/ir_maps.txt``,
+maps ``runs/ir_*.png``):
+
+====== ========== ========== ========= ==========
+Rail   Slice      Top        Sum       Limit
+====== ========== ========== ========= ==========
+VDD    0.395%     1.432%     1.827%    3%
+VSS    0.389%     0.805%     1.194%    3%
+====== ========== ========== ========= ==========
+
+The worst top drop on VDD (10.0 mV) is at ``u_slice1_clock_delay_1`` (80.11,
+160.38). The run loads each slice copy with about 14.9 mW (11.9 mW of cells,
+3.0 mW of banks) and the top with 71.8 mW, slices included. At 1.0 times full
+load, sign-off's ``ir`` check gives 1.162% (8.136 mV) for the top and 0.316%
+(2.210 mV) for the slice (``report.json`` of each level).
+
+
+Resets and clock gating
+-----------------------
+
+Both resets are asynchronous and active low. Each passes a two-flop
+synchronizer on its own clock, and every reset inside the engine is
+synchronous, because the kit has no scan flop with an asynchronous reset.
+
+============== =============================================== =======================
+Reset          Clears                                          Leaves running
+============== =============================================== =======================
+``rst_n``      Depths, record valid bits, thresholds and       Register handshake
+               selects, trigger queues, FIFO, ring, sequence
+               number, timebase
+``reg_rst_n``  ``reg_clk`` side of the register handshake      Traffic, triggers,
+                                                               copies
+============== =============================================== =======================
+
+A core reset leaves the bank contents, and a raised ``reg_ack`` stays until
+``reg_req`` falls. A request made during it is performed after it. While
+``reg_rst_n`` is low, ``reg_ack`` is low and an access in flight is abandoned.
+During a reset you must do the following:
+
+#. Keep ``clk`` and ``reg_clk`` running, because every reset is synchronous.
+#. Hold ``test_mode`` and ``scan_en`` low.
+#. Hold ``rst_n`` low for at least four rising edges of ``clk``. A shorter
+   pulse still resets the engine, but event time 0 then comes later.
+#. Release ``reg_rst_n`` with ``reg_req`` low, and wait at least three
+   ``reg_clk`` cycles before the first access.
+
+The fifth rising edge of ``clk`` after ``rst_n`` rises has event time 0, and
+events sampled earlier are ignored. A threshold stays disabled until you load
+its on level.
+
+No gated clock leaves the engine. Every gate is an ``ICGx1_ASAP7_75t_L`` or
+``ICGx4_ASAP7_75t_L`` cell inside a level, and the ports reach the gates as
+follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 40 22
+   :widths: 28 48 24
 
-   * - View
-     - Levels
-     - Contents
-     - Status
-   * - GDS
-     - top, slice
-     - The top's GDS holds the slices' layout
-     - Planned
-   * - LEF abstract
-     - top, slice
-     - Outline, pins, supply pins and obstructions
-     - Planned
-   * - Liberty
-     - top, slice
-     - One file per corner, SS (0.63 V, 100 C), TT and FF
-     - Planned
-   * - Netlist
-     - top, slice
-     - Final Verilog netlist after scan, tree and repair
-     - Planned
-   * - SPEF
-     - top, slice
-     - Extracted parasitics per corner
-     - Planned
-   * - SDC
-     - top, slice
-     - One file per mode, ``func`` and ``shift``, under ``constraints/``
-     - Being written
-   * - Power reports
-     - top with slices
-     - Standard-cell and macro power of the ``full``, ``partial`` and
-       ``idle`` runs at TT
-     - Planned
-   * - IR maps
-     - top, slice
-     - Static drop of VDD and VSS at 1.25 times full-load power
-     - Planned
+   * - Gated clock
+     - Opened by
+     - Test enable
+   * - Slice root and branches
+     - The slice's ``evt_enq_valid`` and ``evt_deq_valid`` (registered), the
+       snapshot stream, a register access to the slice, its BIST, reset
+     - ``test_mode`` or ``scan_en``
+   * - Top units and the ring banks
+     - A copy in progress, an arriving trigger, a register access, BIST.
+       Reset opens ``capture``, ``emit``, ``cfg_hub``, ``trig_fifo`` and BIST.
+     - ``scan_en``
+   * - ``reg_port`` (``reg_clk``)
+     - A request being loaded, or read data returning
+     - ``scan_en``
 
-Until both levels sign off, with memory BIST passing on the final netlist, the
-views come from the best routed database and the README says that the design
-is not signed off.
-
-
-Outline, pins and layers
-------------------------
-
-The engine's outline is planned at about 214.4 x 250.1 um. Its pins sit on
-three edges, all under the central spine except the register and test pins.
-
-======== ================================================= ====== =============
-Edge     Ports                                             Pins   Layers
-======== ================================================= ====== =============
-South    ``evt_*``, ``clk``, ``rst_n``                     522    M5 and M7
-North    ``mir_*``                                         260    M5 and M7
-West     ``reg_*``, ``test_mode``, ``scan_en``, scan       159    M4 and M6
-East     none                                              0
-======== ================================================= ====== =============
-
-The south and north pins lie within the 55 um of the spine, grouped by slice on
-the south edge with the west slices' events to the west. The west pins lie at
-the mouth of the 12 um channel between slices 0 and 1. The buffer manager
-should sit south of the engine, because the event inputs leave only 530 ps for
-the wiring outside it. The replication engine may sit farther away, because
-the stream has 590 ps outside the engine.
-
-The engine routes signals on M1 to M7 and uses M8 and M9 for its supply mesh.
-Do not route your signals over it. Its LEF obstructs M1 to M9 apart from its
-pins.
-
-
-Slice placement
----------------
-
-You do not place the slices yourself, but you need their places to read the
-flat views and the scan map. The pin edge of every slice faces the spine.
-
-============= ============== =============== ==============================
-Instance      Lower left     Orientation     Position
-============= ============== =============== ==============================
-``u_slice0``  1.08, 1.08     R0              West pair, south
-``u_slice1``  1.08, 131.07   R0              West pair, north
-``u_slice2``  134.70, 1.08   MY              East pair, south
-``u_slice3``  134.70, 131.07 MY              East pair, north
-============= ============== =============== ==============================
-
-Coordinates are in um from the engine's lower-left corner, for a slice of
-78.624 x 117.990 um. The two ring banks (``u_ring0``, ``u_ring1``) stand at the
-north end of the spine, the west one mirrored, and the trigger FIFO
-(``u_trig_fifo``) on the spine's centre line.
-
-
-Power
------
-
-Each slice's supply pins are its M6 straps, which run between the M6 bands
-that the slice leaves to the engine's wiring. The engine joins them with M7
-straps that run north over the whole engine, and M7 joins M8 and M9 above. Its
-supply pins for you are the M9 straps.
-
-Land bumps on a 50 um grid over the whole engine, with VDD and VSS alternating
-in a checkerboard and each bump a 20 um pad. Over the planned outline that is
-4 columns by 5 rows, with 10 bumps per rail. The static drop budget at full
-load is 1.8% of the supply from the bumps to the slice pins and the spine's
-cells, and 0.6% inside a slice, which is 3% in all at 1.25 times full-load
-power. Macros are counted at 1.2 mW for each ``fakeregfile`` and 2.5 mW for
-each ``fakeram``, 15.8 mW in all. Your own drop above the bumps is not in
-these figures.
-
-
-Clocks and latency
-------------------
-
-``clk`` is the 850 MHz core clock (1176 ps) and ``reg_clk`` the 200 MHz
-register clock, asynchronous to it. In shift both run at 100 MHz. The port
-budgets count from the mean clock arrival at the engine's registers, so the
-engine's Liberty view gives you the insertion delay from ``clk`` to those
-registers. Balance your clock to the engine by that delay, as you would for a
-register at the pin.
-
-Inside the engine, the top's tree reads each slice's insertion delay from the
-slice's Liberty view and reaches the slice's clock pin that much earlier than
-its own registers. The mean arrival at each slice's registers is then within
-30 ps of the mean arrival at the top's registers, at SS and at FF, and the
-project's flat timing check times both levels together. The insertion delay of
-a slice is budgeted at 250 ps at SS.
-
-
-Resets
-------
-
-``rst_n`` and ``reg_rst_n`` are asynchronous, active low and independent. Every
-flop in the engine has a synchronous reset, so keep both clocks running while
-a reset is low.
-
-#. Start ``clk`` and ``reg_clk``, with ``test_mode`` and ``scan_en`` low.
-#. Hold ``rst_n`` low for at least two ``clk`` edges and ``reg_rst_n`` low for
-   at least two ``reg_clk`` edges. The engine stretches the core reset to at
-   least four cycles inside.
-#. Release the resets in either order, with ``reg_req`` low.
-#. Send events from the fifth ``clk`` edge after ``rst_n`` rises. That edge
-   has event time 0, and events sampled earlier are ignored.
-#. Load the threshold profiles and profile selects through the register port.
-   Until an on level is loaded it stays at all ones, which disables that
-   trigger.
-
-A core reset alone stops the events and the stream and clears the engine's
-state, but it leaves a raised ``reg_ack`` until ``reg_req`` falls, and a
-register request made during it waits until it ends. A register reset alone
-clears only the register side of the handshake, and traffic goes on. The
-Okapi-MIR interface (section Resets) gives the full rules.
-
-Run memory BIST only while the engine has no events, through BIST_CONTROL and
-BIST_STATUS at the top and in each slice.
-
-
-Register map
-------------
-
-The register port is a four-phase request and acknowledge handshake on
-``reg_clk`` with 16-bit word addresses. The top registers and the four slices'
-registers, their addresses, fields and reset values are in the Okapi-MIR
-interface (section Register port). A read of an unused address returns 0, and
-every access is acknowledged.
+The timebase, the reset registers, the synchronizers and the slices' port
+registers run on the free clock. The top forces an event lane's fields to zero
+while its valid bit is low, so the fields of an idle lane may toggle. Capture
+with ``scan_en`` low in test mode is not a timed mode.
 
 
 Scan chains
 -----------
 
-The engine has 36 chains, each on one clock, shifted at 100 MHz with
-``test_mode`` and ``scan_en`` high. Lengths are the plan's estimates until the
-scan netlists exist.
+The engine has 36 chains, each on one clock. For shift, hold ``test_mode`` and
+``scan_en`` high and run both clocks at 10 ns. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. The scan flops (``SDFHx1``) have only an
+inverted output, so a chain of odd length returns its pattern inverted.
 
-============ =============== ============= ================
-Chains       Level           Clock         Flops per chain
-============ =============== ============= ================
-0 to 7       ``u_slice0``    ``clk``       about 810
-8 to 15      ``u_slice1``    ``clk``       about 810
-16 to 23     ``u_slice2``    ``clk``       about 810
-24 to 31     ``u_slice3``    ``clk``       about 810
-32 to 34     top             ``clk``       about 1,320
-35           top             ``reg_clk``   about 40
-============ =============== ============= ================
+====================== ======= =========== ====== ==========
+Chains                 Level   Clock       Flops  Output
+====================== ======= =========== ====== ==========
+8s, 8s+2, 8s+4, 8s+6   slice s ``clk``     652    true
+8s+1, 8s+3, 8s+5, 8s+7 slice s ``clk``     653    inverted
+32                     top     ``clk``     1,283  inverted
+33, 34                 top     ``clk``     1,284  true
+35                     top     ``reg_clk`` 91     inverted
+====================== ======= =========== ====== ==========
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops have only
-an inverted output, so each chain inverts once per flop, and the parity of its
-length decides whether a pattern comes out inverted. No chain ends on the
-first stage of a synchronizer. The exact length and parity of every chain will
-be listed with the netlists.
+The lengths and parities are from the scan shift run on the routed netlists
+(``build/checks/scan_shift/mir_top/chains.txt``). It shifted 128 bits through
+every chain in 1,414 cycles of one 10 ns clock on ``clk`` and ``reg_clk``,
+with ``test_mode`` and ``scan_en`` at 1, both resets low and every other input
+at 0, and ended with ``SCAN SHIFT PASS: 36 chains``. Shift timing comes from
+sign-off's ``shift`` mode, with worst hold +3.4 ps (top) and +7.7 ps (slice)
+at FF. No capture patterns were run.
 
 
-Estimates in the views
-----------------------
+Memory BIST
+-----------
 
-The kit's views of the three macro types are typical only. Timing through
-them is derated by 10% at every corner, and every timing, power or IR figure
-that rests on them is an estimate, as are the macro powers given above. The
-Liberty, SPEF and power figures of the hand-off are marked where this applies.
+Each slice and the top have a March C- controller, started and read through
+the register port (Okapi-MIR interface, section Memory BIST).
+
+======================= ================== ===================================
+Action                  Address            Bits
+======================= ================== ===================================
+Start the top's BIST    0x0008             Write 1 to bit 0
+Read the top's result   0x0009             0 running, 1 done, 2 FIFO failed,
+                                           3 ring 0 failed, 4 ring 1 failed
+Start slice s's BIST    0x4006 + 0x1000 s  Write 1 to bit 0
+Read slice s's result   0x4000 + 0x1000 s  1 running, 2 done, 3 enqueue bank
+                                           failed, 4 dequeue bank failed
+======================= ================== ===================================
+
+Start a slice's BIST only while the slice has no events, because the slice
+drops every event that arrives during the run, and afterwards its records read
+as zero. Start the top's BIST only while the FIFO and the ring are empty
+(STATUS at 0x0001, bits 0 and 2). No trigger is granted while it runs, and a
+start during a run is ignored. Poll the done bit, because the run time was
+not measured.
+
+``make bist-netlist`` runs the BIST of every macro on the routed netlists of
+the whole engine (the top and four copies of the slice, without delays). On
+the clean run all four slices and the top reported BIST passed, and a copy of
+the FIFO model with one read data bit held at 1 made the top's BIST report the
+FIFO failure (``runs/bist_netlist.txt``). March C- writes each word with all
+its bits equal, so it does not detect a fault between bits of one word.
+
+
+Open items
+----------
+
+The design is not signed off. ``make signoff`` ends with SIGNOFF FAIL at both
+levels, and every row of ``signoff/pending`` is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - Item
+     - What is open
+     - Figure and run
+   * - Partial-load power
+     - The snapshot stream keeps each idle slice's root clock open 33 cycles
+       in 40, and that clock reaches 193 leaf gates. The power check also
+       fails on 1,349 drivers without parasitics, 1,132 of them clock-tree
+       dummy loads that drive no net.
+     - 40.5% of full against 40%, 0.21 mW short (``runs/power_ratios.txt``)
+   * - Slice insertion delay
+     - About ten stages of 30 to 40 ps from the clock pin to a flop, two of
+       them in the small tree under each leaf gate
+     - 301 to 380 ps at SS against 250 ps (``runs/clock_report.txt``)
+   * - Slice utilization
+     - The 817 tree buffers take 2.3 points of the core, mostly under the
+       193 leaf gates
+     - 55.93% against 50% to 54% (``make utilization``)
+   * - Slice slew
+     - Long routed wires behind strong buffers, which placement-stage repair
+       did not see. They need a repeater ECO on the routed slice.
+     - 37 to 63 pins over 320 ps, worst 352 ps at FF (slice sign-off,
+       ``electrical``)
+   * - Slice clock slew
+     - One leaf net (``clknet_leaf_9_enq_clk``), a BUFx8 driving 13 flops of
+       the valid bits
+     - 76.4 ps at TT against 60 ps on 8 of 5,220 clock pins (slice sign-off,
+       ``clocks``)
+   * - Top ``levels``
+     - Fails only because the slice's report says FAIL
+     - Every other top check passes (top sign-off)
+
+Until these close, the views come from the routed databases of the clean run
+and carry the slice's slew misses.
