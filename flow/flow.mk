@@ -19,7 +19,7 @@ SLICE_VIEW_CORNERS := SS TT FF
 SLICE_GDS_ALLOW_EMPTY := fakeregfile_.*
 
 .PHONY: slice-floorplan slice-global-place slice-place slice-cts slice-reports slice-congestion slice-image slice-ci slice-early \
-	slice-route slice-final slice-views slice-eco slice-final-reports slice-route-image check-floorplan check-floorplan-bad flow-inputs
+	slice-route slice-final slice-views slice-eco slice-eco-wires slice-final-reports slice-route-image check-floorplan check-floorplan-bad flow-inputs
 
 # A stage reruns when the checksum of its inputs changes, never on dates alone
 define checksum
@@ -173,6 +173,10 @@ slice-final-reports: $(SLICE)/reports/6_final_func.rpt $(SLICE)/reports/6_final_
 slice-final: $(SLICE)/6_final.odb $(SLICE)/6_final.gds slice-final-reports
 slice-views: $(SLICE_VIEWS)/mir_slice.lef
 slice-eco: $(SLICE)/5_4_eco.odb
+
+# Nets whose wiring the ECO changed, against the routed database it started from
+slice-eco-wires: $(SLICE)/5_4_eco.odb
+	$(PYTHON_EXE) flow/eco_wires.py $(SLICE)/5_3_fill.odb $<
 
 # Picture of the placed slice, committed with its run record
 slice-image: $(SLICE)/3_place.odb

@@ -92,8 +92,12 @@ set misses $eco_misses
 
 if {[llength $misses] > 0} {
     remove_fillers
+    set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
     global_route -start_incremental
 
@@ -126,10 +130,10 @@ if {[llength $misses] > 0} {
         puts [format "ECO: %s, %d buffers, hold slack %.1f ps" $pin_name [expr {$added}] [get_property $pin slack_min]]
     }
 
-    # Legalize the new buffers alone, and reroute the nets whose pins changed
+    # Legalize the new buffers alone, and take the wires off the nets whose pins changed
     detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
     foreach net_name [lsort -unique $touched] {
         set net [$block findNet $net_name]
@@ -142,16 +146,133 @@ if {[llength $misses] > 0} {
     check_placement -verbose
     global_connect
 
-    # This router version reroutes every net from the new guides, not only the touched ones, so the
-    # ECO's detailed route takes about as long as the first
+    # List a wire's shapes. The path iterator skips the patches, so each is placed from the point
+    # before it in the wire's codes (4 and 5 set x and y, 14 starts a patch).
+    proc wire_shapes {wire} {
+        set shapes {}
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    lappend shapes "[$via getName] [$shape getViaXY]"
+                } else {
+                    lappend shapes "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+                }
+            }
+        }
+        set x 0
+        set y 0
+        for {set index 0} {$index < [$wire length]} {incr index} {
+            switch [expr {[$wire getOpcode $index] & 31}] {
+                4 { set x [$wire getData $index] }
+                5 { set y [$wire getData $index] }
+                14 { lappend shapes "patch $x $y [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]" }
+            }
+        }
+        return [lsort $shapes]
+    }
+
+    # Note each net's shapes, to count the nets that the router changes
+    proc net_shapes {block} {
+        set shapes [dict create]
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} { continue }
+            set wire [$net getWire]
+            dict set shapes [$net getName] [expr {$wire eq "NULL" ? {} : [wire_shapes $wire]}]
+        }
+        return $shapes
+    }
+    set shapes_before [net_shapes $block]
+
+    # Route step by step, because each of the first three passes of the router's own schedule visits
+    # every tile of the die however few nets lack wires. Only the first pass here covers the die: it
+    # routes the nets without wires and keeps the wires of every other net. The rest are the repair
+    # passes of rows 3 to 16 of the router's schedule, which visit only the tiles with a violation. Each
+    # row gives the offset, and the costs of routed and of fixed shapes in units of the route shape
+    # cost (8), at a marker cost of 32.
+    set repair_passes {0 1 2  -1 1 2  -2 1 2  -3 1 2  -4 1 2  -5 1 2  -6 1 2
+        0 2 3  -1 2 3  -2 2 3  -3 2 3  -4 2 3  -5 2 4  -6 2 4}
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set drc_report $build_dir/reports/5_2_eco_drc.rpt
-    utl::teeStringBegin
-    detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
-    set route_log [utl::teeStringEnd]
-    set counts [regexp -all -inline -line {Number of violations = ([0-9]+)} $route_log]
-    set violations [expr {[llength $counts] > 0 ? [lindex $counts end] : 0}]
-    if {$violations > 0} {
+    set route_start [clock seconds]
+
+    # Take the tree's non-default rules off the routed clock nets for this route, and put them back after
+    # it. Read back from the database, those nets break their own rule's spacing at about 200 places on
+    # M1 and M2, although the first route left no violation and sign-off's check passed, and the router
+    # reroutes most clock trunks to clear them.
+    set rules {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+            set copy [odb::dbWire_create $block 0]
+            $copy append [$net getWire] 0
+            lappend rules $net $rule $copy
+            $net setNonDefaultRule NULL
+        }
+    }
+    puts "ECO: non-default rules taken off [expr {[llength $rules] / 3}] routed nets for the route"
+
+    # The router can stop on a pin without access point (DRT-1231) of a net that the ECO did not
+    # touch. That net then loses its wires too, and the route runs again.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+            drt::step_dr 7 0 3 8 0 8 0.95 3 1
+            set passes 1
+            foreach {offset shape fixed} $repair_passes {
+                if {[drt::detailed_route_num_drvs] == 0} { break }
+                drt::step_dr 7 $offset 8 [expr {8 * $shape}] 32 [expr {8 * $fixed}] 0.95 0 0
+                incr passes
+            }
+            drt::step_end
+        } message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} { break }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {[llength $pins] == 0 || $attempt == 3} {
+            utl::error FLW 95 "detailed_route stopped: $message"
+        }
+        foreach {match pin_name} $pins {
+            set iterm [$block findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                utl::error FLW 96 "detailed_route found no access point at $pin_name, which is no connected instance pin"
+            }
+            set net [$iterm getNet]
+            puts "ECO: no access point at $pin_name, so [$net getName] is routed again as well"
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    set route_seconds [expr {[clock seconds] - $route_start}]
+
+    # Put the rules back. The router writes these nets out again without their rule even where it left
+    # their shapes alone, so each gets its wire from before the route back where the shapes are unchanged.
+    foreach {net rule copy} $rules {
+        $net setNonDefaultRule $rule
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $copy]} {
+            $copy attach $net
+        } else {
+            odb::dbWire_destroy $copy
+            puts "ECO: [$net getName] rerouted without its non-default rule"
+        }
+    }
+
+    # Count the nets whose wires changed, and stop on any violation left
+    set violations [drt::detailed_route_num_drvs]
+    set changed {}
+    dict for {name shapes} [net_shapes $block] {
+        if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $shapes} { lappend changed $name }
+    }
+    puts "ECO: detailed route changed the shapes of [llength $changed] of [dict size $shapes_before] nets\
+        in $passes passes and $route_seconds s: [join $changed]"
+    if {$violations != 0} {
         write_stage $build_dir/5_2_eco_failed.odb
         utl::error FLW 92 "$violations routing violations left after the ECO, see $drc_report"
     }
