@@ -43,10 +43,6 @@ Bus widths are written as ``name[N]`` for an N-bit bus ``name[N-1:0]``.
 Slice s (0 to 3) owns bits ``64s+63`` to ``64s`` of each event bus and bit s
 of each valid bus, and holds the global queues ``64s`` to ``64s+63``.
 
-Chains 0 to 31 belong to the slices (chains 8s to 8s+7 to slice s), chains 32
-to 34 to the top's core clock and chain 35 to the top's register clock.
-Functional operation holds ``test_mode`` and ``scan_en`` at 0.
-
 Events
 ------
 
@@ -75,11 +71,7 @@ Every rising edge of ``clk`` has an event time. After ``rst_n`` rises, the
 k-th rising edge of ``clk`` has event time ``k - 5``. An event is sampled by
 the rising edge that ends the cycle in which it is on the pins, and takes
 that edge's event time. Events sampled at event times below 0 are ignored.
-Hold ``rst_n`` low for at least four rising edges. A shorter pulse of two or
-three edges still resets the engine, because the synchronized reset is
-stretched to four cycles, but event time 0 then comes later by the
-difference. The timebase, and so every capture timestamp, uses the same
-scale.
+The timebase, and so every capture timestamp, uses the same scale.
 
 Queue state
 -----------
@@ -201,9 +193,6 @@ When the ring holds 16 copies not yet sent, triggers wait in the FIFO. When
 the FIFO is full, the arbiter grants nothing, the slices' triggers wait, and a
 slice whose trigger queue is full drops new triggers as above.
 
-A core reset can withdraw a beat. The receiver must drop an unfinished copy
-when it takes a beat with ``mir_first``.
-
 Register port
 -------------
 
@@ -293,16 +282,6 @@ and in the second case the capturing event too, and no later one. A register acc
 a record read, so under full load on that side a record of a queue with no
 events stays pending. A new write to RECORD_SELECT replaces a pending read.
 
-Memory BIST
-~~~~~~~~~~~
-
-BIST runs March C- on every word of each macro of its level and reports
-through the BIST status bits. Start the slice's BIST only while the slice has
-no events, and the top's only while the FIFO and the ring are empty. A slice
-takes no events while its BIST runs, and when it ends every record reads as
-zero. The top grants no trigger while its BIST runs. A start while BIST runs
-is ignored.
-
 Ordering
 --------
 
@@ -326,43 +305,12 @@ Snapshot and depth updates         As under Mirror copies: exact at the
 DEPTH read and depth updates       The order is free for events sampled
                                    between the ``reg_req`` and ``reg_ack``
                                    rises.
-Register access and core reset     A request made during a core reset waits
-                                   until the reset ends and is then
-                                   performed. An access that a core reset
-                                   interrupts before its ``reg_ack`` is
-                                   performed again after the reset, on the
-                                   reset registers. A core reset never cuts a
-                                   handshake: a raised ``reg_ack`` stays until
-                                   ``reg_req`` falls.
-Register access and register reset While ``reg_rst_n`` is low, ``reg_ack`` is
-                                   low. An access in flight is abandoned and
-                                   a write in it is performed at most once,
-                                   so software reads the register back to
-                                   know. After the reset, the requester
-                                   starts with ``reg_req`` low, and the first
-                                   access waits at least three ``reg_clk``
-                                   cycles for the core side to settle.
 Two triggers in one slice cycle    Depth trigger first.
 Triggers of several slices         Round robin, in slice order from the one
                                    after the last granted.
 ================================== ===========================================
 
-Resets
-------
-
-``rst_n`` and ``reg_rst_n`` are asynchronous, active low and independent.
-
-A core reset clears the depths, the records (by their valid bits), the
-thresholds and selects (to their reset values), the trigger queues, the FIFO,
-the ring, the sequence number and the timebase. While the core domain is in
-reset, no event is taken, ``mir_valid`` is low and no register request is
-acknowledged. The first events taken after it are those at event time 0. The
-buffer manager is not reset, so a queue may hold bytes that the engine never
-saw. Its depth then saturates at zero on dequeues and is exact again once the
-queue has drained.
-
-A register reset clears only the register clock side of the handshake.
-Traffic, triggers and copies go on.
+A register access that meets a core or register reset is given under Resets.
 
 Slice ports
 -----------
@@ -419,6 +367,78 @@ Configuration: ``cfg_req`` is high for one cycle with ``cfg_write``,
 cycles later, with ``cfg_rdata`` for a read and 0 for a write. The top sends
 one request at a time.
 
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous, active low and independent.
+
+Core reset
+~~~~~~~~~~
+
+Hold ``rst_n`` low for at least four rising edges. A shorter pulse of two or
+three edges still resets the engine, because the synchronized reset is
+stretched to four cycles, but event time 0 then comes later by the
+difference.
+
+A core reset clears the depths, the records (by their valid bits), the
+thresholds and selects (to their reset values), the trigger queues, the FIFO,
+the ring, the sequence number and the timebase. While the core domain is in
+reset, no event is taken, ``mir_valid`` is low and no register request is
+acknowledged. The first events taken after it are those at event time 0. The
+buffer manager is not reset, so a queue may hold bytes that the engine never
+saw. Its depth then saturates at zero on dequeues and is exact again once the
+queue has drained.
+
+A core reset can withdraw a beat. The receiver must drop an unfinished copy
+when it takes a beat with ``mir_first``.
+
 Reset: the slice leaves reset for the cycle after the edge that samples its
 ``rst_n`` high. ``rst_n`` reaches the slice one edge after the top's own
 synchronized reset, so the first event taken is that at event time 0.
+
+Register reset
+~~~~~~~~~~~~~~
+
+A register reset clears only the register clock side of the handshake.
+Traffic, triggers and copies go on.
+
+Register access across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================== ===========================================
+Requests                           Outcome
+================================== ===========================================
+Register access and core reset     A request made during a core reset waits
+                                   until the reset ends and is then
+                                   performed. An access that a core reset
+                                   interrupts before its ``reg_ack`` is
+                                   performed again after the reset, on the
+                                   reset registers. A core reset never cuts a
+                                   handshake: a raised ``reg_ack`` stays until
+                                   ``reg_req`` falls.
+Register access and register reset While ``reg_rst_n`` is low, ``reg_ack`` is
+                                   low. An access in flight is abandoned and
+                                   a write in it is performed at most once,
+                                   so software reads the register back to
+                                   know. After the reset, the requester
+                                   starts with ``reg_req`` low, and the first
+                                   access waits at least three ``reg_clk``
+                                   cycles for the core side to settle.
+================================== ===========================================
+
+Memory BIST
+-----------
+
+BIST runs March C- on every word of each macro of its level and reports
+through the BIST status bits. Start the slice's BIST only while the slice has
+no events, and the top's only while the FIFO and the ring are empty. A slice
+takes no events while its BIST runs, and when it ends every record reads as
+zero. The top grants no trigger while its BIST runs. A start while BIST runs
+is ignored.
+
+Scan chains
+-----------
+
+Chains 0 to 31 belong to the slices (chains 8s to 8s+7 to slice s), chains 32
+to 34 to the top's core clock and chain 35 to the top's register clock.
+Functional operation holds ``test_mode`` and ``scan_en`` at 0.
