@@ -5,8 +5,8 @@ Okapi-MIR watches the enqueue and dequeue events of the buffer manager for
 the 256 queues of one pipe, raises a trigger when a queue crosses a
 threshold, and sends the replication engine an annotated copy of every queue
 depth for each trigger. This page gives what you see at the ports and the
-registers, with enough detail to build a testbench from it. The pipeline and
-the floorplan are described in the plan.
+registers, in enough detail for you to build a testbench from it. The pipeline
+and the floorplan are described in the Okapi-MIR plan.
 
 Top-level ports
 ---------------
@@ -106,22 +106,22 @@ latency off    20     0         Latency re-arm level, in ns
 Each queue has a depth state and a latency state, each armed or fired. Both
 are armed after reset.
 
-* Depth, on each enqueue: if the state is fired and the depth before the
+* On each enqueue, if the depth state is fired and the depth before the
   update is at or below depth off, the state becomes armed. Then, if the state
   is armed, depth on is not all ones, and the depth after the update is at or
   above depth on, a depth trigger is raised and the state becomes fired.
-* Latency, on each dequeue: if the state is fired and the event's latency is
+* On each dequeue, if the latency state is fired and the event's latency is
   at or below latency off, the state becomes armed. Then, if the state is
   armed, latency on is not all ones, and the latency is at or above latency
   on, a latency trigger is raised and the state becomes fired.
 
 A trigger advances the queue's trigger count of its kind (16 bits, modulo).
 An on level of all ones disables that trigger and leaves the state as it is,
-so a profile that software loads after traffic has started still sees the
-first crossing. A profile select at or above ``NUM_PROFILES`` acts as a
-profile with the reset levels, so it raises no trigger. "Depth before" and "depth after" are the values
-before and after the queue's update at that event time, so a dequeue at the
-same event time is already included in "depth after".
+so a profile that you load after traffic has started still sees the first
+crossing. A profile select at or above ``NUM_PROFILES`` acts as a profile with
+the reset levels, so it raises no trigger. "Depth before" and "depth after"
+are the values before and after the queue's update at that event time, so a
+dequeue at the same event time is already included in "depth after".
 
 Trigger queue
 ~~~~~~~~~~~~~
@@ -196,21 +196,21 @@ slice whose trigger queue is full drops new triggers as above.
 Register port
 -------------
 
-The register port is a four-phase handshake on ``reg_clk``. The requester
-raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds
-them until ``reg_ack`` rises. The engine performs the access, then raises
-``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The
-requester then lowers ``reg_req``, and the engine lowers ``reg_ack``. The
-next request may start once ``reg_ack`` is low. A write is performed exactly
-once. Addresses are word addresses. The crossing assumes that ``reg_clk`` runs
-below 283 MHz, so that three core cycles fit in one ``reg_clk`` period.
+The register port is a four-phase handshake on ``reg_clk``. You raise
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold them
+until ``reg_ack`` rises. The engine performs the access and then raises
+``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. You
+then lower ``reg_req``, and the engine lowers ``reg_ack``. You can start the
+next request once ``reg_ack`` is low. A write is performed exactly once.
+Addresses are word addresses. Keep ``reg_clk`` below 283 MHz, because the
+crossing assumes that three core cycles fit in one ``reg_clk`` period.
 
 ============== ==============================================================
 Address        Space
 ============== ==============================================================
 0x0000-0x0FFF  Top registers
 0x4000-0x7FFF  Slice s registers at ``0x4000 + 0x1000 s + offset``
-other          Reads return 0, writes are ignored; both are acknowledged
+other          Reads return 0 and writes are ignored. Both are acknowledged.
 ============== ==============================================================
 
 Top registers
@@ -223,7 +223,7 @@ Offset  Name          Type Function
 0x001   STATUS        RO   0 FIFO empty, 1 FIFO full, 2 ring empty, 3 ring
                            full, 15:8 FIFO entries, 20:16 ring copies held
 0x002   SEQUENCE      RO   15:0 copies sent since reset
-0x003   TIME_LO       RO   Timebase bits 31:0; the read also latches 47:32
+0x003   TIME_LO       RO   Timebase bits 31:0. The read also latches 47:32
 0x004   TIME_HI       RO   15:0 timebase bits 47:32 latched by TIME_LO
 0x008   BIST_CONTROL  WO   Writing 1 to bit 0 starts the top's memory BIST
 0x009   BIST_STATUS   RO   0 running, 1 done, 2 FIFO failed, 3 ring 0
@@ -243,8 +243,8 @@ Offset         Name            Type Function
                                     4 dequeue bank failed, 9:8 slice number
 0x001          DROP_COUNT      RO   15:0 triggers dropped, modulo
 0x002          SATURATION      RO   15:0 depth saturations at zero, modulo
-0x003          RECORD_SELECT   RW   5:0 queue, 8 side (0 enqueue, 1 dequeue);
-                                    a write posts a record read
+0x003          RECORD_SELECT   RW   5:0 queue, 8 side (0 enqueue, 1 dequeue).
+                                    A write posts a record read.
 0x004          RECORD_LO       RO   Captured record bits 31:0
 0x005          RECORD_HI       RO   Captured record bits 63:32
 0x006          BIST_CONTROL    WO   Writing 1 to bit 0 starts the slice's
@@ -272,15 +272,16 @@ dequeue          23:0 dequeued count, 43:24 last latency, 44 latency state
                  (1 fired), 60:45 latency trigger count, 63:61 zero
 ================ ============================================================
 
-A record read is posted by writing RECORD_SELECT. STATUS bit 0 is set by the
+You post a record read by writing RECORD_SELECT. STATUS bit 0 is set by the
 write and cleared when the record is captured into RECORD_LO and RECORD_HI.
 The record is captured at the first event time after the write with no event
 on that side, or with the record write of the first event of that queue on
 that side sampled after the write, whichever comes first. The captured record
 includes every event of that queue on that side sampled before the capture,
-and in the second case the capturing event too, and no later one. A register access never waits for
-a record read, so under full load on that side a record of a queue with no
-events stays pending. A new write to RECORD_SELECT replaces a pending read.
+and in the second case the capturing event too, and no later one. A register
+access never waits for a record read, so under full load on that side a
+record of a queue with no events stays pending. A new write to RECORD_SELECT
+replaces a pending read.
 
 Ordering
 --------
@@ -300,8 +301,8 @@ Profile or select write and events An event sampled before the ``reg_req``
                                    sampled after its ``reg_ack`` rise the new
                                    one. In between, the order is free.
 Record read and record writes      As under Records.
-Snapshot and depth updates         As under Mirror copies: exact at the
-                                   capture timestamp.
+Snapshot and depth updates         Exact at the capture timestamp, as
+                                   under Mirror copies.
 DEPTH read and depth updates       The order is free for events sampled
                                    between the ``reg_req`` and ``reg_ack``
                                    rises.
@@ -348,13 +349,18 @@ Port                     Dir   Function
 The event ports behave as at the top. The slice's event time is that of the
 top, because the events reach the slice pins without a register.
 
-Trigger transfer: a word is transferred in each cycle in which ``trig_valid``
-is high at the slice pin and ``trig_ready`` was high at the slice pin in the
-cycle before. The slice holds ``trig_valid`` and ``trig_data`` until the
+Trigger transfer
+~~~~~~~~~~~~~~~~
+
+A word is transferred in each cycle in which ``trig_valid`` is high at the
+slice pin and ``trig_ready`` was high at the slice pin in the cycle before. The slice holds ``trig_valid`` and ``trig_data`` until the
 transfer. The top holds room for two words and drives ``trig_ready`` high
 only while both places are free.
 
-Snapshot: ``snap_req`` is high for one cycle. The slice samples it at the
+Snapshot
+~~~~~~~~
+
+``snap_req`` is high for one cycle. The slice samples it at the
 edge that ends that cycle (edge E). At edge E+1 it copies bits 23:8 of its 64
 depths into its shadow, with every depth update of earlier edges included.
 Word k (0 to 31) of the shadow, holding local queue 2k in bits 15:0 and 2k+1
@@ -362,7 +368,10 @@ in bits 31:16, is on ``snap_data`` in the cycle after edge ``E+2+s+k``, where s
 is ``slice_id``. The top sends ``snap_req`` again only after word 31 of the
 previous stream has left every slice.
 
-Configuration: ``cfg_req`` is high for one cycle with ``cfg_write``,
+Configuration
+~~~~~~~~~~~~~
+
+``cfg_req`` is high for one cycle with ``cfg_write``,
 ``cfg_addr`` and ``cfg_wdata``. ``cfg_ack`` is high for one cycle, exactly two
 cycles later, with ``cfg_rdata`` for a read and 0 for a write. The top sends
 one request at a time.
@@ -389,11 +398,11 @@ buffer manager is not reset, so a queue may hold bytes that the engine never
 saw. Its depth then saturates at zero on dequeues and is exact again once the
 queue has drained.
 
-A core reset can withdraw a beat. The receiver must drop an unfinished copy
+A core reset can withdraw a beat. Your receiver must drop an unfinished copy
 when it takes a beat with ``mir_first``.
 
-Reset: the slice leaves reset for the cycle after the edge that samples its
-``rst_n`` high. ``rst_n`` reaches the slice one edge after the top's own
+At the slice ports, a slice leaves reset for the cycle after the edge that
+samples its ``rst_n`` high. ``rst_n`` reaches the slice one edge after the top's own
 synchronized reset, so the first event taken is that at event time 0.
 
 Register reset
@@ -414,16 +423,17 @@ Register access and core reset     A request made during a core reset waits
                                    interrupts before its ``reg_ack`` is
                                    performed again after the reset, on the
                                    reset registers. A core reset never cuts a
-                                   handshake: a raised ``reg_ack`` stays until
+                                   handshake. A raised ``reg_ack`` stays until
                                    ``reg_req`` falls.
 Register access and register reset While ``reg_rst_n`` is low, ``reg_ack`` is
                                    low. An access in flight is abandoned and
-                                   a write in it is performed at most once,
-                                   so software reads the register back to
-                                   know. After the reset, the requester
-                                   starts with ``reg_req`` low, and the first
-                                   access waits at least three ``reg_clk``
-                                   cycles for the core side to settle.
+                                   a write in it is performed at most once.
+                                   Read the register back if you must know
+                                   whether the write took effect. After the
+                                   reset, start with ``reg_req`` low. The
+                                   first access waits at least three
+                                   ``reg_clk`` cycles for the core side to
+                                   settle.
 ================================== ===========================================
 
 Memory BIST
@@ -441,4 +451,4 @@ Scan chains
 
 Chains 0 to 31 belong to the slices (chains 8s to 8s+7 to slice s), chains 32
 to 34 to the top's core clock and chain 35 to the top's register clock.
-Functional operation holds ``test_mode`` and ``scan_en`` at 0.
+In functional operation you hold ``test_mode`` and ``scan_en`` at 0.
