@@ -76,95 +76,6 @@ has a separate design description, ``designs/mir_slice.json``, and is tested
 where it stands by the top's testbench (instance ``dut.u_slice0``).
 
 
-Clocks, resets and modes
-------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock (SDC name)
-     - Port
-     - Mode ``func``
-     - Mode ``shift``
-   * - ``core_clk``
-     - ``clk``
-     - 1176 ps (850.3 MHz)
-     - 10 ns
-   * - ``reg_clk``
-     - ``reg_clk``
-     - 5.0 ns, asynchronous to ``core_clk``
-     - 10 ns
-
-Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks in both
-modes. Timing is closed at SS (0.63 V, 100 C) with 5% on-chip variation on
-cells and nets, and hold is also closed at FF. Each level has one SDC per mode
-under ``constraints/``. In ``func``, ``test_mode`` and ``scan_en`` are held at
-0 by case analysis, and in ``shift`` both are held at 1. Capture with
-``scan_en`` low in test mode is not a timed mode. The slice has only
-``core_clk``. The register clock ends in the ``reg_port`` unit of the top, and
-the two clocks meet only through the handshake described below.
-
-Reset path and event time
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-ASAP7 has no scan flop with an asynchronous reset, so all resets in the RTL are
-synchronous and the clocks must run during a reset. ``rst_n`` and ``reg_rst_n``
-are asynchronous active-low inputs, each sampled by a two-stage synchronizer on
-the clock of its domain. The core reset then passes a register that stretches
-it to at least four cycles, because the gated flops need the reset to reach
-them through their clock gates (see `Clock gating`_). That register drives the
-``rst_n`` port of each slice, where it is registered again at the pin.
-
-The event time of the Okapi-MIR interface (section Event time) follows from this
-path. Count the rising edges of ``clk`` after ``rst_n`` rises.
-
-======== ================================================================
-Edge     What happens
-======== ================================================================
-1        The first synchronizer stage samples ``rst_n`` high
-2        The second stage goes high
-3        The top's reset register goes high, and the top leaves reset
-4        Each slice's port register samples its ``rst_n`` high
-5        The first events are sampled by the slices (event time 0)
-======== ================================================================
-
-Edge k therefore has event time k - 5. The timebase counts on the same scale,
-so a capture timestamp can be compared with the event times that a testbench
-drives.
-
-A reset of one domain alone
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A core reset alone clears the depth file, the record valid bits, the
-thresholds and selects, the trigger queues, the FIFO, the ring, the
-sequence number and the timebase. The bank contents are not swept.
-A record whose valid bit is clear reads as all zero, so the slices take events
-from the first cycle after the reset. While the core domain is in reset, no
-event is taken and ``mir_valid`` is low. A copy on the stream is cut off, and
-the receiver recognizes the next copy by ``mir_first``. The register port is
-not cut by a core reset. The core side clears its acknowledge and read data
-only while its synchronized request is low, so a raised ``reg_ack`` stays until
-``reg_req`` falls, and a request that arrives during the core reset is
-performed after it ends.
-
-The buffer manager is not reset with the engine, so after a core reset alone a
-queue can hold bytes that the engine never saw. A dequeue of those bytes
-saturates the depth at zero and adds one to the saturation count of the slice.
-The depth is exact again once the queue has drained. The threshold on-levels
-reset to all ones, which disables them, so a core reset raises no false trigger
-and leaves no queue fired.
-
-A register reset alone clears only the register-clock side of the handshake.
-Traffic, triggers and copies go on. An access in flight is abandoned, and a
-write that the core side had already performed stays. After a register
-reset the register side treats the acknowledge as high until its synchronizer
-has seen the core side's acknowledge low. This keeps an abandoned access that
-the core side completes late from being taken for the next one.
-
-Both resets together act as each does alone. The order in which they end is
-free.
-
-
 Slice pipeline
 --------------
 
@@ -451,6 +362,95 @@ derated by 10% (early and late) at all corners, and any timing, power or IR
 figure that rests on them is marked as an estimate. At the typical
 corner the register files and the RAM give 218 ps from clock to output and ask
 50 ps of setup, so 240 ps and 55 ps after the derate.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``core_clk``
+     - ``clk``
+     - 1176 ps (850.3 MHz)
+     - 10 ns
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 5.0 ns, asynchronous to ``core_clk``
+     - 10 ns
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks in both
+modes. Timing is closed at SS (0.63 V, 100 C) with 5% on-chip variation on
+cells and nets, and hold is also closed at FF. Each level has one SDC per mode
+under ``constraints/``. In ``func``, ``test_mode`` and ``scan_en`` are held at
+0 by case analysis, and in ``shift`` both are held at 1. Capture with
+``scan_en`` low in test mode is not a timed mode. The slice has only
+``core_clk``. The register clock ends in the ``reg_port`` unit of the top, and
+the two clocks meet only through the handshake described below.
+
+Reset path and event time
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ASAP7 has no scan flop with an asynchronous reset, so all resets in the RTL are
+synchronous and the clocks must run during a reset. ``rst_n`` and ``reg_rst_n``
+are asynchronous active-low inputs, each sampled by a two-stage synchronizer on
+the clock of its domain. The core reset then passes a register that stretches
+it to at least four cycles, because the gated flops need the reset to reach
+them through their clock gates (see `Clock gating`_). That register drives the
+``rst_n`` port of each slice, where it is registered again at the pin.
+
+The event time of the Okapi-MIR interface (section Event time) follows from this
+path. Count the rising edges of ``clk`` after ``rst_n`` rises.
+
+======== ================================================================
+Edge     What happens
+======== ================================================================
+1        The first synchronizer stage samples ``rst_n`` high
+2        The second stage goes high
+3        The top's reset register goes high, and the top leaves reset
+4        Each slice's port register samples its ``rst_n`` high
+5        The first events are sampled by the slices (event time 0)
+======== ================================================================
+
+Edge k therefore has event time k - 5. The timebase counts on the same scale,
+so a capture timestamp can be compared with the event times that a testbench
+drives.
+
+A reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone clears the depth file, the record valid bits, the
+thresholds and selects, the trigger queues, the FIFO, the ring, the
+sequence number and the timebase. The bank contents are not swept.
+A record whose valid bit is clear reads as all zero, so the slices take events
+from the first cycle after the reset. While the core domain is in reset, no
+event is taken and ``mir_valid`` is low. A copy on the stream is cut off, and
+the receiver recognizes the next copy by ``mir_first``. The register port is
+not cut by a core reset. The core side clears its acknowledge and read data
+only while its synchronized request is low, so a raised ``reg_ack`` stays until
+``reg_req`` falls, and a request that arrives during the core reset is
+performed after it ends.
+
+The buffer manager is not reset with the engine, so after a core reset alone a
+queue can hold bytes that the engine never saw. A dequeue of those bytes
+saturates the depth at zero and adds one to the saturation count of the slice.
+The depth is exact again once the queue has drained. The threshold on-levels
+reset to all ones, which disables them, so a core reset raises no false trigger
+and leaves no queue fired.
+
+A register reset alone clears only the register-clock side of the handshake.
+Traffic, triggers and copies go on. An access in flight is abandoned, and a
+write that the core side had already performed stays. After a register
+reset the register side treats the acknowledge as high until its synchronizer
+has seen the core side's acknowledge low. This keeps an abandoned access that
+the core side completes late from being taken for the next one.
+
+Both resets together act as each does alone. The order in which they end is
+free.
 
 
 Clock gating
