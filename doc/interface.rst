@@ -380,6 +380,8 @@ Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active low and independent.
+Both resets together act as each does alone, and the order in which they end
+is free.
 
 Core reset
 ~~~~~~~~~~

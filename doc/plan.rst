@@ -1,12 +1,12 @@
 Okapi-MIR plan
 ==============
 
-Okapi-MIR is the congestion mirror engine of one pipe of a 64-port
-shared-buffer switch. It follows the buffer manager's enqueue and dequeue
+Okapi-MIR is the congestion mirror engine of one pipe of a 64-port switch
+whose ports share one buffer. It follows the buffer manager's enqueue and dequeue
 events for the 256 queues of the pipe's 16 ports, raises a trigger when a
 queue crosses a threshold, and sends the replication engine a copy of all 256
 queue depths for each trigger. It runs at 850 MHz in ASAP7 and is built as
-four hardened slices around a central spine that holds the shared logic and
+four hardened slices around a central spine that holds the top logic and
 three SRAMs.
 
 What you see at the ports and the registers is specified in the Okapi-MIR
@@ -165,9 +165,8 @@ A threshold profile holds on and off levels for depth (24 bits) and latency
 (20 bits). The profiles and the per-queue profile selects (64 x 5 bits) are
 flops written through the configuration port.
 
-The trigger queue holds four messages. When both pipelines raise a trigger in
-one cycle, the depth trigger is written first. A trigger that finds the queue
-full is dropped and counted, and the queue's trigger count still advances.
+The trigger queue holds four messages. Its order and its drops follow the
+Okapi-MIR interface (section Trigger queue).
 
 Snapshot stream
 ~~~~~~~~~~~~~~~
@@ -182,12 +181,12 @@ ports).
 Record reads
 ~~~~~~~~~~~~
 
-A bank record is read indirectly, so that a busy bank cannot hold the register
-port. Software writes RECORD_SELECT, and the read is served by the first cycle
-with no event on that side, or by the next record write of that queue,
-whichever comes first. The read travels down the pipeline like an event of
-length zero that raises no trigger. The other slice registers answer on the
-configuration port two cycles after the request.
+A bank record is read indirectly through RECORD_SELECT, so that a busy bank
+cannot hold the register port. When the read is served is given in the
+Okapi-MIR interface (section Records). Inside the slice the read travels down
+the pipeline like an event of length zero that raises no trigger. The other
+slice registers answer on the configuration port with the timing given in the
+Okapi-MIR interface (section Slice ports).
 
 
 Top
@@ -300,9 +299,9 @@ sending a beat after each odd word, so a copy is on the stream for 33 of each
 back to the first bank 48 cycles after emission of copy n started. Each bank is
 therefore busy 64 of each 80 cycles (32 writes and 32 reads), and a stall of
 ``mir_ready`` of more than about 15 cycles lets a capture meet an emission in
-one bank. The capture then wins and the emission waits. When the ring holds 16
-copies not yet sent, triggers wait in the FIFO, and when the FIFO is full the
-arbiter grants nothing.
+one bank. The capture then wins and the emission waits. What happens when the
+ring and the FIFO are full is given in the Okapi-MIR interface (section Mirror
+copies).
 
 
 Memories
@@ -423,34 +422,24 @@ drives.
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset alone clears the depth file, the record valid bits, the
-thresholds and selects, the trigger queues, the FIFO, the ring, the
-sequence number and the timebase. The bank contents are not swept.
-A record whose valid bit is clear reads as all zero, so the slices take events
-from the first cycle after the reset. While the core domain is in reset, no
-event is taken and ``mir_valid`` is low. A copy on the stream is cut off, and
-the receiver recognizes the next copy by ``mir_first``. The register port is
-not cut by a core reset. The core side clears its acknowledge and read data
-only while its synchronized request is low, so a raised ``reg_ack`` stays until
-``reg_req`` falls, and a request that arrives during the core reset is
-performed after it ends.
+What each reset clears, and what you see at the ports during and after it,
+is given in the Okapi-MIR interface (section Resets). This section describes
+how the design meets it.
 
-The buffer manager is not reset with the engine, so after a core reset alone a
-queue can hold bytes that the engine never saw. A dequeue of those bytes
-saturates the depth at zero and adds one to the saturation count of the slice.
-The depth is exact again once the queue has drained. The threshold on-levels
-reset to all ones, which disables them, so a core reset raises no false trigger
-and leaves no queue fired.
+A core reset clears the record valid bits, and the bank contents are not
+swept. A record whose valid bit is clear reads as all zero, so the slices take
+events from the first cycle after the reset. The core side of the register
+port clears its acknowledge and read data only while its synchronized request
+is low, so a core reset does not cut the handshake. The threshold on-levels
+reset to all ones, which disables them, so a core reset raises no false
+trigger and leaves no queue fired.
 
-A register reset alone clears only the register-clock side of the handshake.
-Traffic, triggers and copies go on. An access in flight is abandoned, and a
-write that the core side had already performed stays. After a register
-reset the register side treats the acknowledge as high until its synchronizer
-has seen the core side's acknowledge low. This keeps an abandoned access that
-the core side completes late from being taken for the next one.
-
-Both resets together act as each does alone. The order in which they end is
-free.
+A register reset clears only the register-clock side of the handshake. An
+access in flight is abandoned, and a write that the core side had already
+performed stays. After a register reset the register side treats the
+acknowledge as high until its synchronizer has seen the core side's
+acknowledge low. This keeps an abandoned access that the core side completes
+late from being taken for the next one.
 
 
 Clock gating
@@ -864,7 +853,7 @@ Test
 
 Full scan covers every flop, with separate chains for each clock. The chains
 are brought out on ``scan_in`` and ``scan_out`` as the Okapi-MIR interface
-(section Top-level ports) assigns them.
+(section Scan chains) assigns them.
 
 .. list-table::
    :header-rows: 1
@@ -917,7 +906,7 @@ Verification
 The installed ``signoff`` command judges function, logic, timing, layout,
 DRC and LVS at each level. The rest is covered by the testbench, the Murphi
 models and the project's scripts below. The runs, their figures and the
-commits they come from are listed in ``runs/runs.rst``.
+commits they come from are listed in the run table under ``runs/``.
 
 Testbench runs
 ~~~~~~~~~~~~~~
@@ -988,39 +977,13 @@ Murphi models
 ~~~~~~~~~~~~~
 
 Two models are checked with ``make model``, outside CI, before the RTL they
-describe is final. Their results are in ``doc/model_checking.rst``, section
-Results. Each counterexample becomes a case of
-the ``coherence`` or ``core_reset`` run. A model that runs past five minutes is
-cut down, and what it leaves out is recorded here.
-
-``model/reg_handshake.m`` holds the requester, the register side with its
-acknowledge synchronizer, and the core side with its request synchronizer,
-under independent core and register resets. It checks that an access is
-performed at most once, that read data belong to the access acknowledged, and
-that the handshake returns to idle once resets stop. The core reset is modelled
-as two core edges, which is enough to flush a two-flop synchronizer, and the
-request is assumed to settle between two register edges, because the register
-clock is the slower one. Its writer decided that the register side, after a
-register reset, treats the acknowledge as high until it has seen it low, and
-that the held address and data are not reset, because the core side may still
-perform an access raised before the reset.
-
-``model/depth_pipeline.m`` models both pipelines from C1 to C4, cycle by cycle,
-with the bank reads and writes, the record forwarding and the merged depth
-update, against a reference that applies one event time at a time. It checks
-depths, counts, the depth hysteresis state, trigger counts, saturations and
-that each crossing gives one trigger and no more. It is cut down to two queues,
-lengths of one byte, depths and counts that wrap at four, and fixed levels (on
-at 2, off at 1). It leaves out C0 and C5, the latency field and latency
-triggers of the dequeue record, the profiles and the trigger queue.
-
-Each model also has fault settings that ``make model`` runs and expects to
-fail, so that each check is seen to fail once. The pipeline model is run with
-no forwarding, with two-deep forwarding, with the count forwarded alone, and
-with each pipeline bypassing from its unmerged result. The handshake model is
-run with a core reset that clears the acknowledge, with a request synchronizer
-that the core reset clears, and with an acknowledge synchronizer that the
-register reset clears to low.
+describe is final. ``model/reg_handshake.m`` holds the register port handshake
+under independent core and register resets, and ``model/depth_pipeline.m``
+holds both slice pipelines from C1 to C4, cycle by cycle. Each counterexample
+becomes a case of the ``coherence`` or ``core_reset`` run. A model that runs
+past five minutes is cut down. What each model contains and leaves out, its
+fault variants and its results are given in Okapi-MIR model checking
+(sections Register port handshake, Slice pipelines and Results).
 
 Project scripts
 ~~~~~~~~~~~~~~~
