@@ -416,8 +416,8 @@ Edge     What happens
 ======== ================================================================
 
 Edge k therefore has event time k - 5. The timebase counts on the same scale,
-so a capture timestamp can be compared with the event times that a testbench
-drives.
+so you can compare a capture timestamp with the event times that your
+testbench drives.
 
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,9 +560,9 @@ A 2:3 die of width w with that core satisfies
 architecture gave about 74 x 110 um. That figure matches the core alone at an
 average cell area of about 0.155 um2, and this page differs from it on both
 counts. The 52% is a figure of the floorplan, so the flow sizes the die from
-the synthesized netlist: it takes the cell, tap and macro area at 52%, a
-height of 1.5 times the width, and rounds the width to the 0.432 um grid and
-the height to whole rows. The RTL of commit ``a48092d`` gave 78.192 x 116.910
+the synthesized netlist. It takes the cell, tap and macro area at 52% and a
+height of 1.5 times the width, and it rounds the width to the 0.432 um grid
+and the height to whole rows. The RTL of commit ``a48092d`` gave 78.192 x 116.910
 um, and the RTL with the slice's own trigger and record branches (commit
 ``b9b75a7``) gives 77.760 x 117.180 um, or 9,112 um2 at a height of 1.507
 times the width. The locked outline goals are at most 9,300 um2 and 1.47 to
@@ -839,9 +839,9 @@ Clock power is not all of it. The bench drives random fields on every lane
 whose valid is low, as the interface allows, and the first gate-level
 measurement on the routed design gave idle at 34.6% and partial at 60.8% of
 full (run record ``mir_top_power``). Two thirds of the idle power was in
-combinational cells: the slices' event port registers load every cycle, so
-the depth file's read multiplexers and the top's long event wires switched
-with the idle lanes. The top therefore forces the fields of each lane to zero
+combinational cells, because the slices' event port registers load every
+cycle and the depth file's read multiplexers and the top's long event wires
+switched with the idle lanes. The top therefore forces the fields of each lane to zero
 while its valid is low, at the south edge, and a slice sees its event fields
 change only with an event. Loading the slice's port registers with the valid
 instead was tried first and broke hold repair, because the late valid then
@@ -914,7 +914,7 @@ Testbench runs
 The self-checking testbench drives the top's ports, compares each copy,
 register read and drop count with the reference model (``model/mir_model.sv``),
 and ends with ``BENCH PASS``. It is written from this page and the Okapi-MIR
-interface by someone other than the RTL's author. Each run is selected by
+interface by someone other than the RTL's author. You select each run with
 ``+test=NAME``.
 
 .. list-table::
@@ -1180,8 +1180,8 @@ in `Test`_. Beside each estimate stands the unit's synthesized count at
 
 The synthesized columns were made at commit ``eb30d79``, whose RTL and
 synthesis script are those of the RTL freeze (``a48092d``). The flow's script
-flattens each level, so the per-unit counts come from a copy of it that keeps
-the hierarchy:
+flattens each level. To get the per-unit counts, you run a copy of it that
+keeps the hierarchy:
 
 .. code-block:: shell
 
