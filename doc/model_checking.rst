@@ -15,56 +15,6 @@ review (DR1, DR2 and DR9), and two more that the handshake model showed. Every
 variant must produce a counterexample, which shows that the checks can fail.
 The counterexamples are written out below as directed tests for the testbench.
 
-Running the models
-------------------
-
-You run the models with ``make model``. The target is not part of CI and takes
-about two minutes. It installs Debian's ``rumur`` package when ``rumur`` is
-missing, which needs root. For each model and each variant it then does the
-following:
-
-1. Writes the variant to ``build/model/NAME-FAULT.m``. The variant only
-   differs from the source in its ``FAULT`` constant.
-2. Generates the verifier with ``rumur`` and compiles it with
-   ``cc -std=c11 -O2 -mcx16``.
-3. Runs it with a limit of 300 s and writes its output, including any
-   counterexample trace, to ``build/model/NAME-FAULT.log``.
-
-The full models run on 4 threads. The fault variants run on one thread, so that
-the breadth-first search reports a shortest counterexample. A full model
-passes only when the verifier finds no error and every ``cover`` property is
-hit. A fault variant passes only when it is stopped by the check named for it
-in ``model/model.mk``. A time-out, a crash or a stop by another check fails the
-target.
-
-Results
--------
-
-These figures come from one run of ``make model`` on the shared 15-core
-machine. The wall time depends on the load of the machine.
-
-=============== ========== ============ ========== ===============================
-Model           States     Rules fired  Wall time  Result
-=============== ========== ============ ========== ===============================
-reg_handshake   488        1,495        < 0.1 s    No error, 11 covers hit
-depth_pipeline  1,679,632  16,796,320   63.5 s     No error, 18 covers hit
-=============== ========== ============ ========== ===============================
-
-=================================== ====== ===== ===============================================
-Fault variant                       Review Steps Stopped by
-=================================== ====== ===== ===============================================
-``CORE_RESET_CLEARS_ACK``           DR9    10    read data taken after the core side cleared it
-``REQUEST_SYNC_RESET``                     11    read data taken after the core side cleared it
-``ACK_SYNC_RESET_LOW``                     10    acknowledge seen while the register side is idle
-``NO_FORWARDING``                   DR1    6     record count differs from the reference
-``TWO_DEEP_FORWARDING``             DR1    8     record count differs from the reference
-``COUNT_ONLY_FORWARDING``           DR1    6     trigger differs from the reference
-``OWN_PIPELINE_BYPASS``             DR2    5     depth after the event differs from the reference
-=================================== ====== ===== ===============================================
-
-The models check design rules, not the RTL. Nothing in this run compares the
-RTL with either model.
-
 Register port handshake
 -----------------------
 
@@ -220,6 +170,56 @@ must state them. The fault runs show what fails without rules 2, 3, 4 and 8 to
 #. The saturation is decided on the merged sum ``depth + Le - Ld``. An enqueue
    and a dequeue of equal length on one queue at one event time never
    saturate, and at most one saturation is counted per cycle.
+
+Running the models
+------------------
+
+You run the models with ``make model``. The target is not part of CI and takes
+about two minutes. It installs Debian's ``rumur`` package when ``rumur`` is
+missing, which needs root. For each model and each variant it then does the
+following:
+
+1. Writes the variant to ``build/model/NAME-FAULT.m``. The variant only
+   differs from the source in its ``FAULT`` constant.
+2. Generates the verifier with ``rumur`` and compiles it with
+   ``cc -std=c11 -O2 -mcx16``.
+3. Runs it with a limit of 300 s and writes its output, including any
+   counterexample trace, to ``build/model/NAME-FAULT.log``.
+
+The full models run on 4 threads. The fault variants run on one thread, so that
+the breadth-first search reports a shortest counterexample. A full model
+passes only when the verifier finds no error and every ``cover`` property is
+hit. A fault variant passes only when it is stopped by the check named for it
+in ``model/model.mk``. A time-out, a crash or a stop by another check fails the
+target.
+
+Results
+-------
+
+These figures come from one run of ``make model`` on the shared 15-core
+machine. The wall time depends on the load of the machine.
+
+=============== ========== ============ ========== ===============================
+Model           States     Rules fired  Wall time  Result
+=============== ========== ============ ========== ===============================
+reg_handshake   488        1,495        < 0.1 s    No error, 11 covers hit
+depth_pipeline  1,679,632  16,796,320   63.5 s     No error, 18 covers hit
+=============== ========== ============ ========== ===============================
+
+=================================== ====== ===== ===============================================
+Fault variant                       Review Steps Stopped by
+=================================== ====== ===== ===============================================
+``CORE_RESET_CLEARS_ACK``           DR9    10    read data taken after the core side cleared it
+``REQUEST_SYNC_RESET``                     11    read data taken after the core side cleared it
+``ACK_SYNC_RESET_LOW``                     10    acknowledge seen while the register side is idle
+``NO_FORWARDING``                   DR1    6     record count differs from the reference
+``TWO_DEEP_FORWARDING``             DR1    8     record count differs from the reference
+``COUNT_ONLY_FORWARDING``           DR1    6     trigger differs from the reference
+``OWN_PIPELINE_BYPASS``             DR2    5     depth after the event differs from the reference
+=================================== ====== ===== ===============================================
+
+The models check design rules, not the RTL. Nothing in this run compares the
+RTL with either model.
 
 Directed tests
 --------------
