@@ -1,17 +1,18 @@
-Model checking
-==============
+Okapi-MIR model checking
+========================
 
 Two Murphi models cover the places in Okapi-MIR where requests meet on one
 piece of state. ``model/reg_handshake.m`` holds the register port handshake
 across the ``reg_clk`` and ``core_clk`` domains, with both resets.
 ``model/depth_pipeline.m`` holds the slice's enqueue and dequeue pipelines,
-cycle by cycle, with their bank records and the shared depth file. Each model
+cycle by cycle, with their bank records and the common depth file. Each model
 is built at the smallest size at which requests collide and is checked against
 a reference that takes one request at a time. Every state that the model can
 reach is explored.
 
-Each model also has broken variants that reproduce the faults of the design
-review (DR1, DR2 and DR9), and two more that the handshake model showed. Every
+Each model also has broken variants that reproduce the faults of the
+Okapi-MIR design review (DR1, DR2 and DR9), and two more that the handshake
+model showed. Every
 variant must produce a counterexample, which shows that the checks can fail.
 The counterexamples are written out below as directed tests for the testbench.
 
@@ -36,7 +37,8 @@ Synchronizers    Two flops in each direction. Each ``core_clk`` or ``reg_clk``
 Core side        Takes the synchronized request, performs the access in one step
                  and raises its acknowledge with the read data. It drops them
                  once the synchronized request is low.
-Resets           ``rst_n`` at any time, held for at least two core edges.
+Resets           ``rst_n`` at any time, held for at least two core edges,
+                 which is enough to flush a two-flop synchronizer.
                  ``reg_rst_n`` as one or more ``reg_clk`` edges at any time.
 ================ =============================================================
 
@@ -48,8 +50,9 @@ model checks the following:
 * ``reg_ack`` rises only for the access that the requester raised, and
   ``reg_rdata`` belongs to that access.
 * ``reg_ack`` is never high while the requester is idle.
-* A message that a state does not expect stops the run: an acknowledge seen by
-  an idle register side, or an acknowledge that falls while the request is high.
+* A message that a state does not expect stops the run. Examples are an
+  acknowledge seen by an idle register side and an acknowledge that falls while
+  the request is high.
 * From every state, and with no further resets, the whole handshake can return
   to idle (a liveness property).
 
@@ -67,7 +70,7 @@ than delay.
 Slice pipelines
 ---------------
 
-The model follows the plan, section Slice pipeline. It contains both pipelines
+The model follows the Okapi-MIR plan, section Slice pipeline. It contains both pipelines
 from C1 to C4, the enqueue and dequeue banks, the depth file, the saturation
 count and the depth hysteresis. In each cycle any enqueue and any dequeue may
 arrive, on either queue.
@@ -151,11 +154,12 @@ must state them. The fault runs show what fails without rules 2, 3, 4 and 8 to
    performs that access as it was raised.
 #. An access abandoned by a register reset is performed at most once. If its
    request had reached the core side, it may be performed up to three core
-   cycles after the reset took effect on the register side. Software that must
-   know whether a write took effect reads the register back.
-#. Three ``core_clk`` periods must be shorter than one ``reg_clk`` period, which
-   keeps ``reg_clk`` below 283 MHz, and a core-side access must finish within
-   two ``reg_clk`` periods. The model relies on both. A slice access takes about
+   cycles after the reset took effect on the register side. If you must know
+   whether a write took effect, read the register back.
+#. Three ``core_clk`` periods must be shorter than one ``reg_clk`` period,
+   which sets the ``reg_clk`` limit given in the Okapi-MIR interface (section
+   Register port), and a core-side access must finish within two ``reg_clk``
+   periods. The model relies on both. A slice access takes about
    five core cycles.
 #. The record count is added in C3 from the newest of the record in C4, the
    writes of the two cycles before and the bank read data. The hysteresis in C4
@@ -196,8 +200,8 @@ target.
 Results
 -------
 
-These figures come from one run of ``make model`` on the shared 15-core
-machine. The wall time depends on the load of the machine.
+These figures come from one run of ``make model`` on a 15-core machine that
+other jobs were also using. The wall time depends on the load of the machine.
 
 =============== ========== ============ ========== ===============================
 Model           States     Rules fired  Wall time  Result
