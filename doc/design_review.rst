@@ -1,9 +1,9 @@
 Okapi-MIR design review
 =======================
 
-Before design work started, the plan was worked through concrete cases to
-break it: area and pin counts against the floorplan, budgets across the
-boundaries and corners, the clock and power plans, and the design's own
+Before design work started, the Okapi-MIR plan was worked through concrete
+cases to break it: area and pin counts against the floorplan, budgets across
+the boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below was shown with its failing case, and the plan was
 then fixed. Rows DR1 to DR13 come from that reading. Rows DR14 to DR17 came
 from a second reading once the Okapi-MIR interface was written, and each is
@@ -20,11 +20,11 @@ The testbench runs named below are the twelve of ``make sim``. Each passes on
 the RTL of commit ``b9b75a7`` and, in the bench and gatesim checks of the
 clean-clone sign-off run of commit ``9a8e7fa``, on the synthesized and final
 netlists of both levels (``runs/mir_slice_signoff_clean.txt`` and
-``runs/mir_top_signoff_clean.txt``). ``make ci`` repeats them on the RTL at
-both levels. The two Murphi models pass with ``make model``, and every fault
-variant named below is stopped by its check (``doc/model_checking.rst``,
-section Results). The models check the design's rules and not the RTL. Where a
-row's case is not reached or its check fails, the row says so.
+``runs/mir_top_signoff_clean.txt``). You can repeat them on the RTL at both
+levels with ``make ci``. The two Murphi models pass with ``make model``, and
+every fault variant named below is stopped by its check (Okapi-MIR model
+checking, section Results). The models check the design's rules and not the
+RTL. Where a row's case is not reached or its check fails, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,7 @@ row's case is not reached or its check fails, the row says so.
        with the reset during a read in flight, while ``reg_ack`` is high, and
        after ``reg_req`` has fallen. The bench does not move the reset through
        every core cycle of the handshake, as the directed test in
-       ``doc/model_checking.rst`` asks.
+       Okapi-MIR model checking (section Directed tests) asks.
    * - DR10
      - With ``mir_ready`` low for more than 16 cycles while copy k is sent,
        the capture of copy k+2 starts in the same single-port bank, and
