@@ -353,28 +353,29 @@ Trigger transfer
 ~~~~~~~~~~~~~~~~
 
 A word is transferred in each cycle in which ``trig_valid`` is high at the
-slice pin and ``trig_ready`` was high at the slice pin in the cycle before. The slice holds ``trig_valid`` and ``trig_data`` until the
-transfer. The top holds room for two words and drives ``trig_ready`` high
-only while both places are free.
+slice pin and ``trig_ready`` was high at the slice pin in the cycle before.
+The slice holds ``trig_valid`` and ``trig_data`` until the transfer. The top
+holds room for two words and drives ``trig_ready`` high only while both places
+are free.
 
 Snapshot
 ~~~~~~~~
 
-``snap_req`` is high for one cycle. The slice samples it at the
-edge that ends that cycle (edge E). At edge E+1 it copies bits 23:8 of its 64
-depths into its shadow, with every depth update of earlier edges included.
-Word k (0 to 31) of the shadow, holding local queue 2k in bits 15:0 and 2k+1
-in bits 31:16, is on ``snap_data`` in the cycle after edge ``E+2+s+k``, where s
-is ``slice_id``. The top sends ``snap_req`` again only after word 31 of the
-previous stream has left every slice.
+``snap_req`` is high for one cycle. The slice samples it at the edge that ends
+that cycle (edge E). At edge E+1 it copies bits 23:8 of its 64 depths into its
+shadow, with every depth update of earlier edges included. Word k (0 to 31) of
+the shadow, holding local queue 2k in bits 15:0 and 2k+1 in bits 31:16, is on
+``snap_data`` in the cycle after edge ``E+2+s+k``, where s is ``slice_id``.
+The top sends ``snap_req`` again only after word 31 of the previous stream has
+left every slice.
 
 Configuration
 ~~~~~~~~~~~~~
 
-``cfg_req`` is high for one cycle with ``cfg_write``,
-``cfg_addr`` and ``cfg_wdata``. ``cfg_ack`` is high for one cycle, exactly two
-cycles later, with ``cfg_rdata`` for a read and 0 for a write. The top sends
-one request at a time.
+``cfg_req`` is high for one cycle with ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata``. ``cfg_ack`` is high for one cycle, exactly two cycles later,
+with ``cfg_rdata`` for a read and 0 for a write. The top sends one request at
+a time.
 
 Resets
 ------
@@ -386,11 +387,6 @@ is free.
 Core reset
 ~~~~~~~~~~
 
-Hold ``rst_n`` low for at least four rising edges. A shorter pulse of two or
-three edges still resets the engine, because the synchronized reset is
-stretched to four cycles, but event time 0 then comes later by the
-difference.
-
 A core reset clears the depths, the records (by their valid bits), the
 thresholds and selects (to their reset values), the trigger queues, the FIFO,
 the ring, the sequence number and the timebase. While the core domain is in
@@ -400,12 +396,18 @@ buffer manager is not reset, so a queue may hold bytes that the engine never
 saw. Its depth then saturates at zero on dequeues and is exact again once the
 queue has drained.
 
+Hold ``rst_n`` low for at least four rising edges. A shorter pulse of two or
+three edges still resets the engine, because the synchronized reset is
+stretched to four cycles, but event time 0 then comes later by the
+difference.
+
 A core reset can withdraw a beat. Your receiver must drop an unfinished copy
 when it takes a beat with ``mir_first``.
 
 At the slice ports, a slice leaves reset for the cycle after the edge that
-samples its ``rst_n`` high. ``rst_n`` reaches the slice one edge after the top's own
-synchronized reset, so the first event taken is that at event time 0.
+samples its ``rst_n`` high. ``rst_n`` reaches the slice one edge after the
+top's own synchronized reset, so the first event taken is that at event time
+0.
 
 Register reset
 ~~~~~~~~~~~~~~

@@ -70,10 +70,10 @@ than delay.
 Slice pipelines
 ---------------
 
-The model follows the Okapi-MIR plan, section Slice pipeline. It contains both pipelines
-from C1 to C4, the enqueue and dequeue banks, the depth file, the saturation
-count and the depth hysteresis. In each cycle any enqueue and any dequeue may
-arrive, on either queue.
+The model follows the Okapi-MIR plan, section Slice pipeline. It contains both
+pipelines from C1 to C4, the enqueue and dequeue banks, the depth file, the
+saturation count and the depth hysteresis. In each cycle any enqueue and any
+dequeue may arrive, on either queue.
 
 ===== ===================================================================
 Stage Model

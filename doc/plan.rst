@@ -1,13 +1,13 @@
 Okapi-MIR plan
 ==============
 
-Okapi-MIR is the congestion mirror engine of one pipe of a 64-port switch
-whose ports share one buffer. It follows the buffer manager's enqueue and dequeue
-events for the 256 queues of the pipe's 16 ports, raises a trigger when a
-queue crosses a threshold, and sends the replication engine a copy of all 256
-queue depths for each trigger. It runs at 850 MHz in ASAP7 and is built as
-four hardened slices around a central spine that holds the top logic and
-three SRAMs.
+Okapi-MIR is the congestion mirror engine of one pipe of a 64-port switch whose
+ports share one buffer. It follows the buffer manager's enqueue and dequeue
+events for the 256 queues of the pipe's 16 ports, raises a trigger when a queue
+crosses a threshold, and sends the replication engine a copy of all 256 queue
+depths for each trigger. It runs at 850 MHz in ASAP7 and is built as four
+hardened slices around a central spine that holds the top logic and three
+SRAMs.
 
 What you see at the ports and the registers is specified in the Okapi-MIR
 interface, and this page does not repeat it. This page describes how the
@@ -555,20 +555,19 @@ Total                                   4,618
 Core at 52%                             8,881
 ======================================= ==============
 
-A 2:3 die of width w with that core satisfies
-(w - 2.16)(1.5w - 2.16) = 8,881, which gives w = 78.8 um. The Okapi-MIR
-architecture gave about 74 x 110 um. That figure matches the core alone at an
-average cell area of about 0.155 um2, and this page differs from it on both
-counts. The 52% is a figure of the floorplan, so the flow sizes the die from
-the synthesized netlist. It takes the cell, tap and macro area at 52% and a
-height of 1.5 times the width, and it rounds the width to the 0.432 um grid
-and the height to whole rows. The RTL of commit ``a48092d`` gave 78.192 x 116.910
-um, and the RTL with the slice's own trigger and record branches (commit
-``b9b75a7``) gives 77.760 x 117.180 um, or 9,112 um2 at a height of 1.507
-times the width. The locked outline goals are at most 9,300 um2 and 1.47 to
-1.53. Layout then adds the clock tree, hold and repair buffers, which the
-final window of 50% to 54% allows for.
-One profile moves the utilization by about 0.6 point.
+A 2:3 die of width w with that core satisfies (w - 2.16)(1.5w - 2.16) = 8,881,
+which gives w = 78.8 um. The Okapi-MIR architecture gave about 74 x 110 um.
+That figure matches the core alone at an average cell area of about 0.155 um2,
+and this page differs from it on both counts. The 52% is a figure of the
+floorplan, so the flow sizes the die from the synthesized netlist. It takes the
+cell, tap and macro area at 52% and a height of 1.5 times the width, and it
+rounds the width to the 0.432 um grid and the height to whole rows. The RTL of
+commit ``a48092d`` gave 78.192 x 116.910 um, and the RTL with the slice's own
+trigger and record branches (commit ``b9b75a7``) gives 77.760 x 117.180 um, or
+9,112 um2 at a height of 1.507 times the width. The locked outline goals are at
+most 9,300 um2 and 1.47 to 1.53. Layout then adds the clock tree, hold and
+repair buffers, which the final window of 50% to 54% allows for. One profile
+moves the utilization by about 0.6 point.
 
 Inside the slice
 ~~~~~~~~~~~~~~~~
@@ -839,9 +838,9 @@ Clock power is not all of it. The bench drives random fields on every lane
 whose valid is low, as the interface allows, and the first gate-level
 measurement on the routed design gave idle at 34.6% and partial at 60.8% of
 full (run record ``mir_top_power``). Two thirds of the idle power was in
-combinational cells, because the slices' event port registers load every
-cycle and the depth file's read multiplexers and the top's long event wires
-switched with the idle lanes. The top therefore forces the fields of each lane to zero
+combinational cells, because the slices' event port registers load every cycle
+and the depth file's read multiplexers and the top's long event wires switched
+with the idle lanes. The top therefore forces the fields of each lane to zero
 while its valid is low, at the south edge, and a slice sees its event fields
 change only with an event. Loading the slice's port registers with the valid
 instead was tried first and broke hold repair, because the late valid then
