@@ -51,15 +51,14 @@ The engine and its levels
      - ``signoff/mir_top.toml``
 
 The engine holds about 125,000 cells as synthesized (4 x 27,873 + 12,970 =
-124,462) and 11 macros. The requirements estimated about 110,000 cells as
-placed. Layout adds the clock trees and the hold buffers, and the routed engine
-has 139,636 cells (``make cell-share`` on runs ``mir_slice_grid`` and
-``mir_top_lanes``). Slice s
-tracks global queues 64s to 64s+63, which are the 16 classes of ports 4s to
-4s+3. The four slices share one netlist and one layout. A slice learns its
-number from its ``slice_id`` input, which the top ties to a constant. The
-number sets the stagger of the snapshot stream of the slice and appears in its
-STATUS register.
+124,462) and 11 macros. The block implementation specification estimated about
+110,000 cells as placed. Layout adds the clock trees and the hold buffers, and
+the routed engine has 139,636 cells (``make cell-share`` on runs
+``mir_slice_grid`` and ``mir_top_lanes``). Slice s tracks global queues 64s to
+64s+63, which are the 16 classes of ports 4s to 4s+3. The four slices share one
+netlist and one layout. A slice learns its number from its ``slice_id`` input,
+which the top ties to a constant. The number sets the stagger of the snapshot
+stream of the slice and appears in its STATUS register.
 
 The number of threshold profiles per slice is the parameter ``NUM_PROFILES``.
 The plan set it at 16, and the accepted range is 8 to 20. It moves the slice
@@ -596,7 +595,7 @@ Top outline
 ~~~~~~~~~~~
 
 The slices stand in two pairs on either side of the spine. Each pair is stacked
-with a 12 um channel between its slices, the widest the requirements allow,
+with a 12 um channel between its slices, the widest the specification allows,
 because the west channel carries the register port to the spine. Slices 0 and 1
 are the west pair and slices 2 and 3 the east pair, with 0 and 2 to the south.
 The west pair is placed R0 and the east pair mirrored (MY), so that the pin
@@ -1205,8 +1204,8 @@ The planned sizes are now the flat synthesized counts, about 27,900 cells for
 each slice and about 13,000 for the top, so the engine holds 4 x 27,900 +
 13,000, or about 125,000 cells, before layout. The design was neither padded
 nor trimmed to meet the first estimates, which came to 23,800 for the slice
-against the requirements' 24,000 and to 12,000 for the top against 14,000. The
-slice is larger mainly in the depth file, and also in the snapshot and the
+against the specification's 24,000 and to 12,000 for the top against 14,000.
+The slice is larger mainly in the depth file, and also in the snapshot and the
 trigger queue, while 8 profiles take less than the 16 estimated. The clock
 trees, the hold and repair buffers and the spine's repeaters are added in
 layout and are not in the synthesized columns. The routed counts are in the
