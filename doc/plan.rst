@@ -17,10 +17,9 @@ specification) and are never relaxed. The names, the pipeline and the first
 floorplan follow the Okapi-MIR architecture. Where a figure is recomputed here
 with a different result, the text says so.
 
-The RTL and the testbench are complete, and both levels are synthesized and
-placed. The area, delay and power figures on this page are the plan's
-estimates. The measured figures are recorded under ``runs/``, and where they
-differ the run record says so.
+The area, delay and power figures on this page are the plan's estimates,
+unless a run is named. The measured figures of the routed levels are recorded
+under ``runs/``, and where they differ the run record says so.
 
 
 The engine and its levels
@@ -297,7 +296,7 @@ sending a beat after each odd word, so a copy is on the stream for 33 of each
 40 cycles. Copy n+1 captures into the other bank meanwhile, and copy n+2 comes
 back to the first bank 48 cycles after emission of copy n started. Each bank is
 therefore busy 64 of each 80 cycles (32 writes and 32 reads), and a stall of
-``mir_ready`` of more than about 15 cycles lets a capture meet an emission in
+``mir_ready`` of more than 16 cycles lets a capture meet an emission in
 one bank. The capture then wins and the emission waits. What happens when the
 ring and the FIFO are full is given in the Okapi-MIR interface (section Mirror
 copies).
@@ -912,7 +911,7 @@ Testbench runs
 The self-checking testbench drives the top's ports, compares each copy,
 register read and drop count with the reference model (``model/mir_model.sv``),
 and ends with ``BENCH PASS``. It is written from this page and the Okapi-MIR
-interface by someone other than the RTL's author. You select each run with
+interface, apart from the RTL. You select each run with
 ``+test=NAME``.
 
 .. list-table::
@@ -974,8 +973,7 @@ Sign-off repeats all runs on the synthesized and the final netlists, so the
 Murphi models
 ~~~~~~~~~~~~~
 
-Two models are checked with ``make model``, outside CI, before the RTL they
-describe is final. ``model/reg_handshake.m`` holds the register port handshake
+Two models are checked with ``make model``, outside CI. ``model/reg_handshake.m`` holds the register port handshake
 under independent core and register resets, and ``model/depth_pipeline.m``
 holds both slice pipelines from C1 to C4, cycle by cycle. Each counterexample
 becomes a case of the ``coherence`` or ``core_reset`` run. A model that runs
