@@ -80,7 +80,31 @@ set violations 0
 if {[llength $changed] > 0} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set drc_report $build_dir/reports/5_4_eco_drc.rpt
-    detailed_route -output_drc $drc_report -verbose 1
+
+    # The router can stop on a pin without access point (DRT-1231) next to the edits. Every net of
+    # that pin's cell then loses its wires too, and the route runs again.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} { break }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {[llength $pins] == 0 || $attempt == 3} {
+            utl::error FLW 21 "detailed_route stopped: $message"
+        }
+        foreach {match pin_name} $pins {
+            set iterm [$block findITerm $pin_name]
+            if {$iterm eq "NULL"} {
+                utl::error FLW 22 "detailed_route found no access point at $pin_name, which is no instance pin"
+            }
+            foreach cell_iterm [[$iterm getInst] getITerms] {
+                set net [$cell_iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+                puts "ECO: no access point at $pin_name, so [$net getName] is routed again as well"
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
     set violations [count_route_violations $drc_report]
     check_antennas -report_file $build_dir/reports/5_4_eco_antenna.rpt
 }
