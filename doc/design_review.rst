@@ -9,7 +9,9 @@ then fixed. Rows DR1 to DR13 come from that reading. Rows DR14 to DR17 came
 from a second reading once the Okapi-MIR interface was written, and each is
 fixed there. Rows DR18 and DR19 came from working the slice's new gate tree
 (the trigger queue and record read moved off the root clock after the power
-measurement of run ``mir_top_lanes``) through the same cases.
+measurement of run ``mir_top_lanes``) through the same cases. Row DR20 came
+from working the stream gate, which took the snapshot off the root clock after
+the power measurement of run ``clean_signoff``, through the same cases.
 
 A serious fault gives wrong results or a hang in ordinary operation. A
 moderate one does so only after a reset, under back-pressure or contention, or
@@ -258,3 +260,15 @@ RTL. Where a row's case is not reached or its check fails, the row says so.
      - ``records`` run, in which a pending read is served when the enqueue
        side goes idle, 20 cycles after the last register access. A read
        served by a record write long after the select is not run.
+   * - DR20
+     - The snapshot moves from the root clock to a stream gate beside the
+       root. If that gate closes while a copy waits for its turn or streams,
+       the slice sends fewer than 32 words, and the spine captures stale
+       ``snap_data``. If it is shut on the copy edge, the shadow keeps the
+       last copy's depths.
+     - Serious
+     - The stream gate opens on the registered ``snap_req`` and stays open
+       while the snapshot waits or streams. Assertions in the slice fail
+       when a shadow copy or a busy snapshot meets a closed stream gate.
+     - ``full``, ``partial`` and ``idle`` runs, every copy checked against
+       the model, with the assertions compiled in (``make sim``)

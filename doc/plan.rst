@@ -444,8 +444,9 @@ late from being taken for the next one.
 Clock gating
 ------------
 
-Each slice has a root clock gate at its clock entry and branch gates below it.
-The input port registers sit on the free-running clock beside the root gate.
+Each slice has a root clock gate and a stream gate at its clock entry, and
+branch gates below the root. The input port registers sit on the free-running
+clock beside the root gate.
 
 .. list-table::
    :header-rows: 1
@@ -455,9 +456,13 @@ The input port registers sit on the free-running clock beside the root gate.
      - Clocks
      - Enable (each ORed with the registered reset)
    * - Root
-     - All branch gates, the gates of single depth words, shadow words and
-       profile registers, and the snapshot counter and output register
-     - OR of the branch enables and the snapshot stream running
+     - All branch gates, and the gates of single depth words and profile
+       registers
+     - OR of the branch enables
+   * - Stream
+     - The gates of the shadow words, and the snapshot counter and output
+       register
+     - Registered ``snap_req``, or the snapshot waiting or streaming
    * - Enqueue
      - Enqueue pipeline and its bank
      - Registered enqueue valid, pipeline busy, a posted enqueue record read,
@@ -496,12 +501,18 @@ root clock, and the tree builder balances them like any two branches. With the
 depth words one gate deeper than the shadow, the copy paths needed about 1,100
 hold buffers (run ``mir_slice_grid``).
 
-The root clock stays open for the 33 cycles of each snapshot stream in every
-slice, so nothing that an idle slice does not use hangs on it directly. The
-trigger queue and the record read have their own branches for that reason.
-Their first measurement (run record ``mir_top_power``, before these gates)
-gave each idle slice 0.21 mW of its 1.30 mW in ``partial`` on those 305
-flops.
+Every slice streams for 33 cycles of each trigger, idle or not, so the
+snapshot has a gate of its own beside the root. An idle slice's root then
+stays shut in ``partial``, as the review's row DR4 assumes. With the stream on
+the root clock, the root reached 193 gates through 50 leaf buffers and was
+open 33 cycles in 40, and partial power came to 40.5% of full (run record
+``clean_signoff``). The trigger queue and the record read have their own
+branches for the same reason. Their first measurement (run record
+``mir_top_power``, before these gates) gave each idle slice 0.21 mW of its
+1.30 mW in ``partial`` on those 305 flops.
+
+The shadow words hang two gates deep under the stream gate, as the depth words
+do under the root, so the copy paths stay balanced.
 
 The tree keeps the rules that the reference document *Power Domains at Scale:
 The Domain Tree, Gating and Sequencing* (section The Rules) gives for a tree of

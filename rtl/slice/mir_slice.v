@@ -39,6 +39,7 @@ module mir_slice #(
     wire cfg_clk;
     wire trigger_clk;
     wire bist_clk;
+    wire stream_clk;
 
     // Enqueue pipeline
     wire [4:0]  enq_select;
@@ -184,7 +185,7 @@ module mir_slice #(
     wire cfg_request     = cfg_req_c0 | cfg_ack | record_pending;
     wire bist_request    = bist_start | bist_busy;
     wire trigger_request = enq_busy | deq_busy | trig_valid;
-    wire root_request    = snap_busy;
+    wire stream_request  = snap_req_c0 | snap_busy;
 
     // Open every gate in reset
     wire enq_enable     = reset | enq_request;
@@ -194,14 +195,22 @@ module mir_slice #(
     wire cfg_enable     = reset | cfg_request;
     wire bist_enable    = reset | bist_request;
     wire trigger_enable = reset | trigger_request;
-    wire root_enable    = enq_enable | deq_enable | depth_enable | shadow_enable | cfg_enable | bist_enable
-                        | trigger_enable | root_request;
+    wire stream_enable  = reset | stream_request;
+    wire root_enable    = enq_enable | deq_enable | depth_enable | cfg_enable | bist_enable | trigger_enable;
 
     // Tie the test enable to both test inputs. Every gate then passes shift and capture edges
     // whatever its functional enable holds.
     wire test_enable = test_mode | scan_en;
 
-    // Clock gate tree
+    // Clock gate tree. The snapshot has a gate of its own beside the root, because every slice streams
+    // for 33 cycles of each trigger, and an idle slice's root must stay shut while it does.
+    mir_clock_gate u_stream_gate (
+        .clk         (clk),
+        .enable      (stream_enable),
+        .test_enable (test_enable),
+        .gated_clk   (stream_clk)
+    );
+
     mir_clock_gate u_root_gate (
         .clk         (clk),
         .enable      (root_enable),
@@ -448,7 +457,7 @@ module mir_slice #(
 
     // Snapshot
     mir_snapshot u_snapshot (
-        .clk           (root_clk),
+        .clk           (stream_clk),
         .shadow_enable (shadow_enable),
         .test_enable   (test_enable),
         .rst_n         (rst_n_c0),
@@ -524,10 +533,13 @@ module mir_slice #(
     assert property (@(posedge clk) !enq_enable || root_enable);
     assert property (@(posedge clk) !deq_enable || root_enable);
     assert property (@(posedge clk) !depth_enable || root_enable);
-    assert property (@(posedge clk) !shadow_enable || root_enable);
     assert property (@(posedge clk) !cfg_enable || root_enable);
     assert property (@(posedge clk) !bist_enable || root_enable);
     assert property (@(posedge clk) !trigger_enable || root_enable);
+
+    // The shadow copies and the stream advances only while the stream gate is open
+    assert property (@(posedge clk) !shadow_enable || stream_enable);
+    assert property (@(posedge clk) !snap_busy || stream_enable);
 
     // Triggers reach the queue only while its gate is open
     assert property (@(posedge clk) !(enq_trigger_valid || deq_trigger_valid) || trigger_enable);
