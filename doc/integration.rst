@@ -11,15 +11,17 @@ supply bumps over it, and drive its two clocks and two resets. The ports,
 registers and transfer rules are in the Okapi-MIR interface, and the floorplan
 and budgets are derived in the Okapi-MIR plan.
 
-**The design is not signed off.** The top passes every sign-off check but
-``levels``, and the slice fails on routed slew (see `Open items`_).
+**The design is not signed off.** The top fails sign-off's ``clocks`` check
+on clock slew, flat timing misses hold by 1.72 ps at SS, and the slice misses
+its utilization range (see `Open items`_).
 
-Every measured figure on this page comes from the clean-clone run of commit
-``9a8e7fa`` (``runs/clean_signoff.rst``), from the run record or build report
-named beside it. Timing is at SS (0.63 V, 100 C) and FF with 5% on-chip variation
-and the SDC's uncertainty. The kit's views of the three SRAM macro types are
-typical only, so every timing, power and IR figure that rests on them is an
-estimate.
+Every measured figure on this page comes from the release run of commit
+``fc0ff6f`` (``runs/release_1.0.rst``), from the build report named beside it.
+A figure that this run did not produce is marked as one from the clean-clone
+run of commit ``9a8e7fa`` (``runs/clean_signoff.rst``). Timing is at SS
+(0.63 V, 100 C) and FF with 5% on-chip variation and the SDC's uncertainty. The
+kit's views of the three SRAM macro types are typical only, so every timing,
+power and IR figure that rests on them is an estimate.
 
 
 Hand-off views
@@ -71,7 +73,8 @@ to 1 before ``read_sdc``, so that the budgets count from the propagated clock.
 Without the sign-off tool, replace the two calls by ``-clock CLOCK
 -reference_pin PIN``. The pins differ by corner, and the flat timing run lists
 them in ``build/checks/flat_timing/*_references.txt`` (at SS,
-``u_emit.mir_data[152]_reg/CLK`` and ``u_reg_port.reg_rdata[8]_reg/CLK``).
+``u_trig_arb.gen_slice[3].slot0[60]_reg/CLK`` and
+``u_reg_port.request_wdata[29]_reg/CLK``).
 
 To time the top with the slice as a Liberty view, read the kit's L and SL
 cell libraries of one corner and then the following (``$kit`` is the ASAP7
@@ -112,21 +115,25 @@ banks take the 10% derate of the slice's own SDC:
 because a mean taken flat would count the slices' registers too.
 ``make flat-timing`` runs both sessions at SS and FF in both modes.
 
-============================ ============ ============ ========================
-Session, ``func``            Setup, SS    Hold, FF     Run
-============================ ============ ============ ========================
-Flat, both netlists          +16.22 ps    +3.40 ps     ``runs/flat_timing.txt``
-Top with the slice's views   +50.10 ps    +3.40 ps     ``runs/flat_timing.txt``
-============================ ============ ============ ========================
+============================ ============ ============ =======================================
+Session, ``func``            Setup, SS    Hold, FF     Report
+============================ ============ ============ =======================================
+Flat, both netlists          +30.77 ps    +4.38 ps     ``build/checks/flat_timing/report.txt``
+Top with the slice's views   +70.42 ps    +8.72 ps     ``build/checks/flat_timing/report.txt``
+============================ ============ ============ =======================================
 
-On paths across a slice boundary the views read up to 20.6 ps more setup
-slack and up to 32.9 ps more hold slack at SS than flat timing does
-(``runs/flat_timing.txt``), so judge those paths on flat timing.
+At SS, flat hold fails by 1.72 ps at one endpoint in both modes, where the top
+with the slice's views reads +21.19 ps (see `Open items`_). On paths across a
+slice boundary the views read up to 20.0 ps more setup slack and up to 30.9 ps
+more hold slack at SS than flat timing does, and 25.0 ps more on the failing
+hold path (``build/checks/flat_timing/report.txt``), so judge those paths on
+flat timing.
 
 ``make handoff-timing`` repeats the comparison on the hand-off at SS, TT and
-FF. On the clean run the models read 12.2 to 24.4 ps more slack than flat
-timing on the tightest boundary path at each corner, and flat timing passed
-at every corner (``runs/handoff_timing.txt``).
+FF. The release run did not build the hand-off. On the clean-clone run of
+``9a8e7fa`` the models read 12.2 to 24.4 ps more slack than flat timing on the
+tightest boundary path at each corner, and flat timing passed at every corner
+(``runs/handoff_timing.txt``).
 
 
 Pins
@@ -165,7 +172,7 @@ north as the enqueue events (y 3.084 to 15.372), the dequeue events (17.580 to
 29.868), ``clk``, ``rst_n``, ``slice_id``, ``test_mode`` and ``scan_en``
 (32.028 to 32.988), the trigger port (35.196 to 47.676), the snapshot port
 (49.884 to 56.028), the configuration port (58.188 to 73.164) and the scan
-chains (75.372 to 78.252). Its supply pins are 27 M6 straps per rail, 0.288
+chains (75.372 to 78.252). Its supply pins are 26 M6 straps per rail, 0.288
 um wide, between the bands.
 
 
@@ -196,36 +203,37 @@ The budgets count from the arrivals below (``clock_arrival`` in
 ``build/signoff/mir_top/report.json`` and ``mir_slice/report.json``). Balance
 your clock to the engine so that your registers next to it see ``clk`` at the
 top's mean, as you would for a register at the pin. The port registers of the
-top lie within 34.9 ps of that mean and those of the slice within 40.1 ps
+top lie within 52.0 ps of that mean and those of the slice within 31.5 ps
 (``port_skew``).
 
 ================================== ========= ========= =========
 Mean register arrival              SS        TT        FF
 ================================== ========= ========= =========
-Top, ``core_clk``                  575.7 ps  417.2 ps  325.1 ps
-Top, ``reg_clk``                   160.5 ps  116.4 ps  90.9 ps
-Slice alone, from its clock pin    327.9 ps  243.1 ps  195.6 ps
+Top, ``core_clk``                  530.3 ps  384.0 ps  299.3 ps
+Top, ``reg_clk``                   161.5 ps  117.1 ps  91.5 ps
+Slice alone, from its clock pin    299.4 ps  222.2 ps  178.9 ps
 ================================== ========= ========= =========
 
 The top's tree delays each slice's clock pin with BUFx4 cells, so that the
 slice's register mean meets the top's. The delay cells below are from the
 clock tree stage (``build/mir_top/logs/4_cts.log``), and the arrivals and
-balance from ``runs/clock_report.txt``, which takes late arrivals at register
-and macro pins and so puts the top's mean at 586.1 ps (SS) and 335.2 ps (FF).
+balance from ``build/checks/clock_report/report.txt``, which takes late
+arrivals at register and macro pins and so puts the top's mean at 538.2 ps
+(SS) and 308.0 ps (FF).
 The plan allows 30 ps of balance.
 
 ============== ====== ========= ============= ========= =============
 Slice pin      Delay  Pin, SS   Top less      Pin, FF   Top less
                cells            slice, SS               slice, FF
 ============== ====== ========= ============= ========= =============
-``u_slice0``   2      240.5 ps  +6.0 ps       142.8 ps  -10.4 ps
-``u_slice1``   2      230.8 ps  +15.7 ps      137.1 ps  -4.7 ps
-``u_slice2``   1      217.3 ps  +29.2 ps      128.8 ps  +3.6 ps
-``u_slice3``   3      229.6 ps  +16.9 ps      138.1 ps  -5.7 ps
+``u_slice0``   1      207.8 ps  +21.6 ps      124.6 ps  -1.4 ps
+``u_slice1``   3      227.8 ps  +1.7 ps       136.1 ps  -12.9 ps
+``u_slice2``   1      214.1 ps  +15.4 ps      128.8 ps  -5.6 ps
+``u_slice3``   2      210.6 ps  +18.9 ps      126.8 ps  -3.6 ps
 ============== ====== ========= ============= ========= =============
 
 The flow's final report (``build/mir_top/logs/6_final.log``) reads every pin
-about 27 ps later at SS (244.6 to 267.8 ps). The cause has not been traced.
+about 27 ps later at SS (235.1 to 255.1 ps). The cause has not been traced.
 
 
 M6 bands over the slices
@@ -237,10 +245,10 @@ slice's coordinates. Add 0.384 um for the south slices and 129.216 um for the
 north ones. The bands hold 630 of the slice's 1,831 M6 tracks (34.4%), and
 the slice's abstract obstructs M6 between them.
 
-The bands carry the top's own east-west wires. In the clean run the top used
-52 of the 2,520 band tracks over the four slices (2.1%), with no top shape
-outside a band (``runs/m6_reservation.txt``). You cannot route over the engine
-on any layer, because its abstract obstructs M1 to M9.
+The bands carry the top's own east-west wires. In the release run the top used
+55 of the 2,520 band tracks over the four slices (2.2%), with no top shape
+outside a band (``build/checks/m6_reservation/report.txt``). You cannot route
+over the engine on any layer, because its abstract obstructs M1 to M9.
 
 
 Bumps and supply straps
@@ -265,35 +273,37 @@ Power and IR drop
 -----------------
 
 Standard-cell power at TT from the gate-level bench runs, in mW
-(``runs/power_ratios.txt``). Fill, decap and tap cells are not counted, nor
-are glitches, because the simulation has no delays.
+(``build/checks/power/report.txt``). Fill, decap and tap cells are not counted,
+nor are glitches, because the simulation has no delays.
 
 ======== ======= ======== ======== ======== ======== ======= ======= =====
 Run      Top     Slice 0  Slice 1  Slice 2  Slice 3  Cells   Ratio   Limit
 ======== ======= ======== ======== ======== ======== ======= ======= =====
-full     3.599   9.539    9.611    9.558    9.555    41.861  100.0%
-partial  3.314   9.555    1.338    1.373    1.375    16.956  40.5%   40%
-idle     1.643   0.410    0.410    0.410    0.410    3.283   7.8%    15%
+full     3.607   9.212    9.304    9.242    9.249    40.611  100.0%
+partial  3.355   9.227    0.968    0.991    0.985    15.526  38.2%   40%
+idle     1.663   0.422    0.422    0.422    0.422    3.352   8.3%    15%
 ======== ======= ======== ======== ======== ======== ======= ======= =====
 
 The macros add an estimated 40.726 mW in ``full``, 13.277 mW in ``partial``
 and 1.418 mW in ``idle``.
 
-Static drop at 1.25 times full-load power, TT, 0.7 V (``runs/ir_maps.txt``,
-maps ``runs/ir_*.png``):
+Static drop at 1.25 times full-load power, TT, 0.7 V
+(``build/checks/ir_maps/report.txt``, maps ``build/checks/ir_maps/*.png``):
 
 ====== ========== ========== ========= ==========
 Rail   Slice      Top        Sum       Limit
 ====== ========== ========== ========= ==========
-VDD    0.395%     1.432%     1.827%    3%
-VSS    0.389%     0.805%     1.194%    3%
+VDD    0.465%     1.802%     2.267%    3%
+VSS    0.357%     0.785%     1.142%    3%
 ====== ========== ========== ========= ==========
 
-The worst top drop on VDD (10.0 mV) is at ``u_slice1_clock_delay_1`` (80.11,
-160.38). The run loads each slice copy with about 14.9 mW (11.9 mW of cells,
-3.0 mW of banks) and the top with 71.8 mW, slices included. At 1.0 times full
-load, sign-off's ``ir`` check gives 1.162% (8.136 mV) for the top and 0.316%
-(2.210 mV) for the slice (``report.json`` of each level).
+The worst top drop on VDD (12.6 mV) is at ``u_slice1_clock_delay_1`` (80.11,
+160.38). It is 1.802% against the top's own share of 1.8%, so the IR run
+fails, although each sum stays under 3%. The run loads each slice copy with
+14.5 to 14.6 mW (11.5 to 11.6 mW of cells, 3.0 mW of banks) and the top with
+70.4 mW, slices included. At 1.0 times full load, sign-off's ``ir`` check
+gives 1.492% (10.441 mV) for the top and 0.371% (2.600 mV) for the slice
+(``report.json`` of each level).
 
 
 Resets and clock gating
@@ -381,7 +391,7 @@ The lengths and parities are from the scan shift run on the routed netlists
 every chain in 1,414 cycles of one 10 ns clock on ``clk`` and ``reg_clk``,
 with ``test_mode`` and ``scan_en`` at 1, both resets low and every other input
 at 0, and ended with ``SCAN SHIFT PASS: 36 chains``. Shift timing comes from
-sign-off's ``shift`` mode, with worst hold +3.4 ps (top) and +7.7 ps (slice)
+sign-off's ``shift`` mode, with worst hold +8.7 ps (top) and +8.4 ps (slice)
 at FF. No capture patterns were run.
 
 
@@ -411,9 +421,10 @@ not measured.
 
 ``make bist-netlist`` runs the BIST of every macro on the routed netlists of
 the whole engine (the top and four copies of the slice, without delays). On
-the clean run all four slices and the top reported BIST passed, and a copy of
-the FIFO model with one read data bit held at 1 made the top's BIST report the
-FIFO failure (``runs/bist_netlist.txt``). March C- writes each word with all
+the release run all four slices and the top reported BIST passed
+(``build/checks/bist_netlist/bist.log``), and a copy of the FIFO model with one
+read data bit held at 1 made the top's BIST report the FIFO failure
+(``build/checks/bist_netlist_bad/run.log``). March C- writes each word with all
 its bits equal, so it does not detect a fault between bits of one word.
 
 
@@ -421,7 +432,8 @@ Open items
 ----------
 
 The design is not signed off. ``make signoff`` ends with SIGNOFF FAIL at both
-levels, and every row of ``signoff/pending`` is open.
+levels. The top fails ``clocks`` and leaves ``levels`` open, and the slice
+fails ``clocks``, ``electrical`` and ``record``.
 
 .. list-table::
    :header-rows: 1
@@ -430,33 +442,49 @@ levels, and every row of ``signoff/pending`` is open.
    * - Item
      - What is open
      - Figure and run
-   * - Partial-load power
-     - The snapshot stream keeps each idle slice's root clock open 33 cycles
-       in 40, and that clock reaches 193 leaf gates. The power check also
-       fails on 1,349 drivers without parasitics, 1,132 of them clock-tree
-       dummy loads that drive no net.
-     - 40.5% of full against 40%, 0.21 mW short (``runs/power_ratios.txt``)
-   * - Slice insertion delay
-     - About ten stages of 30 to 40 ps from the clock pin to a flop, two of
-       them in the small tree under each leaf gate
-     - 301 to 380 ps at SS against 250 ps (``runs/clock_report.txt``)
-   * - Slice utilization
-     - The 817 tree buffers take 2.3 points of the core, mostly under the
-       193 leaf gates
-     - 55.93% against 50% to 54% (``make utilization``)
-   * - Slice slew
-     - Long routed wires behind strong buffers, which placement-stage repair
-       did not see. They need a repeater ECO on the routed slice.
-     - 37 to 63 pins over 320 ps, worst 352 ps at FF (slice sign-off,
-       ``electrical``)
-   * - Slice clock slew
-     - One leaf net (``clknet_leaf_9_enq_clk``), a BUFx8 driving 13 flops of
-       the valid bits
-     - 76.4 ps at TT against 60 ps on 8 of 5,220 clock pins (slice sign-off,
+   * - Top clock slew
+     - Fifteen top clock pins over the limit, the worst at
+       ``u_header.gen_entry[12].value[96]_reg/CLK``
+     - 64.9 ps at TT against 60 ps on 15 of 3,942 clock pins (top sign-off,
        ``clocks``)
+   * - Flat hold
+     - One path out of ``u_slice0``, from ``u_slice0/trig_data[15]`` into
+       ``u_trig_arb.gen_slice[0].slot0[14]_reg/D``, in both modes. The top
+       with the slice's views reads +23.32 ps on it, and flat timing at FF
+       reads +4.38 ps.
+     - -1.72 ps at SS (``build/checks/flat_timing/report.txt``)
+   * - Top IR share
+     - The top's own VDD drop at 1.25 times full load, at
+       ``u_slice1_clock_delay_1``. The sum with the slice stays under 3%.
+     - 1.802% against 1.8% (``build/checks/ir_maps/report.txt``)
+   * - Slice insertion delay
+     - In the clean-clone run of ``9a8e7fa``, about ten stages of 30 to 40 ps
+       from the clock pin to a flop, two of them in the small tree under each
+       leaf gate
+     - 273 to 340 ps at SS against 250 ps
+       (``build/checks/clock_report/report.txt``)
+   * - Slice utilization
+     - In the clean-clone run of ``9a8e7fa``, the 817 tree buffers took 2.3
+       points of the core, mostly under the 193 leaf gates
+     - 56.73% against 50% to 54% (``make utilization``)
+   * - Slice ``electrical`` and ``clocks``
+     - Every slew, capacitance and clock-slew item passes, with a worst clock
+       slew of 45.4 ps at TT. Each check still fails because its row in
+       ``signoff/pending`` names no failure and must be removed.
+     - Slice sign-off, ``electrical`` and ``clocks``
+   * - Slice ``record``
+     - The routed wire length is outside the tolerance of the recorded
+       figure
+     - 229,607 um against 244,530 um recorded, 4,890 um allowed (slice
+       sign-off, ``record``)
    * - Top ``levels``
-     - Fails only because the slice's report says FAIL
-     - Every other top check passes (top sign-off)
+     - Open because the slice's report says FAIL
+     - Every other top check passes but ``clocks`` (top sign-off)
+   * - Power check's bad input
+     - The input that zeroes the count of floating drivers no longer makes
+       the parasitics rule fail, because every loaded net of this build is
+       annotated
+     - ``make power-ratios-bad``
 
-Until these close, the views come from the routed databases of the clean run
-and carry the slice's slew misses.
+Until these close, the views come from the routed databases of the release
+run and carry the top's clock slew and the flat hold miss.
