@@ -130,10 +130,9 @@ hold path (``build/checks/flat_timing/report.txt``), so judge those paths on
 flat timing.
 
 ``make handoff-timing`` repeats the comparison on the hand-off at SS, TT and
-FF. The release run did not build the hand-off. On the clean-clone run of
-``9a8e7fa`` the models read 12.2 to 24.4 ps more slack than flat timing on the
-tightest boundary path at each corner, and flat timing passed at every corner
-(``runs/handoff_timing.txt``).
+FF. On the release run's hand-off the models read 2.7 to 39.7 ps more setup
+slack and 4.3 to 22.9 ps more hold slack than flat timing, the most at SS, and
+flat hold misses at SS only (``runs/handoff_timing.txt``).
 
 
 Pins
@@ -351,8 +350,12 @@ follows.
      - Opened by
      - Test enable
    * - Slice root and branches
-     - The slice's ``evt_enq_valid`` and ``evt_deq_valid`` (registered), the
-       snapshot stream, a register access to the slice, its BIST, reset
+     - The slice's ``evt_enq_valid`` and ``evt_deq_valid`` (registered), a
+       register access to the slice, its BIST, reset
+     - ``test_mode`` or ``scan_en``
+   * - Slice stream, beside the root
+     - The slice's ``snap_req`` (registered) and the snapshot stream that
+       follows it, reset
      - ``test_mode`` or ``scan_en``
    * - Top units and the ring banks
      - A copy in progress, an arriving trigger, a register access, BIST.

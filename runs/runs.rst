@@ -185,3 +185,27 @@ clocks and wires estimated from placement.
      - 0 (router's checker), deck passed at both levels
      - slice 77.760 x 117.180 um, 55.93%; top 51,972 um2
 
+   * - top ECO on the routed top of ``mir_top_route`` (``runs/mir_top_eco.rst``)
+     - ECO route, final
+     - not run
+     - not run
+     - -0.8 to +6.3 ps FF
+     - 0
+     - 0 (router's checker), 6 nets changed
+     - 211.464 x 246.240 um
+   * - slice ECO on the clean-clone build of ``67d1b57`` (``runs/mir_slice_eco.rst``)
+     - ECO route, final
+     - -4.1 ps after the ECO (+7.9 before)
+     - 0 / 0 ps
+     - -2.3 to +9.5 ps FF
+     - 0
+     - 0 (router's checker), 1,001 untouched nets rerouted
+     - 77.760 x 117.180 um
+   * - Release 1.0, ``make signoff`` from a clean clone of ``fc0ff6f`` (``runs/release_1.0.rst``)
+     - sign-off, slice passes all but its stale pending rows, top FAIL (clocks)
+     - slice +24.4 ps, top +70.4 ps; flat +30.8 ps
+     - 0 / 0 ps
+     - slice +8.4 ps FF, top +8.7 ps FF, flat -1.72 ps SS
+     - 0
+     - 0 (router's checker), deck passed at both levels
+     - slice 77.760 x 117.180 um, 56.73%; top 51,972 um2
