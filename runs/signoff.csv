@@ -13,7 +13,7 @@ mir_slice,setup_slack_ns,0.00646
 mir_slice,slice_aspect,1.50694
 mir_slice,synth_cells,27728
 mir_slice,timed_endpoints,21860
-mir_slice,wire_length_um,244532
+mir_slice,wire_length_um,229607
 mir_top,bench_mirror_cycles_per_trigger,40
 mir_top,bench_trigger_latency_cycles,8
 mir_top,cell_area_um2,2636.78
