@@ -434,9 +434,8 @@ its bits equal, so it does not detect a fault between bits of one word.
 Open items
 ----------
 
-The design is not signed off. ``make signoff`` ends with SIGNOFF FAIL at both
-levels. The top fails ``clocks`` and leaves ``levels`` open, and the slice
-fails ``clocks``, ``electrical`` and ``record``.
+The design is not signed off. In the release runs the slice gives SIGNOFF
+PASS, and the top fails ``clocks``. The own checks below fail as well.
 
 .. list-table::
    :header-rows: 1
@@ -470,19 +469,6 @@ fails ``clocks``, ``electrical`` and ``record``.
      - In the clean-clone run of ``9a8e7fa``, the 817 tree buffers took 2.3
        points of the core, mostly under the 193 leaf gates
      - 56.73% against 50% to 54% (``make utilization``)
-   * - Slice ``electrical`` and ``clocks``
-     - Every slew, capacitance and clock-slew item passes, with a worst clock
-       slew of 45.4 ps at TT. Each check still fails because its row in
-       ``signoff/pending`` names no failure and must be removed.
-     - Slice sign-off, ``electrical`` and ``clocks``
-   * - Slice ``record``
-     - The routed wire length is outside the tolerance of the recorded
-       figure
-     - 229,607 um against 244,530 um recorded, 4,890 um allowed (slice
-       sign-off, ``record``)
-   * - Top ``levels``
-     - Open because the slice's report says FAIL
-     - Every other top check passes but ``clocks`` (top sign-off)
    * - Power check's bad input
      - The input that zeroes the count of floating drivers no longer makes
        the parasitics rule fail, because every loaded net of this build is

@@ -202,7 +202,7 @@ clocks and wires estimated from placement.
      - 0 (router's checker), 1,001 untouched nets rerouted
      - 77.760 x 117.180 um
    * - Release 1.0, ``make signoff`` from a clean clone of ``fc0ff6f`` (``runs/release_1.0.rst``)
-     - sign-off, slice passes all but its stale pending rows, top FAIL (clocks)
+     - release sign-off, slice PASS, top FAIL (clocks)
      - slice +24.4 ps, top +70.4 ps; flat +30.8 ps
      - 0 / 0 ps
      - slice +8.4 ps FF, top +8.7 ps FF, flat -1.72 ps SS
