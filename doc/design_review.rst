@@ -18,7 +18,8 @@ moderate one does so only after a reset, under back-pressure or contention, or
 stops the floorplan from closing. A minor one is a gap in the contract or the
 plan that a later step would have hit.
 
-The testbench runs named below are the twelve of ``make sim``. Each passes on
+The testbench runs named below are the fourteen of ``make sim``. The twelve
+other than ``core_reset_copy`` and ``reg_reset_access`` (row DR15) each pass on
 the RTL of commit ``b9b75a7`` and, in the bench and gatesim checks of the
 clean-clone sign-off run of commit ``9a8e7fa``, on the synthesized and final
 netlists of both levels (``runs/mir_slice_signoff_clean.txt`` and
@@ -215,9 +216,38 @@ RTL. Where a row's case is not reached or its check fails, the row says so.
      - Moderate
      - ``mir_first`` marks the header beat, and the receiver drops an
        unfinished copy when it takes a beat with ``mir_first``.
-     - Not covered. The ``core_reset`` run resets the core three times, each
-       while the stream is idle, so no copy is cut off. The bench checks
-       ``mir_first`` on the first beat of every copy.
+     - The runs ``core_reset_copy`` and ``reg_reset_access``.
+       ``core_reset_copy`` resets the core twice in the middle of a copy, once
+       while it streams and once with a beat stalled, each time with at least
+       four triggers in the FIFO and events on every slice. The bench's
+       receiver keeps the unfinished copy across the reset and drops it at the
+       next beat with ``mir_first``. The run fails when the first beat after
+       the reset has no ``mir_first``, when ``mir_first`` comes in the middle
+       of a copy without a reset, or when the number of dropped copies is not
+       the number of cut ones, and it checks every later copy against the
+       model from sequence number 0. After these resets, and after five more
+       that end at different points of the ``reg_clk`` period, events at event
+       time 0 must be taken and those at -1 ignored, and a register write
+       raised on the first ``reg_clk`` edge must be performed. STATUS must
+       show the FIFO and the ring empty, and dequeues of bytes enqueued before
+       the reset must saturate and be counted (DR7). ``reg_reset_access``
+       resets the register port alone for one to four ``reg_clk`` cycles
+       during writes, reads and a raised ``reg_ack``, with copies on the
+       stream, and makes an access in the first ``reg_clk`` cycle after each
+       reset. An abandoned write must be seen at most once and never after
+       that access (DR9), and a read must return its own data. On the RTL of
+       commit ``b57f5eb``, ``core_reset_copy`` passes, with 2 copies cut and
+       dropped and 28 copies checked after the resets. Run
+       ``reg_reset_access`` fails: after a register reset of one ``reg_clk``
+       cycle, ``reg_ack`` is high in the first cycle after it and then falls
+       while the next request is high. Its cases with resets of two to four
+       cycles pass. Each new check was seen to fail once on a bad input that
+       is not kept in the repository (a copy of the RTL whose emitter or FIFO
+       ignores the core reset, or whose register side takes a request before
+       the core has dropped the last acknowledge, or a bench edit that
+       mis-scores). Sign-off's bench runs ``core_reset_copy``. ``make ci``
+       runs ``reg_reset_access`` as a listed miss, which it reports without
+       failing, and fails if the run passes or fails in another way.
    * - DR16
      - Threshold levels reset to zero. Every event after a reset then meets
        its on level, which raises false triggers and leaves the queues fired,

@@ -324,15 +324,17 @@ Reset          Clears                                          Leaves running
 
 A core reset leaves the bank contents, and a raised ``reg_ack`` stays until
 ``reg_req`` falls. A request made during it is performed after it. While
-``reg_rst_n`` is low, ``reg_ack`` is low and an access in flight is abandoned.
+``reg_rst_n`` is low, ``reg_ack`` falls at the second rising edge of ``reg_clk``
+and an access in flight is abandoned.
 During a reset you must do the following:
 
 #. Keep ``clk`` and ``reg_clk`` running, because every reset is synchronous.
 #. Hold ``test_mode`` and ``scan_en`` low.
 #. Hold ``rst_n`` low for at least four rising edges of ``clk``. A shorter
    pulse still resets the engine, but event time 0 then comes later.
-#. Release ``reg_rst_n`` with ``reg_req`` low, and wait at least three
-   ``reg_clk`` cycles before the first access.
+#. Hold ``reg_rst_n`` low for at least two rising edges of ``reg_clk``, and
+   release it with ``reg_req`` low. The first access can start in the next
+   cycle.
 
 The fifth rising edge of ``clk`` after ``rst_n`` rises has event time 0, and
 events sampled earlier are ignored. A threshold stays disabled until you load

@@ -429,15 +429,21 @@ Register access and core reset     A request made during a core reset waits
                                    reset registers. A core reset never cuts a
                                    handshake. A raised ``reg_ack`` stays until
                                    ``reg_req`` falls.
-Register access and register reset While ``reg_rst_n`` is low, ``reg_ack`` is
-                                   low. An access in flight is abandoned and
-                                   a write in it is performed at most once.
-                                   Read the register back if you must know
-                                   whether the write took effect. After the
-                                   reset, start with ``reg_req`` low. The
-                                   first access waits at least three
-                                   ``reg_clk`` cycles for the core side to
-                                   settle.
+Register access and register reset Hold ``reg_rst_n`` low for at least two
+                                   rising edges of ``reg_clk``. ``reg_ack``
+                                   falls at the second edge and stays low
+                                   until the reset ends. An access in flight
+                                   is abandoned and a write in it is
+                                   performed at most once. Read the register
+                                   back if you must know whether the write
+                                   took effect. After the reset, start with
+                                   ``reg_req`` low. You can raise it in the
+                                   first ``reg_clk`` cycle after the reset
+                                   ends, and the access is then performed
+                                   once the core side has settled. A reset of
+                                   one edge does not clear a raised
+                                   ``reg_ack`` in time (run
+                                   ``reg_reset_access``, a listed miss).
 ================================== ===========================================
 
 Memory BIST

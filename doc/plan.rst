@@ -948,14 +948,26 @@ interface, apart from the RTL. You select each run with
      - Events at a slice whose root gate has been closed for a long gap. The
        first trigger is taken at t+8.
    * - ``core_reset``
-     - ``rst_n`` alone in mid-traffic, during a copy on the stream and at
-       each phase of a register access, with idle slices gated. Events and a
+     - ``rst_n`` alone in mid-traffic, while the stream is idle, and at each
+       phase of a register access, with idle slices gated. Events and a
        register access follow in the first cycle after the reset ends.
        Dequeues of bytes enqueued before the reset saturate and are counted.
        No trigger is raised until a profile is loaded.
+   * - ``core_reset_copy``
+     - ``rst_n`` alone in the middle of a copy, once while it streams and once
+       with a beat stalled, while triggers wait in the FIFO and events flow.
+       The receiver drops the cut copy at the next ``mir_first``, and every
+       later copy is checked. Events at event time 0 and a register write on
+       the first ``reg_clk`` edge follow each reset, also for resets that end
+       across the ``reg_clk`` period.
    * - ``reg_reset``
      - ``reg_rst_n`` alone in mid-traffic and in each phase of an access, then
-       an access in the first cycle after it ends
+       an access three ``reg_clk`` cycles after it ends
+   * - ``reg_reset_access``
+     - ``reg_rst_n`` alone for one to four ``reg_clk`` cycles during writes,
+       reads and a raised ``reg_ack``, with copies on the stream, then an
+       access in the first ``reg_clk`` cycle after it ends. An abandoned write
+       is seen at most once and never after that access.
    * - ``backpressure``
      - ``mir_ready`` low for long gaps, past 16 cycles, while captures go on.
        All copies are checked.

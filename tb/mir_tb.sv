@@ -141,6 +141,8 @@ module mir_tb;
   int beat_formed;
   int completed_copies;
   int last_beat_edge;
+  bit copy_cut;
+  int cut_copies;
   int header_edges[$];
 
   // Register access state
@@ -520,8 +522,10 @@ module mir_tb;
   task automatic start_epoch();
     model.clear();
     requests.delete();
-    beat_index = 0;
     held_valid = 0;
+    // keep the unfinished copy, which the receiver drops at the next mir_first
+    if (beat_index != 0)
+      copy_cut = 1;
     completed_copies = 0;
     header_edges.delete();
     for (int s = 0; s < SLICES; s++) begin
@@ -559,6 +563,22 @@ module mir_tb;
 
   task automatic take_beat(int t);
     string message;
+
+    // Drop an unfinished copy at a beat with mir_first. Only a core reset may
+    // cut a copy, and the first beat after it must start a new one, or a
+    // receiver takes that beat into the copy the reset cut.
+    if (mir_first && beat_index != 0) begin
+      if (!copy_cut)
+        fail($sformatf("mir_first on beat %0d of a copy", beat_index));
+      note($sformatf("copy cut by the core reset after %0d beats, dropped at the next mir_first", beat_index));
+      cut_copies++;
+      beat_index = 0;
+    end
+    if (!mir_first && copy_cut)
+      fail($sformatf("first beat after the core reset has no mir_first, so a receiver takes it as beat %0d of the copy the reset cut",
+                     beat_index));
+    copy_cut = 0;
+
     if (beat_index == 0) begin
       if (!mir_first)
         fail("first beat of a copy without mir_first");
@@ -573,8 +593,6 @@ module mir_tb;
       header_edges.push_back(edge_count);
       beat_index = 1;
     end else begin
-      if (mir_first)
-        fail($sformatf("mir_first on beat %0d of a copy", beat_index));
       if (mir_last != (beat_index == 16))
         fail($sformatf("mir_last is %0d on beat %0d of a copy", mir_last, beat_index));
       message = model.check_depth_beat(beat_index, mir_data);
@@ -647,9 +665,11 @@ module mir_tb;
     bit armed;
     bit active;
     bit previous_ack;
+    bit previous_reset;
     logic [31:0] previous_data;
     int reset_edges;
     armed = 0;
+    previous_reset = 0;
     active = 0;
     previous_ack = 0;
     previous_data = 0;
@@ -668,7 +688,10 @@ module mir_tb;
           if (reset_edges >= 3 && reg_ack)
             fail("reg_ack high during the register reset");
         end else begin
-          if (reg_ack && !previous_ack) begin
+          // reg_ack is low during the reset, so a request can start in the first cycle after it
+          if (previous_reset && reg_ack)
+            fail("reg_ack high in the first reg_clk cycle after a register reset");
+          else if (reg_ack && !previous_ack) begin
             if (!armed)
               fail("reg_ack rose without a request");
             armed = 0;
@@ -683,6 +706,7 @@ module mir_tb;
       end
       previous_ack = reg_ack;
       previous_data = reg_rdata;
+      previous_reset = !reg_rst_n;
     end
   end
 
@@ -1403,6 +1427,8 @@ module mir_tb;
     beat_formed = 0;
     completed_copies = 0;
     last_beat_edge = 0;
+    copy_cut = 0;
+    cut_copies = 0;
     access_open = 0;
     access_write = 0;
     access_address = 0;
@@ -1456,7 +1482,9 @@ module mir_tb;
       "idle",
       "wake",
       "core_reset",
+      "core_reset_copy",
       "reg_reset",
+      "reg_reset_access",
       "backpressure",
       "overflow",
       "profiles",
@@ -1514,10 +1542,26 @@ module mir_tb;
     end
   end
 
+  initial begin : process_core_reset_copy
+    wait (run_start);
+    if (test_name == "core_reset_copy") begin
+      run_core_reset_copy();
+      run_done = 1;
+    end
+  end
+
   initial begin : process_reg_reset
     wait (run_start);
     if (test_name == "reg_reset") begin
       run_reg_reset();
+      run_done = 1;
+    end
+  end
+
+  initial begin : process_reg_reset_access
+    wait (run_start);
+    if (test_name == "reg_reset_access") begin
+      run_reg_reset_access();
       run_done = 1;
     end
   end

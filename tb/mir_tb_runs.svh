@@ -52,9 +52,8 @@
     access_open = 0;
   endtask
 
-  // The requester drops reg_req with the reset, and after it waits three
-  // reg_clk cycles, the least allowed, before its first access
-  task automatic reset_register(int cycles);
+  // The requester drops reg_req with the reset
+  task automatic pulse_register_reset(int cycles);
     @(posedge reg_clk);
     #(REG_DRIVE);
     reg_rst_n = 0;
@@ -63,6 +62,12 @@
     repeat (cycles) @(posedge reg_clk);
     #(REG_DRIVE);
     reg_rst_n = 1;
+  endtask
+
+  // After the reset the requester waits three reg_clk cycles before its
+  // first access
+  task automatic reset_register(int cycles);
+    pulse_register_reset(cycles);
     repeat (3) @(posedge reg_clk);
   endtask
 
@@ -354,6 +359,175 @@
     final_checks();
   endtask
 
+  // Reset the core in the middle of a copy of a burst, while the rest of the
+  // burst waits in the FIFO
+  task automatic cut_copy(bit stalled);
+    int first = model.copies;
+    int start = now_time() + 4;
+    int waited = 0;
+    int value;
+    int entries;
+
+    for (int n = 0; n < 16; n++)
+      request_trigger(n % SLICES, start + n / SLICES, (n / SLICES) % 2);
+    wait_requests(400);
+    while (model.copies < first + 2) begin
+      @(posedge clk);
+      if (++waited > 400)
+        fail("bench: the burst gave no second copy");
+    end
+
+    // check that triggers wait in the FIFO
+    read_register(TOP_STATUS, value);
+    entries = (value >> 8) & 'hFF;
+    note($sformatf("%0d triggers wait in the FIFO", entries));
+    if (entries < 4)
+      fail($sformatf("bench: %0d triggers in the FIFO before the reset, the test needs 4", entries));
+
+    // wait for beat 4 of a copy
+    waited = 0;
+    while (beat_index != 4) begin
+      @(posedge clk);
+      if (++waited > 200)
+        fail("bench: no copy reached beat 4");
+    end
+    if (stalled) begin
+      ready_hold_low = 1;
+      waited = 0;
+      while (!held_valid) begin
+        @(posedge clk);
+        if (++waited > 40)
+          fail("bench: no beat stalled");
+      end
+      note("core reset with beat 5 stalled");
+    end else
+      note("core reset while the copy streams");
+    reset_core(8);
+    ready_hold_low = 0;
+  endtask
+
+  // Raise a write on the first reg_clk edge after rst_n rises, drive events at
+  // event times -1 and 0, and read both back
+  task automatic access_after_core_reset(int s, int length);
+    fork
+      begin
+        wait (!in_reset);
+        enqueue_at(s, -1, 11, 1000);
+        enqueue_at(s, 0, 11, length);
+      end
+    join_none
+    write_register(profile_address(s, 1, FIELD_DEPTH_ON), 12000);
+    check_register(profile_address(s, 1, FIELD_DEPTH_ON));
+    check_register(slice_address(s, SLICE_DEPTH + 11));
+  endtask
+
+  // Hold rst_n low for six edges or more, and release it at the first core
+  // edge whose drive time lies offset to offset + 1 ns after a reg_clk rise
+  task automatic reset_core_at(realtime offset);
+    realtime since;
+    int waited = 0;
+    @(posedge clk);
+    #(drive_delay);
+    rst_n = 0;
+    repeat (6) @(posedge clk);
+    forever begin
+      since = $realtime + drive_delay - (REG_PHASE + REG_HALF);
+      since -= 2.0 * REG_HALF * $floor(since / (2.0 * REG_HALF));
+      if (since >= offset && since < offset + 1.0)
+        break;
+      @(posedge clk);
+      if (++waited > 100)
+        fail($sformatf("bench: no core edge %0.1f ns after a reg_clk rise", offset));
+    end
+    #(drive_delay);
+    rst_n = 1;
+    reset_count++;
+    note($sformatf("rst_n rises %0.2f ns after a reg_clk rise", since));
+  endtask
+
+  task automatic copies_after_reset(int count);
+    for (int s = 0; s < SLICES; s++)
+      setup_trigger_queues(s);
+    request_every(0, SLICES, now_time() + 4, 40, count);
+    wait_requests(40 * count + 400);
+    drain(2000);
+    note($sformatf("%0d copies checked since the reset", model.copies));
+  endtask
+
+  // Core reset alone while a copy streams, triggers wait in the FIFO and
+  // events flow
+  task automatic run_core_reset_copy();
+    int t;
+
+    start_run();
+    set_all_traffic(100, 100);
+    for (int s = 0; s < SLICES; s++) begin
+      setup_trigger_queues(s);
+      for (int q = 10; q < 14; q++)
+        reserved[s][q] = 1;
+    end
+
+    note("bytes in slice 2 queues 12 and 13 before the reset");
+    t = now_time() + 4;
+    enqueue_at(2, t, 13, 3000);
+    enqueue_at(2, t + 1, 12, 2000);
+    wait_time(t + 2);
+
+    cut_copy(0);
+
+    note("events at event time 0 and a write in the first reg_clk cycle after the reset");
+    fork
+      begin
+        wait (!in_reset);
+        enqueue_at(0, -1, 11, 1000);
+        enqueue_at(0, 0, 11, 700);
+        dequeue_at(2, 0, 13, 1500, 100);
+        dequeue_at(2, 1, 13, 1000, 100);
+        dequeue_at(2, 2, 12, 2500, 100);
+        enqueue_at(2, 2, 13, 500);
+        dequeue_at(2, 3, 13, 200, 100);
+      end
+    join_none
+    write_register(profile_address(0, 1, FIELD_DEPTH_ON), 12000);
+
+    // FIFO and ring are empty, and no profile is selected yet
+    expect_top_status = 'h5;
+    check_register(TOP_STATUS);
+    expect_top_status = -1;
+    check_register(TOP_SEQUENCE);
+    check_register(profile_address(0, 1, FIELD_DEPTH_ON));
+    check_register(profile_address(0, 1, FIELD_DEPTH_OFF));
+    wait_time(5);
+    if (model.saturations[2] != 3)
+      fail($sformatf("bench: %0d saturations in slice 2, the test expects 3", model.saturations[2]));
+    check_depths(0, 11, 11);
+    check_depths(2, 12, 13);
+    check_register(slice_address(2, SLICE_SATURATION));
+
+    note("copies after the reset");
+    copies_after_reset(8);
+    if (cut_copies != 1)
+      fail($sformatf("%0d copies dropped as cut after the first reset, expected 1", cut_copies));
+
+    cut_copy(1);
+    access_after_core_reset(1, 900);
+    note("copies after the reset");
+    copies_after_reset(8);
+    if (cut_copies != 2)
+      fail($sformatf("%0d copies dropped as cut after the second reset, expected 2", cut_copies));
+
+    note("core resets released across the reg_clk period, each with accesses in the first cycle after it");
+    for (int offset = 0; offset < 5; offset++) begin
+      reset_core_at(offset);
+      access_after_core_reset(offset % SLICES, 100 * (offset + 1));
+    end
+
+    note("copies after the last reset");
+    copies_after_reset(12);
+    note($sformatf("%0d copies cut by a reset and dropped", cut_copies));
+    final_checks();
+  endtask
+
   // Register reset alone, with traffic going on
   task automatic run_reg_reset();
     int value;
@@ -396,6 +570,94 @@
     check_register(slice_address(1, SLICE_RECORD_SELECT));
 
     wait_requests(40 * 40 + 400);
+    drain(2000);
+    final_checks();
+  endtask
+
+  // Register reset of pulse reg_clk cycles, delay cycles after a write
+  // request, then a read of that register in the first cycle after the reset.
+  // The read may show the abandoned write or not, and a read 100 cycles later
+  // must agree, because the write is performed at most once.
+  task automatic write_reset_read(int delay, int pulse);
+    int value;
+    int data = 11000 + 10 * pulse + delay;
+    string outcome;
+    raise_request(1, profile_address(0, 1, FIELD_DEPTH_ON), data);
+    repeat (delay) @(posedge reg_clk);
+    pulse_register_reset(pulse);
+    read_register(profile_address(0, 1, FIELD_DEPTH_ON), value);
+    model.settle_write(0, FIELD_DEPTH_ON, 1, value == data);
+    outcome = (value == data) ? "performed" : "not performed";
+    note($sformatf("reset of %0d cycles %0d cycles after the write request, which was %s", pulse, delay + 1, outcome));
+    wait_cycles(100);
+    check_register(profile_address(0, 1, FIELD_DEPTH_ON));
+  endtask
+
+  // Register reset during a write, then a write of the same register in the
+  // first cycle, which must stand. No queue selects profile 2, so the
+  // abandoned write cannot change an event, and the model may take it as
+  // performed.
+  task automatic write_reset_write(int delay, int pulse);
+    raise_request(1, profile_address(1, 2, FIELD_DEPTH_ON), 11000 + 10 * pulse + delay);
+    repeat (delay) @(posedge reg_clk);
+    pulse_register_reset(pulse);
+    model.settle_write(1, FIELD_DEPTH_ON, 2, 1);
+    write_register(profile_address(1, 2, FIELD_DEPTH_ON), 9000 + 10 * pulse + delay);
+    check_register(profile_address(1, 2, FIELD_DEPTH_ON));
+    wait_cycles(100);
+    check_register(profile_address(1, 2, FIELD_DEPTH_ON));
+  endtask
+
+  // Register reset during a slice read, then a read of ID in the first cycle,
+  // which must not return the abandoned read's data
+  task automatic read_reset_read(int delay, int pulse);
+    raise_request(0, slice_address(2, SLICE_DEPTH + 62), 0);
+    repeat (delay) @(posedge reg_clk);
+    pulse_register_reset(pulse);
+    check_register(TOP_ID);
+  endtask
+
+  // Register reset with reg_ack high, then a record read in the first cycle
+  task automatic acked_reset_record(int pulse);
+    int value;
+    raise_request(0, slice_address(3, SLICE_DEPTH + 63), 0);
+    await_ack(value);
+    pulse_register_reset(pulse);
+    read_record(3, 1, 63);
+  endtask
+
+  // Register reset alone during register accesses, each followed by an access
+  // in the first reg_clk cycle after it
+  task automatic run_reg_reset_access();
+    int copies_before;
+
+    start_run();
+    set_all_traffic(100, 100);
+    for (int s = 0; s < SLICES; s++)
+      setup_trigger_queues(s);
+    request_every(0, SLICES, now_time() + 4, 40, 60);
+    copies_before = model.copies;
+
+    note("register resets of 2 to 4 cycles during accesses, each followed by an access in the first cycle");
+    for (int delay = 0; delay < 5; delay++) begin
+      write_reset_read(delay, 2 + delay % 3);
+      write_reset_write(delay, 4 - delay % 3);
+      read_reset_read(delay, 2 + (delay + 1) % 3);
+    end
+    acked_reset_record(3);
+
+    // The interface gives no least width for reg_rst_n, so one cycle is allowed
+    note("register resets of one cycle during accesses, each followed by an access in the first cycle");
+    for (int delay = 0; delay < 5; delay++) begin
+      write_reset_read(delay, 1);
+      write_reset_write(delay, 1);
+      read_reset_read(delay, 1);
+    end
+    acked_reset_record(1);
+
+    if (model.copies == copies_before)
+      fail("bench: no copy was sent while the register port was reset");
+    wait_requests(60 * 40 + 400);
     drain(2000);
     final_checks();
   endtask

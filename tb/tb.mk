@@ -3,7 +3,7 @@
 TB_BUILD := $(BUILD)/tb
 TB_JOBS ?= 2
 TB_PERIOD ?= 1.176
-TB_RUNS := full partial idle wake core_reset reg_reset backpressure overflow profiles records bist coherence
+TB_RUNS := full partial idle wake core_reset core_reset_copy reg_reset reg_reset_access backpressure overflow profiles records bist coherence
 TB_RTL ?=
 TB_FLAGS ?=
 TB_SOURCES := $(wildcard $(addprefix $(TB_RTL),rtl/common/*.v rtl/slice/*.v rtl/top/*.v macros/*.v) tb/cells/*.v tb/watch/*.sv tb/*.sv)
