@@ -46,7 +46,6 @@
       "+test=idle",
       "+test=wake",
       "+test=core_reset",
-      "+test=core_reset_copy",
       "+test=reg_reset",
       "+test=backpressure",
       "+test=overflow",

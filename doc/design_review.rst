@@ -245,9 +245,10 @@ RTL. Where a row's case is not reached or its check fails, the row says so.
        is not kept in the repository (a copy of the RTL whose emitter or FIFO
        ignores the core reset, or whose register side takes a request before
        the core has dropped the last acknowledge, or a bench edit that
-       mis-scores). Sign-off's bench runs ``core_reset_copy``. ``make ci``
-       runs ``reg_reset_access`` as a listed miss, which it reports without
-       failing, and fails if the run passes or fails in another way.
+       mis-scores). Sign-off's bench takes at most twelve runs, so neither
+       is in its list. ``make ci`` runs ``core_reset_copy``, and runs
+       ``reg_reset_access`` as a listed miss, which it reports without
+       failing. It fails if that run passes or fails in another way.
    * - DR16
      - Threshold levels reset to zero. Every event after a reset then meets
        its on level, which raises false triggers and leaves the queues fired,

@@ -40,6 +40,9 @@ step signoff_top signoff run signoff/mir_top.toml --only lock,design,bench,cover
 # Count the macro enables of the idle slices and of the idle engine, and show the count failing
 step memory_enables make TB_JOBS=8 sim-partial sim-idle enables-bad
 
+# Run the bench runs that sign-off's list of twelve leaves out
+step reset_runs make TB_JOBS=8 sim-core_reset_copy
+
 # Run the listed misses, which must still fail with their known message
 listed_miss() {
     local name=$1
