@@ -53,9 +53,28 @@ IR maps      ``ir_maps/mir_slice/``         ``ir_maps/mir_top/``
   apart from its pins.
 * Each Liberty corner is written in an OpenROAD session with only that
   corner loaded, from the functional SDC read without a driving cell on the
-  clocks. With
-  several corners loaded, the fast view would get the slow clock-to-output
-  times and hide hold misses.
+  clocks. With several corners loaded, the fast view would get the slow
+  clock-to-output times and hide hold misses. The clock pins get an input
+  slew instead, 33, 25 and 21 ps at SS, TT and FF at both levels, the mean
+  that the top's tree gives the slices' clock pins. Deliver
+  ``clk`` and ``reg_clk`` to the engine with edges no slower than these, or
+  allow for the difference.
+* ``write_timing_model`` leaves out the SDC's on-chip variation derates and
+  writes one clock-to-output arc per pin, the late one. ``flow/view_arcs.py``
+  corrects each model from a table that ``flow/view_arcs.tcl`` writes in the
+  same session. It adds the derates' share to every setup and hold arc, from
+  the slack of each input with and without the derates. It also gives every
+  clock-to-output arc an early copy from the earliest arrival at the pin. The
+  late arc carries the condition ``when : "clk"`` and the early one ``when :
+  "!clk"`` (``reg_clk`` for the top's register port), so that a timer keeps
+  both, takes the later for setup and the earlier for hold.
+* The models' arcs contain the level's own clock tree. The
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the insertion
+  delay from the clock pin to the registers without derates, and serve your
+  tree builder only. Apply your own derates to the models' delay arcs as to
+  any cell, since the clock-to-output arcs are written without them. The
+  setup and hold arcs already contain the level's 5% derates, so do not
+  derate them again with ``-cell_check``.
 * The top's netlist names ``mir_slice`` as a module and instantiates it four
   times (``u_slice0`` to ``u_slice3``).
 * The flow has one extraction model (the kit's rules), so each level has one

@@ -14,7 +14,7 @@ FLAT_TOP_VIEWS ?= $(TOP_FINAL)/views
 FLAT_SDC_FUNC ?= constraints/mir_top_func.sdc
 FLAT_SDC_SHIFT ?= constraints/mir_top_shift.sdc
 FLAT_MODES ?= func shift
-FLAT_CORNERS ?= SS FF
+FLAT_CORNERS ?= SS TT FF
 
 flat_timing_run = bash scripts/flat_timing/run.sh --slice $(FLAT_SLICE) --slice-spef $(FLAT_SLICE_SPEF) \
 	--top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) --views $(FLAT_TOP_VIEWS) \

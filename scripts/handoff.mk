@@ -30,7 +30,7 @@ HANDOFF_REPORT_FILES = power/report.txt=$(HANDOFF_POWER)/report.txt power/window
 HANDOFF_FILES = $(HANDOFF_SLICE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_REPORT_FILES)
 HANDOFF_WRITTEN := mir_top/mir_top.lef $(foreach corner,$(HANDOFF_CORNERS),mir_top/mir_top_$(corner).lib)
 
-.PHONY: handoff handoff-read-back handoff-bad handoff-timing
+.PHONY: handoff handoff-read-back handoff-bad handoff-timing handoff-timing-bad
 
 # Every run starts from an empty hand-off, so that no file of an earlier run is left in it
 handoff:
@@ -54,8 +54,9 @@ handoff:
 handoff-read-back:
 	bash scripts/handoff/read_back.sh $(HANDOFF) "$(HANDOFF_CORNERS)" $(HANDOFF_LINK_CORNER)
 
-# Damage a copy of the hand-off: a timing model cut short, a slice master that no view defines, and a
-# model left out
+# Damage a copy of the hand-off: a timing model cut short, a slice master that no view defines, a model
+# left out, a renamed top cell, a layer outside the kit, a net missing from the extracted wires and a
+# constraint on a port that does not exist
 handoff-bad:
 	@test -f $(HANDOFF)/manifest.tsv || { echo "no $(HANDOFF)/manifest.tsv, run make handoff first"; exit 1; }
 	bash tests/cases/handoff_bad.sh $(HANDOFF) $(HANDOFF)/bad
@@ -69,7 +70,18 @@ handoff-timing:
 		--slice-spef $(HANDOFF)/mir_slice/mir_slice.spef --top-netlist $(HANDOFF)/mir_top/mir_top.v \
 		--top-spef $(HANDOFF)/mir_top/mir_top.spef --views $(HANDOFF)/mir_slice \
 		--sdc-func $(HANDOFF)/mir_top/mir_top_func.sdc --sdc-shift $(HANDOFF)/mir_top/mir_top_shift.sdc \
-		--modes func --corners "$(HANDOFF_CORNERS)"; \
+		--modes "func shift" --corners "$(HANDOFF_CORNERS)"; \
 	status=$$?; \
 	python3 scripts/handoff/timing.py --out $(HANDOFF)/timing --corners "$(HANDOFF_CORNERS)" --build $(BUILD) || status=1; \
 	exit $$status
+
+# Make the views of one boundary path 11 ps more optimistic than flat timing, against the rule's 5 ps
+handoff-timing-bad:
+	@test -f $(HANDOFF)/timing/func_SS_compare.tsv || { echo "no $(HANDOFF)/timing, run make handoff-timing first"; exit 1; }
+	@rm -rf $(HANDOFF)/timing_bad
+	cp -r $(HANDOFF)/timing $(HANDOFF)/timing_bad
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "hold" && $$4 != "none" && !done { $$4 = $$3 + 11; done = 1 } { print }' \
+		$(HANDOFF)/timing/func_SS_compare.tsv > $(HANDOFF)/timing_bad/func_SS_compare.tsv
+	$(call expect_failure,handoff timing,$(HANDOFF)/timing_bad/run.log,\
+		python3 scripts/handoff/timing.py --out $(HANDOFF)/timing_bad --corners "$(HANDOFF_CORNERS)" --build $(BUILD),\
+		tests/cases/handoff_timing_bad.expected)

@@ -15,15 +15,24 @@ set ::env(SDC_VIEWS) 1
 set ::clock_tree_built 1
 read_constraints [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
+# Give the clock pin the mean slew of the four slices' clock pins in the routed top, since the model's
+# arcs are not indexed by the clock's slew. The pins read 27 to 44 ps at SS.
+set view_clock_slew [dict create SS 33 TT 25 FF 21]
+set_input_transition [dict get $view_clock_slew $view_corner] [get_ports clk]
 read_spef $build_dir/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# Write the timing model
+# Write the timing model, then give its checks the derates and its clock-to-output arcs an early copy
 file mkdir $views_dir
 set model $views_dir/${design}_$view_corner.lib
-write_timing_model -library_name ${design}_$view_corner -cell_name $design $model.partial
+write_timing_model -library_name ${design}_$view_corner -cell_name $design $model.written
+source flow/view_arcs.tcl
+write_view_arcs $views_dir/${design}_$view_corner.arcs
+exec python3 flow/view_arcs.py --model $model.written --arcs $views_dir/${design}_$view_corner.arcs \
+    --out $model.partial >@ stdout
 file rename -force $model.partial $model
+file delete $model.written
 puts "Wrote $model"
 
 # Write the abstract once, without the M6 bands, which stay free for the top's wires

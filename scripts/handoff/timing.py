@@ -49,23 +49,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--corners", required=True)
-    parser.add_argument("--mode", default="func")
+    parser.add_argument("--modes", default="func shift")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--limit", type=float, default=5.0)
     arguments = parser.parse_args()
-    mode = arguments.mode
 
     rows = []
     boundary_rows = []
     worst_rows = []
-    for corner in arguments.corners.split():
+    misses = []
+    for mode, corner in [(mode, corner) for mode in arguments.modes.split() for corner in arguments.corners.split()]:
         session = os.path.join(arguments.out, f"{mode}_{corner}")
         views = read_result(f"{session}_abstract.result")
         flat = read_result(f"{session}_flat.result")
-        rows.append([corner, f"{views['setup_wns']:.2f}", f"{flat['setup_wns']:.2f}",
+        rows.append([mode, corner, f"{views['setup_wns']:.2f}", f"{flat['setup_wns']:.2f}",
                      f"{flat['setup_wns'] - views['setup_wns']:+.2f}", f"{views['hold_wns']:.2f}",
                      f"{flat['hold_wns']:.2f}", f"{flat['hold_wns'] - views['hold_wns']:+.2f}"])
         for check in ("setup", "hold"):
-            worst_rows.append([corner, check, worst_path(f"{session}_flat.txt", f"Worst {check} paths {mode} {corner}:")])
+            worst_rows.append([mode, corner, check, worst_path(f"{session}_flat.txt", f"Worst {check} paths {mode} {corner}:")])
 
         # Boundary paths timed both ways: the tightest flat one, and the largest optimism of the views
         compare = f"{session}_compare.tsv"
@@ -78,28 +79,38 @@ def main():
             if not timed:
                 fail(f"no {check} path of {compare} was timed on the views")
             tightest = min(timed, key=lambda fields: float(fields[2]))
-            optimism = min(float(fields[2]) - float(fields[3]) for fields in timed)
-            boundary_rows.append([corner, check, tightest[3], tightest[2],
+            optimistic = min(timed, key=lambda fields: float(fields[2]) - float(fields[3]))
+            optimism = float(optimistic[2]) - float(optimistic[3])
+            if optimism < -arguments.limit:
+                over = sum(1 for fields in timed if float(fields[2]) - float(fields[3]) < -arguments.limit)
+                misses.append(f"{mode} {corner} {check}: views {-optimism:.2f} ps optimistic on "
+                              f"{optimistic[4]} -> {optimistic[5]}, {over} of {len(timed)} paths over {arguments.limit:g} ps")
+            boundary_rows.append([mode, corner, check, tightest[3], tightest[2],
                                   f"{float(tightest[2]) - float(tightest[3]):+.2f}", f"{optimism:+.2f}",
                                   f"{tightest[4]} -> {tightest[5]}"])
 
-    lines = [f"Top on the slice's hand-off views against flat timing, mode {mode}",
+    lines = [f"Top on the slice's hand-off views against flat timing, modes {arguments.modes}",
              f"Written by make handoff-timing from {os.path.join(arguments.build, 'handoff')}", ""]
     lines.append("Worst slack in ps. Views: mir_top netlist with mir_slice_CORNER.lib. Flat: both netlists, the slice SPEF")
     lines.append("under each copy. Difference is flat less views, so a negative figure means the views are optimistic.")
-    lines += table(["corner", "setup views", "setup flat", "difference", "hold views", "hold flat", "difference"], rows)
+    lines += table(["mode", "corner", "setup views", "setup flat", "difference", "hold views", "hold flat", "difference"], rows)
     lines.append("")
     lines.append("Worst flat paths:")
-    lines += table(["corner", "check", "path"], worst_rows)
+    lines += table(["mode", "corner", "check", "path"], worst_rows)
     lines.append("")
     lines.append("Tightest flat path across a slice boundary, timed both ways, and the largest difference among the")
-    lines.append("boundary paths that flat timing lists (ps):")
-    lines += table(["corner", "check", "views", "flat", "difference", "largest", "path"], boundary_rows)
+    lines.append(f"boundary paths that flat timing lists (ps). The views may be at most {arguments.limit:g} ps optimistic on any of them.")
+    lines += table(["mode", "corner", "check", "views", "flat", "difference", "largest", "path"], boundary_rows)
     summary = os.path.join(arguments.out, "summary.txt")
     with open(summary, "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     print(f"handoff timing: wrote {summary}")
+    for miss in misses:
+        print(f"HANDOFF TIMING FAIL: {miss}")
+    if misses:
+        sys.exit(1)
+    print(f"HANDOFF TIMING PASS: the views are at most {arguments.limit:g} ps optimistic on every boundary path")
 
 
 if __name__ == "__main__":

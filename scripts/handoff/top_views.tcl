@@ -30,6 +30,10 @@ set ::env(SDC_VIEWS) 1
 set ::clock_tree_built 1
 read_constraints [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
+# Give the clock pins the slews that the slices' pins see, since the model's arcs are not indexed by
+# the clock's slew. The integration notes give them as the slews that the chip's tree must deliver.
+set view_clock_slew [dict create SS 33 TT 25 FF 21]
+set_input_transition [dict get $view_clock_slew $view_corner] [get_ports {clk reg_clk}]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -40,11 +44,18 @@ foreach clock {core_clk reg_clk} {
     puts [format "Mean %s arrival at %s: %.1f ps" $clock $view_corner [mean_clock_arrival $clock]]
 }
 
-# Write the timing model
+# Write the timing model, then give its checks the derates and its clock-to-output arcs an early copy
 file mkdir $out_dir
 set model $out_dir/mir_top_$view_corner.lib
-write_timing_model -library_name mir_top_$view_corner -cell_name mir_top $model.partial
+write_timing_model -library_name mir_top_$view_corner -cell_name mir_top $model.written
+source flow/view_arcs.tcl
+write_view_arcs $out_dir/mir_top_$view_corner.arcs
+if {[catch {exec python3 flow/view_arcs.py --model $model.written --arcs $out_dir/mir_top_$view_corner.arcs \
+        --out $model.partial >@ stdout} message]} {
+    fail "the model's arcs were not corrected: $message"
+}
 file rename -force $model.partial $model
+file delete $model.written
 puts "Wrote $model"
 
 # Write the abstract in the first corner's session only. Every layer that holds shapes is covered,
