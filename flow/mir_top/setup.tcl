@@ -87,6 +87,12 @@ set cts_cluster_size 20
 set slice_balance_target 0.0
 set cts_cluster_diameter 40
 
+# Clock edge targets at SS for the tree's and the global route's slew repair. Routing slowed the worst
+# leaf by about 10% after the tree, and TT gives 90 to 95% of the SS edge, so these keep the 60 ps limit
+# at TT with margin.
+set cts_clock_slew 50.0
+set route_clock_slew 55.0
+
 # Repair after the tree
 set setup_margin 20
 # With 5 ps at global route, one shift-in path missed hold by 5.3 ps on the extracted wires, and flat

@@ -26,6 +26,7 @@ report_corner_slack "Global route"
 # Repair what the routed wires broke, and route the changed nets again
 global_route -start_incremental
 repair_design -slew_margin 10
+repair_clock_slew $route_clock_slew -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -88,3 +88,81 @@ proc set_top_parasitics {} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# Clock pins of the registers, SRAMs and slices
+proc clock_sink_pins {} {
+    set pins [get_pins -of_objects [all_registers] -filter "is_clock"]
+    foreach cell [get_cells -filter "is_macro"] {
+        lappend pins {*}[get_pins -of_objects $cell -filter "is_clock"]
+    }
+    return [lsort -unique $pins]
+}
+
+# Size of the box around a net's sinks, and the driver's distance from its centre, in um
+proc sink_spread {driver pins} {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set left [tcl::mathfunc::min {*}$xs]
+    set right [tcl::mathfunc::max {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top [tcl::mathfunc::max {*}$ys]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set offset [expr {abs($driver_x - ($left + $right) / 2.0) + abs($driver_y - ($bottom + $top) / 2.0)}]
+    return [format "over %.0f x %.0f um, driver %.0f um from their centre" [ord::dbu_to_microns [expr {$right - $left}]] \
+        [ord::dbu_to_microns [expr {$top - $bottom}]] [ord::dbu_to_microns [expr {round($offset)}]]]
+}
+
+# Upsize the gate or buffer that drives each clock net with a sink edge slower than limit ps, one size
+# a round, until none is. The tree builder sizes neither the gates nor their leaves for slew, and one
+# header leaf came out at 65 ps at TT against the 60 ps limit. A buffer at the largest size gets copies,
+# and a gate at the largest size is only reported, because a buffer after it would delay its SRAM.
+# estimate is the option of estimate_parasitics for this stage.
+proc repair_clock_slew {limit estimate} {
+    set ladders {
+        {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    }
+    set upsized 0
+    set copied 0
+    for {set round 1} {$round <= 6} {incr round} {
+        set slow [slow_loads [clock_sink_pins] $limit]
+        if {[dict size $slow] == 0} { break }
+        set full {}
+        dict for {net_name pins} $slow {
+            set driver [[[ord::get_db_block] findNet $net_name] getFirstOutput]
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            set next ""
+            foreach ladder $ladders {
+                set index [lsearch -exact $ladder $master]
+                if {$index >= 0 && $index + 1 < [llength $ladder]} { set next [lindex $ladder [expr {$index + 1}]] }
+            }
+            set worst [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+            set spread [sink_spread $driver $pins]
+            if {$next eq "" && [string match ICG* $master]} {
+                puts [format "Clock slew: %s (%s) %.1f ps at %d pins %s, left" $net_name $master $worst [llength $pins] $spread]
+                continue
+            }
+            if {$next eq ""} {
+                dict set full $net_name $pins
+                puts [format "Clock slew: %s (%s) %.1f ps at %d pins %s, copied" $net_name $master $worst [llength $pins] $spread]
+                continue
+            }
+            puts [format "Clock slew: %s (%s) %.1f ps at %d pins %s, %s to %s" $net_name $master $worst [llength $pins] \
+                $spread [$inst getName] $next]
+            $inst swapMaster [[ord::get_db] findMaster $next]
+            incr upsized
+        }
+        if {[dict size $full] > 0} {
+            incr copied [clone_clock_drivers $full 20000 16 slew_clock_$round BUFx12f_ASAP7_75t_L]
+        }
+        estimate_parasitics $estimate
+    }
+    set left [slow_loads [clock_sink_pins] $limit]
+    puts "Clock slew: $upsized drivers upsized and $copied copies added, [dict size $left] nets over $limit ps left"
+}
