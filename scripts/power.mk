@@ -24,8 +24,8 @@ power-ratios: power-activity
 power-analysis:
 	bash scripts/power/run.sh analyse $(POWER_OUT) $(POWER_OUT) $(POWER_INPUTS)
 
-# Give the idle run the full run's activity, so the idle ratio must fail. Then hide the outputs that
-# drive no load from the summary, so that the parasitics rule must fail.
+# Give the idle run the full run's activity, so the idle ratio must fail. Then take the parasitics off
+# every tenth net of the slice, so that the parasitics rule must fail.
 power-ratios-bad:
 	@for run in full partial idle; do [ -f $(POWER_OUT)/$$run.saif ] || { echo "no $(POWER_OUT)/$$run.saif, run make power-activity first"; exit 1; }; done
 	@rm -rf $(POWER_OUT)/bad
@@ -37,10 +37,9 @@ power-ratios-bad:
 		tests/cases/power_ratios_bad.expected)
 	@rm -rf $(POWER_OUT)/bad/wires
 	@mkdir -p $(POWER_OUT)/bad/wires
-	for run in full partial idle; do \
-		sed 's/^POWER FLOATING \([a-z]*\) [0-9]*$$/POWER FLOATING \1 0/' $(POWER_OUT)/$$run.power.log > $(POWER_OUT)/bad/wires/$$run.power.log; \
-	done
+	awk '/^\*D_NET/ { nets++; skip = nets % 10 == 0 } !skip { print } /^\*END/ { skip = 0 }' $(POWER_SLICE_SPEF) \
+		> $(POWER_OUT)/bad/wires/mir_slice.spef
 	$(call expect_failure,the power check's parasitics rule,$(POWER_OUT)/bad/wires.log,\
-		python3 scripts/power/summary.py --out $(POWER_OUT)/bad/wires --activity $(POWER_OUT) --scope mir_tb/dut \
-		--limit idle 1 --limit partial 1 --coverage 0.95 --unextracted 0.01 full partial idle,\
+		bash scripts/power/run.sh analyse $(POWER_OUT)/bad/wires $(POWER_OUT) $(POWER_SLICE) \
+		$(POWER_OUT)/bad/wires/mir_slice.spef $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF),\
 		tests/cases/power_wires_bad.expected)
