@@ -36,7 +36,9 @@ def read_nets(path):
         head, _, routing = entry.partition("+ ROUTED")
         name = head.split()[1]
         pins = " ".join(sorted(re.findall(r"\(\s*(\S+\s+\S+)\s*\)", head)))
-        nets[name] = (pins, " ".join(routing.split()))
+        # Compare the paths as a set, since a net written out again may list the same paths in another order
+        paths = sorted(" ".join(path.split()) for path in re.split(r"\bNEW\b", routing))
+        nets[name] = (pins, paths)
     return nets
 
 
@@ -65,8 +67,10 @@ def main():
           f"{len(before.keys() - after.keys())} removed")
     print(f"eco wires: of {len(common)} nets in both, {len(new_pins)} changed pins, {unchanged} kept their wiring, "
           f"{len(rerouted)} were rerouted with the same pins")
-    for name in sorted(rerouted)[:20]:
+    for name in sorted(rerouted)[:50]:
         print(f"eco wires: rerouted with the same pins: {name}")
+    if len(rerouted) > 50:
+        print(f"eco wires: {len(rerouted) - 50} more rerouted with the same pins")
 
 
 if __name__ == "__main__":
