@@ -22,6 +22,8 @@ technology.load(arguments.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = arguments.lef
 options.lefdef_config.read_lef_with_def = False
+# Leave the DEF's placement blockages out, because the kit gives them no layer and KLayout writes them on 31/0
+options.lefdef_config.produce_placement_blockages = False
 layout = db.Layout()
 layout.read(arguments.def_path, options)
 top_index = layout.cell(arguments.design).cell_index()

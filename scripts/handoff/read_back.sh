@@ -10,7 +10,8 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 dir=$(realpath -m -s "$dir")
 logs=$dir/logs
-time_limit=${HANDOFF_TIME_LIMIT:-900}
+time_limit=${HANDOFF_TIME_LIMIT:-600}
+jobs=${HANDOFF_READ_JOBS:-2}
 start_time=$(date +%s)
 failures=0
 
@@ -24,6 +25,10 @@ for tool in openroad timeout; do
     command -v $tool >/dev/null || { echo "READ BACK FAIL: $tool is not installed"; exit 1; }
 done
 [ -n "${FLOW_HOME:-}" ] || { echo "READ BACK FAIL: FLOW_HOME is not set"; exit 1; }
+[ -n "${PYTHON_EXE:-}" ] && "$PYTHON_EXE" -c "import klayout.db" 2>/dev/null \
+    || { echo "READ BACK FAIL: PYTHON_EXE (${PYTHON_EXE:-not set}) has no klayout module"; exit 1; }
+kit_layers=$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp
+[ -f "$kit_layers" ] || { echo "READ BACK FAIL: no layer list $kit_layers in the kit"; exit 1; }
 manifest=$dir/manifest.tsv
 [ -f "$manifest" ] || { echo "READ BACK FAIL: missing manifest $manifest"; exit 1; }
 listed=$(grep -v '^#' "$manifest" | tail -n +2 | cut -f1)
@@ -41,37 +46,89 @@ for name in $listed; do
 done
 echo "read back: $(wc -l <<<"$listed") files listed in $manifest"
 
-# Read the abstracts and timing models in one session, and link each netlist in a session of its own
+# Start one session
+# The abstracts and timing models share one session. Each netlist is linked in a session of its own,
+# which reads its extracted wires, and each constraint file in another, since OpenSTA keeps the
+# constraints of an earlier read.
 lefs=$(grep '\.lef$' <<<"$listed" | sed "s|^|$dir/|" | tr '\n' ' ')
 libraries=$(grep '\.lib$' <<<"$listed" | sed "s|^|$dir/|" | tr '\n' ' ')
 mkdir -p "$logs"
-pids=()
-for step in views mir_slice mir_top; do
+rm -f "$logs"/read_back_*.log
+start_session() {
+    local step=$1
+    local log=$logs/read_back_$step.log
     (
         cd "$root" || exit 1
-        HANDOFF_STEP=$step HANDOFF_DIR="$dir" HANDOFF_LINK_CORNER=$link_corner HANDOFF_LEF="$lefs" \
-            HANDOFF_LIBERTY="$libraries" HANDOFF_NETLIST="$dir/$step/$step.v" \
-            timeout "$time_limit" openroad -no_splash -exit -threads 1 "$here/read_back.tcl" \
-            >"$logs/read_back_$step.log" 2>&1
-    ) &
-    pids+=($!)
-    echo "read back: session $step started, log in $logs/read_back_$step.log"
+        case $step in
+            gds)
+                timeout "$time_limit" "$PYTHON_EXE" "$here/read_back_gds.py" --layers "$kit_layers" \
+                    --level mir_slice "$dir/mir_slice/mir_slice.gds" "$dir/mir_slice/mir_slice.lef" \
+                    --level mir_top "$dir/mir_top/mir_top.gds" "$dir/mir_top/mir_top.lef"
+                ;;
+            mir_slice | mir_top)
+                HANDOFF_STEP=$step HANDOFF_DIR="$dir" HANDOFF_LINK_CORNER=$link_corner \
+                    HANDOFF_NETLIST="$dir/$step/$step.v" HANDOFF_SPEF="$dir/$step/$step.spef" \
+                    timeout "$time_limit" openroad -no_splash -exit -threads 1 "$here/read_back.tcl"
+                ;;
+            *_func | *_shift)
+                level=${step%_*}
+                HANDOFF_STEP=sdc HANDOFF_DIR="$dir" HANDOFF_LINK_CORNER=$link_corner HANDOFF_LEVEL=$level \
+                    HANDOFF_NETLIST="$dir/$level/$level.v" HANDOFF_SDC="$dir/$level/$step.sdc" \
+                    timeout "$time_limit" openroad -no_splash -exit -threads 1 "$here/read_back.tcl"
+                ;;
+            *)
+                HANDOFF_STEP=$step HANDOFF_DIR="$dir" HANDOFF_LINK_CORNER=$link_corner HANDOFF_LEF="$lefs" \
+                    HANDOFF_LIBERTY="$libraries" timeout "$time_limit" openroad -no_splash -exit -threads 1 \
+                    "$here/read_back.tcl"
+                ;;
+        esac
+    ) >"$log" 2>&1 &
+    pids[$step]=$!
+    echo "read back: session $step started, log in $log"
+}
+
+# Run the sessions, at most jobs of them at a time
+steps=(views gds mir_slice mir_top mir_slice_func mir_slice_shift mir_top_func mir_top_shift)
+declare -A pids=() statuses=()
+started=0
+waited=0
+for step in "${steps[@]}"; do
+    if [ $started -ge $((waited + jobs)) ]; then
+        wait "${pids[${steps[$waited]}]}"
+        statuses[${steps[$waited]}]=$?
+        waited=$((waited + 1))
+    fi
+    start_session $step
+    started=$((started + 1))
 done
-steps=(views mir_slice mir_top)
-for index in 0 1 2; do
-    wait "${pids[$index]}"
-    status=$?
-    log=$logs/read_back_${steps[$index]}.log
+for step in "${steps[@]:$waited}"; do
+    wait "${pids[$step]}"
+    statuses[$step]=$?
+done
+
+# Collect the results of each session, which must name each of its files
+for step in "${steps[@]}"; do
+    status=${statuses[$step]}
+    log=$logs/read_back_$step.log
     grep -h "^READ BACK" "$log"
+    case $step in
+        views) files="$lefs $libraries" ;;
+        gds) files="$dir/mir_slice/mir_slice.gds $dir/mir_top/mir_top.gds" ;;
+        mir_slice | mir_top) files="$dir/$step/$step.v $dir/$step/$step.spef" ;;
+        *) files="$dir/${step%_*}/$step.sdc" ;;
+    esac
+    for file in $files; do
+        grep -E "^READ BACK (OK|FAIL) " "$log" | grep -qF " $file: " || fail "session $step gave no result for $file"
+    done
     noted=$(grep -c "^READ BACK FAIL" "$log")
     failures=$((failures + noted))
     if [ $status -eq 124 ]; then
-        fail "session ${steps[$index]} gave no result within $time_limit s"
+        fail "session $step gave no result within $time_limit s"
     elif [ $status -ne 0 ] && [ "$noted" -eq 0 ]; then
         tail -n 5 "$log"
-        fail "session ${steps[$index]} ended with status $status"
+        fail "session $step ended with status $status"
     elif [ $status -eq 0 ] && [ "$noted" -gt 0 ]; then
-        fail "session ${steps[$index]} noted failures but ended with status 0"
+        fail "session $step noted failures but ended with status 0"
     fi
 done
 

@@ -29,3 +29,63 @@ echo "handoff bad: mir_top/mir_top.v instantiates u_slice2 as mir_slice_lost"
 # Leave out the slice's FF model
 rm "$bad/mir_slice/mir_slice_FF.lib"
 echo "handoff bad: mir_slice/mir_slice_FF.lib left out"
+
+# Rename the slice's top cell
+rm "$bad/mir_slice/mir_slice.gds"
+"${PYTHON_EXE:?PYTHON_EXE is not set}" - "$good/mir_slice/mir_slice.gds" "$bad/mir_slice/mir_slice.gds" <<'PYTHON'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+layout.top_cell().name = "mir_slice_renamed"
+layout.write(sys.argv[2])
+PYTHON
+echo "handoff bad: mir_slice/mir_slice.gds with its top cell renamed to mir_slice_renamed"
+
+# Draw a box on a layer outside the kit, beyond the top's outline
+kit_layers=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/KLayout/asap7.lyp
+! grep -q "<source>255/0@" "$kit_layers" || { echo "handoff bad: layer 255/0 is in $kit_layers"; exit 1; }
+rm "$bad/mir_top/mir_top.gds"
+"$PYTHON_EXE" - "$good/mir_top/mir_top.gds" "$bad/mir_top/mir_top.gds" <<'PYTHON'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+box = top.bbox()
+side = round(1.0 / layout.dbu)
+top.shapes(layout.layer(255, 0)).insert(db.Box(box.right, box.top, box.right + side, box.top + side))
+layout.write(sys.argv[2])
+PYTHON
+echo "handoff bad: mir_top/mir_top.gds with a 1 um box on layer 255/0 beyond its upper right corner"
+
+# Remove the first net section of the slice's SPEF that holds a driver and a load
+rm "$bad/mir_slice/mir_slice.spef"
+awk '
+    /^\*D_NET / { held = 1; section = ""; driver = 0; load = 0; name = $2 }
+    held {
+        section = section $0 "\n"
+        if ($1 ~ /^\*[IP]$/ && NF >= 3) {
+            if (($1 == "*I" && $3 == "O") || ($1 == "*P" && $3 == "I")) driver = 1
+            if (($1 == "*I" && $3 == "I") || ($1 == "*P" && $3 == "O")) load = 1
+        }
+        if ($1 == "*END") {
+            held = 0
+            if (!removed && driver && load) { removed = 1; print name > "/dev/stderr"; next }
+            printf "%s", section
+        }
+        next
+    }
+    { print }
+    END { if (!removed) exit 1 }
+' "$good/mir_slice/mir_slice.spef" > "$bad/mir_slice/mir_slice.spef" 2> "$bad/removed_net.txt" \
+    || { echo "handoff bad: no net with a driver and a load in mir_slice/mir_slice.spef"; exit 1; }
+removed=$(cat "$bad/removed_net.txt")
+named=$(grep -m1 -F "$removed " "$good/mir_slice/mir_slice.spef" | awk '$1 == "'"$removed"'" { print $2 }')
+echo "handoff bad: net $removed (${named:-not in the name map}) removed from mir_slice/mir_slice.spef"
+
+# Name a port that the slice does not have
+rm "$bad/mir_slice/mir_slice_shift.sdc"
+cp "$good/mir_slice/mir_slice_shift.sdc" "$bad/mir_slice/mir_slice_shift.sdc"
+echo 'set_input_delay 0 -clock core_clk [get_ports scan_lost]' >> "$bad/mir_slice/mir_slice_shift.sdc"
+echo "handoff bad: mir_slice/mir_slice_shift.sdc sets an input delay on the port scan_lost"
