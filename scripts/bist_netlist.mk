@@ -28,3 +28,31 @@ bist-netlist-bad:
 		$(bist_netlist_run) $(BIST_NETLIST_BAD_DIR)/sim $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) \
 		$(BIST_NETLIST_BAD_DIR)/macros/*.v,\
 		tests/cases/bist_netlist_bad.expected)
+
+# Macro enable counts of the partial and idle runs on the routed engine, which share one bench build
+ENABLES_NETLIST_DIR = $(BUILD)/checks/enables_netlist
+ENABLES_NETLIST_BAD_DIR = $(BUILD)/checks/enables_netlist_bad
+ENABLES_NETLIST_JOBS ?= 2
+
+enables_netlist_run = ENABLES_NETLIST_JOBS=$(ENABLES_NETLIST_JOBS) bash scripts/enables_netlist/run.sh
+
+.PHONY: sim-partial-netlist sim-idle-netlist enables-netlist-bad
+
+sim-partial-netlist sim-idle-netlist: sim-%-netlist:
+	$(enables_netlist_run) $(ENABLES_NETLIST_DIR) $* $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) macros/*.v
+
+# Read the slice's dequeue bank at every edge in a copy of its netlist, and expect both runs to fail.
+# The copy ties the bank's read enable high and clocks its read port from the slice's clock port,
+# because the clock gates of an idle slice hide any enable behind them.
+enables-netlist-bad:
+	@rm -rf $(ENABLES_NETLIST_BAD_DIR)
+	@mkdir -p $(ENABLES_NETLIST_BAD_DIR)
+	sed -f tests/cases/enables_netlist_bad.sed $(BIST_SLICE_NETLIST) > $(ENABLES_NETLIST_BAD_DIR)/mir_slice.v
+	@if cmp -s $(BIST_SLICE_NETLIST) $(ENABLES_NETLIST_BAD_DIR)/mir_slice.v; then \
+		echo "tests/cases/enables_netlist_bad.sed changed nothing in $(BIST_SLICE_NETLIST)"; exit 1; fi
+	$(call expect_failure,the netlist partial enable check,$(ENABLES_NETLIST_BAD_DIR)/partial.run.log,\
+		$(enables_netlist_run) $(ENABLES_NETLIST_BAD_DIR)/sim partial $(BIST_TOP_NETLIST) \
+		$(ENABLES_NETLIST_BAD_DIR)/mir_slice.v macros/*.v,tests/cases/enables_netlist_bad_partial.expected)
+	$(call expect_failure,the netlist idle enable check,$(ENABLES_NETLIST_BAD_DIR)/idle.run.log,\
+		$(enables_netlist_run) $(ENABLES_NETLIST_BAD_DIR)/sim idle $(BIST_TOP_NETLIST) \
+		$(ENABLES_NETLIST_BAD_DIR)/mir_slice.v macros/*.v,tests/cases/enables_netlist_bad_idle.expected)
