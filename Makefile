@@ -15,6 +15,7 @@ include $(wildcard flow/flow.mk)
 include $(wildcard scripts/checks.mk)
 include $(wildcard scripts/handoff.mk)
 include $(wildcard scripts/bist_netlist.mk)
+include $(wildcard scripts/view_check.mk)
 
 # Rebuild both levels to GDS, then run sign-off and the own checks. Each level is a make of its own,
 # because the top reads the slice's views only where they exist when make starts.
