@@ -135,8 +135,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# Let the core straps run 0.6 um into the rows' halo above and below each macro. At the full halo they
+# stopped one rail short, so the rail next to each ring bank had vias only in the gap between the banks,
+# and the cells on it saw the top's worst drop (15 mV).
+set halo [list $macro_halo [expr {$macro_halo - 0.6}] $macro_halo [expr {$macro_halo - 0.6}]]
+
 # Strap the SRAMs on M5 from their own edges, so that no core strap ends on a pin strap, and join them to M6
-set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macro_masters -halo $halo
 add_pdn_stripe -grid srams -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}

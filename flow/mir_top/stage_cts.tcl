@@ -207,11 +207,6 @@ foreach slice [get_cells -filter "ref_name == mir_slice"] {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set base [regsub -all {[^A-Za-z0-9_]} $name _]
     set arrival [expr {[clock_pin_arrival $pin SS] + $slice_middle}]
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-        utl::error FLW 77 "$pin is not driven by a cell of the tree"
-    }
-    lassign [[$driver getInst] getLocation] origin_x origin_y
     set count 0
     while {$arrival < $target - $delay_step / 2.0} {
         if {[incr count] > $delay_chain_max} {
@@ -236,20 +231,7 @@ foreach slice [get_cells -filter "ref_name == mir_slice"] {
         set arrival [expr {[clock_pin_arrival $pin SS] + $slice_middle}]
     }
 
-    # Spread the chain evenly from the tree's driver to the pin. Stacked at the pin, the buffers, which
-    # switch every cycle, made the top's worst VDD drop beside slice 1.
-    for {set index 1} {$index <= $count} {incr index} {
-        set fraction [expr {double($index) / ($count + 1.0)}]
-        [[ord::get_db_block] findInst ${base}_clock_delay_$index] setLocation \
-            [expr {round($origin_x + $fraction * ($pin_x - $origin_x))}] [expr {round($origin_y + $fraction * ($pin_y - $origin_y))}]
-    }
-    if {$count > 0} {
-        estimate_parasitics -placement
-        sta::worst_slack -scene SS -max
-        set arrival [expr {[clock_pin_arrival $pin SS] + $slice_middle}]
-    }
-    puts [format "%s: %d delay buffers from %.1f %.1f, registers at %.1f ps against %.1f ps" $pin $count \
-        [ord::dbu_to_microns $origin_x] [ord::dbu_to_microns $origin_y] $arrival $target]
+    puts [format "%s: %d delay buffers, registers at %.1f ps against %.1f ps" $pin $count $arrival $target]
 }
 
 # Upsize the gates and buffers of slow leaves, then legalize them with the delay buffers
