@@ -125,7 +125,7 @@ $(SLICE)/reports/6_final_%.rpt: $(SLICE)/reports/6_final_timing.sum
 
 # Views for the top: the abstract and a timing model for each corner, each from a session of its own
 $(SLICE)/views.sum: $(SLICE)/6_final.odb $(SLICE)/6_final.spef flow-inputs
-	$(call checksum,$(SLICE)/6_final.odb $(SLICE)/6_final.spef $(SLICE_SDC_FUNC) $(FLOW_COMMON) flow/stages/views.tcl \
+	$(call checksum,$(SLICE)/6_final.odb $(SLICE)/6_final.spef $(SLICE_SDC_FUNC) $(FLOW_COMMON) flow/stages/views.tcl flow/view_arcs.tcl flow/view_arcs.py \
 		flow/stages/check_abstract.tcl)
 
 $(SLICE_VIEWS)/mir_slice.lef: $(SLICE)/views.sum
@@ -178,16 +178,25 @@ slice-eco: $(SLICE)/5_4_eco.odb
 slice-eco-wires: $(SLICE)/5_4_eco.odb
 	$(PYTHON_EXE) flow/eco_wires.py $(SLICE)/5_3_fill.odb $<
 
-# Picture of the placed slice, committed with its run record
-slice-image: $(SLICE)/3_place.odb
-	$(call openroad_stage,STAGE=3_place BOXES=$(SLICE)/3_place.boxes,flow/stages/image.tcl,3_place_image)
-	$(PYTHON_EXE) flow/image.py $(SLICE)/3_place.boxes runs/mir_slice_place.png
+# Pictures by unit, drawn from a database and committed with the run records. The legend names the
+# database as if the build folder were build, and PICTURE_RUN names the run.
+PICTURES ?= $(BUILD)/pictures
+PICTURE_RUN ?=
 
-# Pictures of the routed slice: the routing layers, and M5 and M6 alone to show the free bands
-slice-route-image: $(SLICE)/6_final.gds
-	$(PYTHON_EXE) flow/route_image.py --gds $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
-		--show 100/0 20/0 30/0 40/0 50/0 60/0 --out runs/mir_slice_route.png
-	$(PYTHON_EXE) flow/route_image.py --gds $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+define picture
+	@mkdir -p $(PICTURES)
+	PICTURE_DB=$(1) PICTURE_SHAPES=$(PICTURES)/$(2).shapes $(OPENROAD) -threads 1 flow/stages/image.tcl
+	$(PYTHON_EXE) flow/image.py --shapes $(PICTURES)/$(2).shapes --database $(patsubst $(BUILD)/%,build/%,$(1)) \
+		--run "$(PICTURE_RUN)" --width $(3) --picture runs/$(2).png
+endef
+
+slice-image: $(SLICE)/3_place.odb
+	$(call picture,$<,mir_slice_place,1300)
+
+# The routed slice, and M5 and M6 alone to show the free bands
+slice-route-image: $(SLICE)/6_final.odb $(SLICE)/6_final.gds
+	$(call picture,$<,mir_slice_route,1300)
+	$(PYTHON_EXE) flow/route_image.py --gds $(SLICE)/6_final.gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
 		--show 50/0 60/0 60/251 --out runs/mir_slice_route_m6.png
 
 # Continuous integration: the flow through global placement and legalization, which stops on an

@@ -161,14 +161,13 @@ top-early: $(TOP_NETLIST)
 top-early-placed: $(TOP)/3_place.odb
 	signoff run signoff/mir_top.toml --early $< --out $(BUILD)/signoff/mir_top.early_placed
 
-# Generated files committed with their generators: the bump feed points and the placement picture
+# Generated files committed with their generators: the bump feed points and the pictures
 top-bumps: $(TOP)/1_floorplan.odb
 	$(TOP_ENV) BUMPS=flow/mir_top/bumps.toml $(OPENROAD) flow/mir_top/bumps.tcl
 
 top-picture: $(TOP)/3_place.odb
-	openroad -python -no_init -no_splash -exit flow/mir_top/picture.py $< runs/mir_top_place.png
+	$(call picture,$<,mir_top_place,1200)
 
-# Picture of the routed top, signal layers M1 to M7 without the M8 and M9 supply straps that cover them
-top-route-picture: $(TOP)/6_final.gds
-	$(PYTHON_EXE) flow/route_image.py --gds $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
-		--show 19/0 20/0 30/0 40/0 50/0 60/0 70/0 --width 860 --height 1000 --out runs/mir_top_route.png
+# The routed top is the README's picture, so it stays near 800 pixels wide
+top-route-picture: $(TOP)/6_final.odb
+	$(call picture,$<,mir_top_route,860)
