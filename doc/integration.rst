@@ -55,8 +55,10 @@ IR maps      ``ir_maps/mir_slice/``         ``ir_maps/mir_top/``
   corner loaded, from the functional SDC read without a driving cell on the
   clocks. With several corners loaded, the fast view would get the slow
   clock-to-output times and hide hold misses. The clock pins get an input
-  slew instead, 33, 25 and 21 ps at SS, TT and FF at both levels, the mean
-  that the top's tree gives the slices' clock pins. Deliver
+  slew instead, 24, 17 and 14 ps at SS, TT and FF at both levels, which a
+  BUFx4 beside the pin gives, as the top's last delay buffer stands. The
+  outputs are timed at zero load, so that the model's load tables start
+  from the block's own pin. Deliver
   ``clk`` and ``reg_clk`` to the engine with edges no slower than these, or
   allow for the difference.
 * ``write_timing_model`` leaves out the SDC's on-chip variation derates and

@@ -12,12 +12,18 @@ read_db $build_dir/6_final.odb
 
 # Read the functional constraints without the clock's driver, then the extracted wires
 set ::env(SDC_VIEWS) 1
-set ::clock_tree_built 1
+# Take plain port budgets, which the model does not depend on, since the boundary table must replace
+# the input delays and one with a reference pin cannot be unset
+set ::clock_tree_built 0
 read_constraints [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
-# Give the clock pin the mean slew of the four slices' clock pins in the routed top, since the model's
-# arcs are not indexed by the clock's slew. The pins read 27 to 44 ps at SS.
-set view_clock_slew [dict create SS 33 TT 25 FF 21]
+# Time the outputs at zero load before any timing update. With the SDC's 5 fF, the model writer took
+# the arrivals at that load but built its load table around zero, so the arcs came out up to 11 ps
+# late at small loads. Set after a timing update, the new load did not reach the model.
+set_load 0 [all_outputs]
+# Give the clock pin the slew of a BUFx4 beside it, as the top's last delay buffer stands, since the
+# model's arcs are not indexed by the clock's slew. Hold at the outputs moved about 1 ps for each ps.
+set view_clock_slew [dict create SS 24 TT 17 FF 14]
 set_input_transition [dict get $view_clock_slew $view_corner] [get_ports clk]
 read_spef $build_dir/6_final.spef
 report_worst_slack -max

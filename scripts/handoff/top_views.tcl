@@ -27,12 +27,18 @@ read_db $::env(HANDOFF_ODB)
 # Read the extracted wires, then the functional constraints without the clocks' drivers
 read_spef $::env(HANDOFF_SPEF)
 set ::env(SDC_VIEWS) 1
-set ::clock_tree_built 1
+# Take plain port budgets, which the model does not depend on, since the boundary table must replace
+# the input delays and one with a reference pin cannot be unset
+set ::clock_tree_built 0
 read_constraints [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
-# Give the clock pins the slews that the slices' pins see, since the model's arcs are not indexed by
-# the clock's slew. The integration notes give them as the slews that the chip's tree must deliver.
-set view_clock_slew [dict create SS 33 TT 25 FF 21]
+# Time the outputs at zero load before any timing update. With the SDC's 5 fF, the model writer took
+# the arrivals at that load but built its load table around zero, so the arcs came out up to 11 ps
+# late at small loads. Set after a timing update, the new load did not reach the model.
+set_load 0 [all_outputs]
+# Give the clock pins the slices' pin slews, since the model's arcs are not indexed by the clock's
+# slew. The integration notes give them as the slews that the chip's tree must deliver.
+set view_clock_slew [dict create SS 24 TT 17 FF 14]
 set_input_transition [dict get $view_clock_slew $view_corner] [get_ports {clk reg_clk}]
 report_worst_slack -max
 report_worst_slack -min
