@@ -191,11 +191,11 @@ define picture
 endef
 
 slice-image: $(SLICE)/3_place.odb
-	$(call picture,$<,mir_slice_place,1300)
+	$(call picture,$<,mir_slice_place_units,1300)
 
 # The routed slice, and M5 and M6 alone to show the free bands
 slice-route-image: $(SLICE)/6_final.odb $(SLICE)/6_final.gds
-	$(call picture,$<,mir_slice_route,1300)
+	$(call picture,$<,mir_slice_units,1300)
 	$(PYTHON_EXE) flow/route_image.py --gds $(SLICE)/6_final.gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
 		--show 50/0 60/0 60/251 --out runs/mir_slice_route_m6.png
 

@@ -166,8 +166,8 @@ top-bumps: $(TOP)/1_floorplan.odb
 	$(TOP_ENV) BUMPS=flow/mir_top/bumps.toml $(OPENROAD) flow/mir_top/bumps.tcl
 
 top-picture: $(TOP)/3_place.odb
-	$(call picture,$<,mir_top_place,1200)
+	$(call picture,$<,mir_top_place_units,1200)
 
 # The routed top is the README's picture, so it stays near 800 pixels wide
 top-route-picture: $(TOP)/6_final.odb
-	$(call picture,$<,mir_top_route,860)
+	$(call picture,$<,mir_top_units,860)
