@@ -31,8 +31,12 @@ Hand-off views
 ``build/handoff/mir_slice/`` and ``build/handoff/mir_top/``, with the power
 reports under ``power/`` and the IR maps under ``ir_maps/``, and writes the
 top's abstract and Liberty views itself. It lists every file with its size and
-sha256 in ``build/handoff/manifest.tsv``, then reads every LEF, Liberty and
-netlist back with OpenROAD and OpenSTA. A missing file or a read error fails
+sha256 in ``build/handoff/manifest.tsv``, then reads every file back. Each
+LEF, Liberty and netlist is read and linked with OpenROAD and OpenSTA. Each
+GDS must have one top cell named after its level, only the kit's layers, and
+a box equal to the LEF outline. Each SPEF must annotate every net of its
+netlist that has a driver and a load, and each SDC must read on its netlist
+without a warning. A missing file, a read error, a crash or a time-out fails
 the target.
 
 ============ ============================== ============================
@@ -457,8 +461,10 @@ its bits equal, so it does not detect a fault between bits of one word.
 Open items
 ----------
 
-The design is not signed off. In the release runs the slice gives SIGNOFF
-PASS, and the top fails ``clocks``. The own checks below fail as well.
+The design is not signed off. Release 1.0 is the last release that ran to
+its end, and its views carry the top's clock slew and the flat hold miss.
+The fixes for both were measured on a development build (see the README)
+and are not yet in a release.
 
 .. list-table::
    :header-rows: 1
@@ -467,36 +473,27 @@ PASS, and the top fails ``clocks``. The own checks below fail as well.
    * - Item
      - What is open
      - Figure and run
-   * - Top clock slew
-     - Fifteen top clock pins over the limit, the worst at
-       ``u_header.gen_entry[12].value[96]_reg/CLK``
-     - 64.9 ps at TT against 60 ps on 15 of 3,942 clock pins (top sign-off,
-       ``clocks``)
-   * - Flat hold
-     - One path out of ``u_slice0``, from ``u_slice0/trig_data[15]`` into
-       ``u_trig_arb.gen_slice[0].slot0[14]_reg/D``, in both modes. The top
-       with the slice's views reads +23.32 ps on it, and flat timing at FF
-       reads +4.38 ps.
-     - -1.72 ps at SS (``build/checks/flat_timing/report.txt``)
    * - Top IR share
-     - The top's own VDD drop at 1.25 times full load, at
-       ``u_slice1_clock_delay_1``. The sum with the slice stays under 3%.
-     - 1.802% against 1.8% (``build/checks/ir_maps/report.txt``)
+     - The top's own VDD drop at 1.25 times full load, on the row rail under
+       the ring banks. The grid fix is measured in ``runs/ir_top_share.rst``.
+     - 1.802% against 1.8% in release 1.0
+   * - Top timing model
+     - The port-by-port check of ``mir_top_{SS,TT,FF}.lib`` against the routed
+       top has not passed. The ``rst_n`` and ``reg_rst_n`` bounds ignore
+       clock latency, which a model cannot carry.
+     - ``make view-check-top``
+   * - Views against flat timing
+     - ``make handoff-timing`` has not run on views written at zero load
+     - up to 6.6 ps on the earlier views
    * - Slice insertion delay
-     - In the clean-clone run of ``9a8e7fa``, about ten stages of 30 to 40 ps
-       from the clock pin to a flop, two of them in the small tree under each
-       leaf gate
+     - About ten stages of 30 to 40 ps from the clock pin to a flop, two of
+       them in the small tree under each leaf gate
      - 273 to 340 ps at SS against 250 ps
-       (``build/checks/clock_report/report.txt``)
    * - Slice utilization
-     - In the clean-clone run of ``9a8e7fa``, the 817 tree buffers took 2.3
-       points of the core, mostly under the 193 leaf gates
-     - 56.73% against 50% to 54% (``make utilization``)
-   * - Power check's bad input
-     - The input that zeroes the count of floating drivers no longer makes
-       the parasitics rule fail, because every loaded net of this build is
-       annotated
-     - ``make power-ratios-bad``
-
-Until these close, the views come from the routed databases of the release
-run and carry the top's clock slew and the flat hold miss.
+     - The 817 tree buffers took 2.3 points of the core, mostly under the
+       193 leaf gates
+     - 56.73% against 50% to 54%
+   * - Register reset of one edge
+     - ``reg_ack`` is still high in the first cycle after a register reset
+       of one ``reg_clk`` edge. Hold ``reg_rst_n`` low for two edges.
+     - bench run ``reg_reset_access``
