@@ -209,3 +209,27 @@ clocks and wires estimated from placement.
      - 0
      - 0 (router's checker), deck passed at both levels
      - slice 77.760 x 117.180 um, 56.73%; top 51,972 um2
+   * - slice ECO, new route, on the clean build of ``b57f5eb`` (``runs/mir_slice_eco.rst``)
+     - ECO route, final, sign-off electrical, slack, clocks
+     - pass
+     - 0 / 0 ps
+     - pass (+8.6 ps FF before)
+     - 0
+     - 0 (router's checker), 0 kept nets rerouted
+     - 77.760 x 117.180 um
+   * - development build of release 1.1 (``runs/release_1.1.rst``)
+     - top layout twice, top sign-off, flat timing, power, IR maps, view check
+     - top +75.3 ps; flat +31.3 ps
+     - 0 / 0 ps
+     - flat +6.0 ps FF
+     - 0
+     - not read
+     - top 51,972 um2
+   * - Release 1.1, ``make signoff`` from a clean clone of ``fe5b436`` (``runs/release_1.1.rst``)
+     - stopped before its end
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - see the record

@@ -58,7 +58,7 @@ that rests on them is an estimate.
 | Memory enables | none in an idle slice; none at idle but register reads and BIST | 0 in slices 1 to 3 (partial), 0 in all 11 macros (idle), on the RTL and on the routed netlists | `make sim-partial sim-idle`, `make sim-partial-netlist sim-idle-netlist` (development build) |
 | Memory BIST on the final netlists | passes | passes on all 11 macros of the routed engine; a stuck bit fails it | `make bist-netlist bist-netlist-bad` |
 | Static IR drop | slice 0.6%, top 1.8% at full load | passes at both levels (slice 0.37%, top 1.49%) | sign-off `ir` |
-| IR drop at 1.25 x full load | 3% per rail, both levels | VDD 2.267% (slice 0.465 + **top 1.802** against its 1.8 share), VSS 1.142% | `make ir-maps` |
+| IR drop at 1.25 x full load | 3% per rail, both levels; top share 1.8% | VDD 1.174% (slice 0.464 + top 0.710), VSS 1.142%; release 1.0 read a top share of 1.802% | `make ir-maps`, development build (`runs/ir_top_share.rst`) |
 | Idle power | at most 15% of full | 8.3% (3.352 of 40.611 mW) | `make power-ratios` |
 | Partial power | at most 40% of full | 38.2% (15.526 mW) | `make power-ratios` |
 | Timing models against their netlists | at most 5 ps optimistic on any port (hand-off rule) | slice at most 3.1 ps (hold, SS); top not yet measured | `make view-check-slice`, development build |
@@ -124,9 +124,10 @@ reason from a report, a review or a failing test.
   clone of the current commit, since the IR share, the views' load and clock
   slew and the slice's GDS layers changed after `fe5b436`.
 - The top's own VDD drop at 1.25 times full load was 1.802% against its 1.8%
-  share in release 1.0. Its cause is one row rail under the ring banks that
-  had vias only in the gap between them. The fix (commit `cd6b00c`) is
-  measured in `runs/ir_top_share.rst`.
+  share in release 1.0, on one row rail under the ring banks that had vias
+  only in the gap between them. With the grid of commit `cd6b00c` the
+  development build read 0.710% (`runs/ir_top_share.rst`). No release build
+  has that grid yet.
 - The slice's insertion delay (273 to 340 ps at SS against 250) and final
   utilization (56.73% against 54%) are left for the next release.
 - The slice's ECO route now reroutes no kept net on the database where it
