@@ -71,9 +71,17 @@ at a marker, so the pending row no longer gives a fault of the router as its
 reason. The 511 markers that the router's check finds on its own routed
 wires are not explained.
 
+In the release 1.1 run of commit ``fe5b436`` the same stage made the same
+five edits on the same slice and again changed only the 7 edited nets, in
+309 s (``runs/release_1.1.rst``). The router's check before the edit runs in
+the extraction session, because a check earlier in the routing session made
+the route that followed report false markers on a small test design. That
+check holds about 23 GB on this slice.
+
 Not yet run
 -----------
 
 The new route on a real violation. The rebuild of commit ``67d1b57`` for it
 was stopped by the kernel's out-of-memory killer in its detailed route, while
-two other routes shared the machine, and did not run again in time.
+two other routes shared the machine, and did not run again in time. The
+DRT-1231 retry and the repair passes did not run in either ECO above.
