@@ -47,9 +47,9 @@ routed estimate, and its own timing after repair read::
 
 The top's sign-off, the own checks, ``signoff run --release`` at both levels
 and ``make handoff`` had not run. This build has the views of ``fe5b436``
-(clock slews of 33, 25 and 21 ps, and the SDC's 5 fF load) and the old grid, so its IR share
-and its views' hold at the outputs are expected to miss as they did on the
-development build's first top.
+(clock slews of 33, 25 and 21 ps, and the SDC's 5 fF load) and the old grid,
+so its IR share and its views' hold at the outputs are expected to miss as
+they did on the development build's first top.
 
 Development build
 -----------------
