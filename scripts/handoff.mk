@@ -42,10 +42,15 @@ handoff:
 			--same $(HANDOFF_TOP_VIEWS)/$(view)=$(HANDOFF_SLICE_VIEWS)/$(view)) \
 		$(HANDOFF_FILES)
 	@for corner in $(HANDOFF_CORNERS); do \
-		set -o pipefail; TOP_VIEWS=$(HANDOFF_TOP_VIEWS) HANDOFF_CORNER=$$corner HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-			HANDOFF_OUT=$(HANDOFF)/mir_top HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_ODB=$(TOP_FINAL)/6_final.odb \
-			HANDOFF_SPEF=$(TOP_FINAL)/6_final.spef $(OPENROAD) scripts/handoff/top_views.tcl 2>&1 \
-			| tee $(HANDOFF)/logs/top_views_$$corner.log || exit 1; \
+		for check in hold setup; do \
+			set -o pipefail; TOP_VIEWS=$(HANDOFF_TOP_VIEWS) HANDOFF_CORNER=$$corner HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+				HANDOFF_INPUT_EDGE=$$check HANDOFF_OUT=$(HANDOFF)/mir_top HANDOFF_THREADS=$(HANDOFF_THREADS) \
+				HANDOFF_ODB=$(TOP_FINAL)/6_final.odb HANDOFF_SPEF=$(TOP_FINAL)/6_final.spef \
+				$(OPENROAD) scripts/handoff/top_views.tcl 2>&1 | tee $(HANDOFF)/logs/top_views_$${corner}_$$check.log || exit 1; \
+		done; \
+		python3 scripts/handoff/merge_models.py --hold $(HANDOFF)/mir_top/mir_top_$$corner.hold.lib \
+			--setup $(HANDOFF)/mir_top/mir_top_$$corner.setup.lib --out $(HANDOFF)/mir_top/mir_top_$$corner.lib || exit 1; \
+		rm -f $(HANDOFF)/mir_top/mir_top_$$corner.hold.lib $(HANDOFF)/mir_top/mir_top_$$corner.setup.lib; \
 	done
 	@python3 scripts/handoff/files.py manifest --out $(HANDOFF) --build $(BUILD) --corners "$(HANDOFF_CORNERS)" \
 		$(foreach file,$(HANDOFF_WRITTEN),--written $(file)) $(HANDOFF_FILES)

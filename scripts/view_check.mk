@@ -16,9 +16,13 @@ VIEW_CHECK_TOP_MODELS ?= $(BUILD)/handoff/mir_top
 VIEW_CHECK_TOP_SLICE_MODELS ?= $(TOP_FINAL)/views
 VIEW_CHECK_MODES ?= func shift
 VIEW_CHECK_CORNERS ?= SS TT FF
+# The slew in ps at each block's clock pins by corner: the views are written at it (flow/stages/views.tcl,
+# scripts/handoff/top_views.tcl), since their arcs are not indexed by the clock's slew, and the integration
+# notes ask the chip's clock tree to deliver it
+VIEW_CHECK_CLOCK_SLEW ?= SS 24 TT 17 FF 14
 
 view_check_slice = bash scripts/view_check/run.sh --block mir_slice --netlist $(VIEW_CHECK_SLICE_DB) \
-	--spef $(VIEW_CHECK_SLICE_SPEF)
+	--spef $(VIEW_CHECK_SLICE_SPEF) --clock-slew "$(VIEW_CHECK_CLOCK_SLEW)"
 
 .PHONY: view-check view-check-slice view-check-top view-check-bad
 
@@ -30,7 +34,7 @@ view-check-slice:
 
 view-check-top:
 	bash scripts/view_check/run.sh --block mir_top --out $(VIEW_CHECK_DIR)/mir_top --netlist $(VIEW_CHECK_TOP_NETLIST) \
-		--spef $(VIEW_CHECK_TOP_SPEF) --models $(VIEW_CHECK_TOP_MODELS) \
+		--spef $(VIEW_CHECK_TOP_SPEF) --models $(VIEW_CHECK_TOP_MODELS) --clock-slew "$(VIEW_CHECK_CLOCK_SLEW)" \
 		--liberty "$(VIEW_CHECK_TOP_SLICE_MODELS)/mir_slice_%s.lib" \
 		--modes "$(VIEW_CHECK_MODES)" --corners "$(VIEW_CHECK_CORNERS)"
 

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 import time
 
@@ -37,6 +38,25 @@ def read_slacks(path, faults):
     if not slacks:
         faults.append(f"{path} has no port slacks")
     return slacks
+
+
+def bounded_ports(path, faults):
+    """Ports named by a set_max_delay -ignore_clock_latency of the block's constraints, as the harness took them.
+
+    Such a bound counts the path from the port without the clock's insertion delay inside the block. A
+    Liberty model has no such check: its setup arc folds that insertion delay in, so the model's slack on
+    these ports differs from flat timing by the insertion delay itself, and the two are not compared.
+    """
+    if not os.path.isfile(path):
+        faults.append(f"no {path}")
+        return set()
+    ports = set()
+    with open(path) as notes:
+        for line in notes:
+            if "set_max_delay" in line and "-ignore_clock_latency" in line:
+                for objects in re.findall(r"(?:-from|-to) (\{[^}]*\}|\S+)", line):
+                    ports.update(re.findall(r"port=([^ {}]+)", objects))
+    return ports
 
 
 def table(header, rows):
@@ -74,7 +94,12 @@ def main():
     summary_rows = []
     worst_rows = []
     extra_checks = []
+    not_compared = []
     for mode in arguments.modes.split():
+        bounded = bounded_ports(os.path.join(arguments.out, f"{mode}_translation.txt"), faults)
+        if bounded:
+            not_compared.append(f"{mode}: setup on {', '.join(sorted(bounded))}, bounded by set_max_delay "
+                                "-ignore_clock_latency in the block's constraints")
         for corner in arguments.corners.split():
             session = os.path.join(arguments.out, f"{mode}_{corner}")
             flat = read_slacks(f"{session}_flat.tsv", faults)
@@ -89,6 +114,8 @@ def main():
                 compared = []
                 missing = []
                 for key in keys:
+                    if check == "setup" and key[0] in bounded:
+                        continue
                     flat_slack, flat_end, direction = flat[key]
                     model_slack, model_end, _ = model[key]
                     if flat_slack is None and model_slack is None:
@@ -128,6 +155,11 @@ def main():
     lines.append("")
     lines.append(f"The {WORST} most optimistic port transitions of each check, with the far end of the worst flat path:")
     lines += table(["mode", "corner", "check", "port", "edge", "flat", "model", "difference", "flat path end"], worst_rows)
+    if not_compared:
+        lines.append("")
+        lines.append("Not compared, since a Liberty model has no check that ignores the clock's insertion delay inside")
+        lines.append("the block (its setup arc folds that delay in); the block's own sign-off times these bounds:")
+        lines += [f"  {line}" for line in not_compared]
     if extra_checks:
         lines.append("")
         lines.append(f"Checks on the model alone, which flat timing does not have ({len(extra_checks)}, the first 10):")

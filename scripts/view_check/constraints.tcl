@@ -9,7 +9,6 @@ set corner $::env(VIEW_CHECK_CORNER)
 set out $::env(VIEW_CHECK_OUT)
 set sdc $::env(VIEW_CHECK_SDC)
 set flop $::env(VIEW_CHECK_FLOP)
-set clock_buffer $::env(VIEW_CHECK_CLOCK_BUFFER)
 
 proc require_file {path} {
     if {![file readable $path]} { error "$path does not exist" }
@@ -140,8 +139,7 @@ if {[catch {
         if {[dict exists $clock_of_source $name]} {
             dict set port_kind $name clock
             dict set port_clock $name [dict get $clock_of_source $name]
-            puts $table [join [list $name $direction clock [dict get $clock_of_source $name] [flop_name buffer $name] \
-                ${name}_buffered -] \t]
+            puts $table [join [list $name $direction clock [dict get $clock_of_source $name] - $name -] \t]
             continue
         }
         if {[dict exists $held $name]} {
@@ -193,28 +191,26 @@ if {[catch {
     close $table
     file rename -force $out/${mode}_ports.tsv.partial $out/${mode}_ports.tsv
 
-    # Write the harness: a buffer on each clock for the block's pin, a flop on each data port, the held ports
-    # passed through. The flops hang on the clock port itself, so that their load leaves the block's clock slew alone.
+    # Write the harness: each clock port of the block driven straight from a harness port, a flop on each data
+    # port, the held ports passed through. The flops hang on a second port of the same clock, NAME_flops, so
+    # that the block's clock pin has the slew that the sessions set on its port, the slew at which the views
+    # are written, with no harness cell or load between.
     set source_of_clock {}
-    dict for {name clock} $clock_of_source { dict set source_of_clock $clock $name }
-    set inputs [dict keys $clock_of_source]
+    dict for {name clock} $clock_of_source { dict set source_of_clock $clock ${name}_flops }
+    set inputs {}
+    foreach name [dict keys $clock_of_source] { lappend inputs $name ${name}_flops }
     lappend inputs {*}[dict keys $held]
     set netlist [open $out/${mode}_harness.v.partial w]
     puts $netlist "// View check harness of $block, $mode mode, written by scripts/view_check/constraints.tcl"
     puts $netlist "module harness ([join $inputs {, }]);"
     foreach name $inputs { puts $netlist "  input $name;" }
-    dict for {name clock} $clock_of_source {
-        puts $netlist "  wire ${name}_buffered;"
-        puts $netlist "  $clock_buffer [flop_name buffer $name] (.A($name), .Y(${name}_buffered));"
-    }
     set connections {}
     foreach bus $buses {
         lassign $bus bus_name bits
         set nets {}
         foreach name $bits {
             switch [dict get $port_kind $name] {
-                clock { lappend nets ${name}_buffered }
-                held { lappend nets $name }
+                clock - held { lappend nets $name }
                 default {
                     set instance [dict get $port_flop $name]
                     set net net_$instance
@@ -301,6 +297,8 @@ if {[catch {
             }
             port {
                 set kind [dict get $::port_kind $name]
+                # A clock's source is the block's port and the harness flops' port
+                if {$kind eq "clock" && $role eq "source"} { return "\[get_ports {$name ${name}_flops}\]" }
                 if {$kind in {clock held}} { return "\[get_ports {$name}\]" }
                 set direction [get_property [get_ports $name] direction]
                 switch $role {
@@ -386,7 +384,7 @@ if {[catch {
             }
             create_clock {
                 lassign [parse $words {-add}] options rest
-                emit $line create_clock $options through [objects {*}$rest]
+                emit $line create_clock $options source [objects {*}$rest]
             }
             set_clock_uncertainty - set_clock_latency - set_clock_transition - set_propagated_clock {
                 lassign [parse $words {-setup -hold -rise -fall -min -max -source -early -late}] options rest

@@ -101,13 +101,11 @@ def main():
         row = ports[port_name]
         seen.add(port_name)
         kind = row["kind"]
-        if kind == "held":
+        if kind in ("held", "clock"):
+            # Driven straight from a harness port of the same name
             harness_net = port_name
             port_pin = port_name
             harness_ports.append(f"{port_name} I")
-        elif kind == "clock":
-            harness_net = row["net"]
-            port_pin = f"{row['instance']}{delimiter}Y"
         elif row["direction"] == "input" and row["driver"] != "-":
             harness_net = row["net"]
             port_pin = row["driver"].replace("/", delimiter)
@@ -138,7 +136,7 @@ def main():
         conn = []
         for words in net["conn"]:
             if words[0] == "*P":
-                if kind == "held":
+                if kind in ("held", "clock"):
                     conn.append(f"*P {port_name} I")
                 else:
                     conn.append(f"*I {port_pin} {'I' if port_pin.endswith(delimiter + 'D') else 'O'}")

@@ -3,7 +3,7 @@
 set -uo pipefail
 
 usage="usage: run.sh --block NAME --out DIR --netlist NETLIST_OR_ODB --spef SPEF --models DIR
-              [--liberty 'LIB_%s.lib ...'] [--sdc-func SDC] [--sdc-shift SDC] [--setup TCL]
+              --clock-slew 'CORNER PS ...' [--liberty 'LIB_%s.lib ...'] [--sdc-func SDC] [--sdc-shift SDC] [--setup TCL]
               [--modes \"func shift\"] [--corners \"SS TT FF\"] [--limit PS]"
 modes="func shift"
 corners="SS TT FF"
@@ -17,6 +17,7 @@ while [ $# -gt 0 ]; do
         --spef) spef=$2 ;;
         --models) models=$2 ;;
         --liberty) liberty=$2 ;;
+        --clock-slew) clock_slew=$2 ;;
         --sdc-func) sdc_func=$2 ;;
         --sdc-shift) sdc_shift=$2 ;;
         --setup) setup=$2 ;;
@@ -27,7 +28,7 @@ while [ $# -gt 0 ]; do
     esac
     shift 2 || { echo "$usage"; exit 1; }
 done
-for name in block out netlist spef models; do
+for name in block out netlist spef models clock_slew; do
     [ -n "${!name:-}" ] || { echo "$usage"; exit 1; }
 done
 sdc_func=${sdc_func:-constraints/${block}_func.sdc}
@@ -41,7 +42,6 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 time_limit=${VIEW_CHECK_TIME_LIMIT:-900}
 flop=${VIEW_CHECK_FLOP:-DFFHQNx1_ASAP7_75t_L}
-clock_buffer=${VIEW_CHECK_CLOCK_BUFFER:-BUFx4_ASAP7_75t_L}
 start_time=$(date +%s)
 
 fail() {
@@ -76,6 +76,11 @@ corner_liberty() {
         printf "%s " "$(realpath -m -s "$(printf "$pattern" "$1")")"
     done
 }
+# The slew at the block's clock pins in each corner, at which its views are written
+for corner in $corners; do
+    slew=$(echo "$clock_slew" | awk -v corner="$corner" '{ for (i = 1; i < NF; i += 2) if ($i == corner) print $(i + 1) }')
+    [[ "$slew" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no clock slew for corner $corner in '$clock_slew'"
+done
 mkdir -p "$out"
 rm -f "$out"/*.tsv "$out"/*.log "$out"/*_harness* "$out"/*_block.sdc "$out"/*_translation.txt "$out/report.txt"
 
@@ -105,7 +110,7 @@ run_session() {
         cd "$root" || exit 1
         env -u SDC_VIEWS VIEW_CHECK_SETUP="$setup" VIEW_CHECK_BLOCK="$block" VIEW_CHECK_OUT="$out" \
             VIEW_CHECK_NETLIST="$netlist" VIEW_CHECK_SPEF="$spef" VIEW_CHECK_FLOP="$flop" \
-            VIEW_CHECK_CLOCK_BUFFER="$clock_buffer" TMPDIR=/tmp "$@" \
+            VIEW_CHECK_CLOCK_SLEW="$clock_slew" TMPDIR=/tmp "$@" \
             timeout "$time_limit" sta -no_splash -exit -threads 1 "$here/$script" >"$log" 2>&1
         status=$?
         if [ $status -eq 124 ]; then

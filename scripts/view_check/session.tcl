@@ -146,17 +146,26 @@ if {[catch {
         }
     }
 
-    # Report the clocks at the block's pins
+    # Give each clock port of the block, and the harness flops' port of its clock, the slew at which the
+    # views are written
+    set slews $::env(VIEW_CHECK_CLOCK_SLEW)
+    if {![dict exists $slews $corner]} { error "no clock slew for corner $corner" }
     set table [open $out/${mode}_ports.tsv]
     set rows [lrange [split [string trim [read $table]] \n] 1 end]
     close $table
     foreach row $rows {
         lassign [split $row \t] port direction kind clock instance
         if {$kind ne "clock"} { continue }
-        set driver [get_pins $instance/Y]
-        puts [format "view check: %s %s %s at the block's pin %s: slew %.1f ps, arrival %.1f to %.1f ps" \
-            $block $session $clock $port [get_property $driver slew_max] \
-            [get_property $driver arrival_min_rise] [get_property $driver arrival_max_rise]]
+        set_input_transition [dict get $slews $corner] [get_ports [list $port ${port}_flops]]
+    }
+
+    # Report the clocks at the block's pins, driven straight from the harness ports
+    foreach row $rows {
+        lassign [split $row \t] port direction kind clock instance
+        if {$kind ne "clock"} { continue }
+        set source [get_ports $port]
+        puts [format "view check: %s %s %s at the block's pin %s: slew %.1f ps" \
+            $block $session $clock $port [get_property $source slew_max]]
     }
 
     # Write the slack at each harness flop by check and transition at the block's port
