@@ -31,6 +31,9 @@ signoff:
 	$(MAKE) -k -j$(SIGNOFF_JOBS) top-layout signoff-slice $(SIGNOFF_RTL) || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-top power-activity $(SIGNOFF_FIRST) || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(SIGNOFF_SECOND) || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) $(SIGNOFF_HANDOFF) || status=1; \
+	$(MAKE) handoff-timing-bad || status=1; \
 	exit $$status
 
 # The top is laid out while the slice is signed off and the RTL checks run. The top's sign-off run and
@@ -39,6 +42,9 @@ signoff:
 SIGNOFF_JOBS ?= 3
 SIGNOFF_RTL := sim-partial sim-idle enables-bad fourstate fourstate-bad
 SIGNOFF_SECOND := power-analysis power-ratios-bad ir-maps ir-maps-bad
+# The hand-off collects the power and IR reports, so it comes last; the checks of its views follow it
+SIGNOFF_HANDOFF := handoff-bad handoff-timing view-check view-check-bad sim-partial-netlist sim-idle-netlist \
+	enables-netlist-bad
 SIGNOFF_FIRST := $(filter-out power-ratios $(SIGNOFF_RTL) $(SIGNOFF_SECOND),$(OWN_CHECKS) $(OWN_CHECKS_BAD))
 
 .PHONY: top-layout
