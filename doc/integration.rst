@@ -74,17 +74,19 @@ IR maps      ``ir_maps/mir_slice/``         ``ir_maps/mir_top/``
   late arc carries the condition ``when : "clk"`` and the early one ``when :
   "!clk"`` (``reg_clk`` for the top's register port), so that a timer keeps
   both, takes the later for setup and the earlier for hold.
-* The top's models are written without a driving cell on any input, since
-  ``write_timing_model`` counts a driving cell's delay into the arcs of its
-  input and your own driver would add it again. An input's setup and hold
-  arcs are single figures, not tables of the input's slew, and the top's
-  port nets are long (up to 40 ps of wire at SS from a pin to its first
-  buffer). Each corner is therefore written twice
-  (``scripts/handoff/top_views.tcl``): the hold arcs with an ideal edge at
-  every data input and the setup arcs with an 80 ps edge, joined by
-  ``scripts/handoff/merge_models.py``. The setup arcs hold for edges up to
-  80 ps at the pins; allow for a slower one. The pin capacitance is the port
-  net's total, which your driver sees lumped, without the net's resistance.
+* Both levels' models are written without a driving cell on any input,
+  since ``write_timing_model`` counts a driving cell's delay into the arcs
+  of its input and your own driver would add it again. An input's setup and
+  hold arcs are single figures, not tables of the input's slew, and a slower
+  edge at a pin makes the path to the first register slower; the top's port
+  nets are long (up to 40 ps of wire at SS from a pin to its first buffer).
+  Each corner is therefore written in two sessions (``flow/stages/views.tcl``
+  for the slice, ``scripts/handoff/top_views.tcl`` for the top): the hold
+  arcs with an ideal edge at every data input and the setup arcs with an
+  80 ps edge, joined by ``flow/merge_models.py``. The setup arcs hold for
+  edges up to 80 ps at the pins; allow for a slower one. A pin's capacitance
+  is its port net's total, which your driver sees lumped, without the net's
+  resistance.
 * ``rst_n`` and ``reg_rst_n`` are bounded inside the top by ``set_max_delay
   -ignore_clock_latency`` (the SDC's section on asynchronous resets). A
   Liberty model has no check of that kind: its setup arc on these pins

@@ -126,11 +126,17 @@ $(SLICE)/reports/6_final_%.rpt: $(SLICE)/reports/6_final_timing.sum
 # Views for the top: the abstract and a timing model for each corner, each from a session of its own
 $(SLICE)/views.sum: $(SLICE)/6_final.odb $(SLICE)/6_final.spef flow-inputs
 	$(call checksum,$(SLICE)/6_final.odb $(SLICE)/6_final.spef $(SLICE_SDC_FUNC) $(FLOW_COMMON) flow/stages/views.tcl flow/view_arcs.tcl flow/view_arcs.py \
-		flow/stages/check_abstract.tcl)
+		flow/merge_models.py flow/stages/check_abstract.tcl)
 
+# Two sessions a corner, whose models give the hold and the setup arcs of the inputs (flow/stages/views.tcl)
 $(SLICE_VIEWS)/mir_slice.lef: $(SLICE)/views.sum
 	for corner in $(SLICE_VIEW_CORNERS); do \
-		$(call openroad_stage,VIEW_CORNER=$$corner,flow/stages/views.tcl,views_$$corner) || exit 1; \
+		for edge in hold setup; do \
+			$(call openroad_stage,VIEW_CORNER=$$corner VIEW_EDGE=$$edge,flow/stages/views.tcl,views_$${corner}_$$edge) || exit 1; \
+		done; \
+		python3 flow/merge_models.py --hold $(SLICE_VIEWS)/mir_slice_$$corner.hold.lib \
+			--setup $(SLICE_VIEWS)/mir_slice_$$corner.setup.lib --out $(SLICE_VIEWS)/mir_slice_$$corner.lib || exit 1; \
+		rm -f $(SLICE_VIEWS)/mir_slice_$$corner.hold.lib $(SLICE_VIEWS)/mir_slice_$$corner.setup.lib; \
 	done
 	$(SLICE_ENV) tclsh flow/stages/check_abstract.tcl $@
 	@if $(SLICE_ENV) tclsh flow/stages/check_abstract.tcl $(SLICE)/reports/mir_slice_bloated.lef; then \

@@ -48,7 +48,7 @@ handoff:
 				HANDOFF_ODB=$(TOP_FINAL)/6_final.odb HANDOFF_SPEF=$(TOP_FINAL)/6_final.spef \
 				$(OPENROAD) scripts/handoff/top_views.tcl 2>&1 | tee $(HANDOFF)/logs/top_views_$${corner}_$$check.log || exit 1; \
 		done; \
-		python3 scripts/handoff/merge_models.py --hold $(HANDOFF)/mir_top/mir_top_$$corner.hold.lib \
+		python3 flow/merge_models.py --hold $(HANDOFF)/mir_top/mir_top_$$corner.hold.lib \
 			--setup $(HANDOFF)/mir_top/mir_top_$$corner.setup.lib --out $(HANDOFF)/mir_top/mir_top_$$corner.lib || exit 1; \
 		rm -f $(HANDOFF)/mir_top/mir_top_$$corner.hold.lib $(HANDOFF)/mir_top/mir_top_$$corner.setup.lib; \
 	done

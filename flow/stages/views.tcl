@@ -3,7 +3,11 @@
 source flow/common.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set view_corner $::env(VIEW_CORNER)
-stage_begin views_$view_corner
+# The kind of input check this session's model is for, written with an edge of its own at the data
+# inputs (see below)
+set view_edge $::env(VIEW_EDGE)
+if {$view_edge ni {hold setup}} { error "VIEW_EDGE is '$view_edge', not hold or setup" }
+stage_begin views_${view_corner}_$view_edge
 
 # Read the routed block with this corner's libraries alone, since a session with several corners
 # gives every view the slow corner's clock-to-output
@@ -15,7 +19,13 @@ set ::env(SDC_VIEWS) 1
 # Take plain port budgets, which the model does not depend on, since the boundary table must replace
 # the input delays and one with a reference pin cannot be unset
 set ::clock_tree_built 0
+# Leave out the SDC's driving cells on the data inputs too. write_timing_model counts a driving cell's
+# delay into every arc of its input, so that the top's own driver would add it a second time.
+rename set_driving_cell set_driving_cell_of_sdc
+proc set_driving_cell {args} {}
 read_constraints [dict get $sdc_files func]
+rename set_driving_cell {}
+rename set_driving_cell_of_sdc set_driving_cell
 set_propagated_clock [all_clocks]
 # Time the outputs at zero load before any timing update. With the SDC's 5 fF, the model writer took
 # the arrivals at that load but built its load table around zero, so the arcs came out up to 11 ps
@@ -25,24 +35,37 @@ set_load 0 [all_outputs]
 # model's arcs are not indexed by the clock's slew. Hold at the outputs moved about 1 ps for each ps.
 set view_clock_slew [dict create SS 24 TT 17 FF 14]
 set_input_transition [dict get $view_clock_slew $view_corner] [get_ports clk]
+# An input's setup and hold arcs are single figures, not tables of its slew, and a slower edge at the pin
+# makes the path to the first register slower. The hold session gives the data inputs an ideal edge, the
+# setup session an 80 ps edge, and flow/merge_models.py takes each kind of arc from its own session.
+# Without a driving cell, with the SDC's BUFx4 edge alone, the views read up to 5.6 ps more hold slack
+# than flat timing on paths into a slice at SS. The integration notes give both edges.
+set view_input_edge [dict create hold 0 setup 80]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ne "clk"} { lappend data_inputs $port }
+}
+set_input_transition [dict get $view_input_edge $view_edge] $data_inputs
 read_spef $build_dir/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# Write the timing model, then give its checks the derates and its clock-to-output arcs an early copy
+# Write the timing model for this session's kind of check, then give its checks the derates and its
+# clock-to-output arcs an early copy. The two sessions of a corner run apart, because write_view_arcs
+# takes the derates off.
 file mkdir $views_dir
-set model $views_dir/${design}_$view_corner.lib
+set model $views_dir/${design}_$view_corner.$view_edge.lib
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $model.written
 source flow/view_arcs.tcl
-write_view_arcs $views_dir/${design}_$view_corner.arcs
-exec python3 flow/view_arcs.py --model $model.written --arcs $views_dir/${design}_$view_corner.arcs \
+write_view_arcs $views_dir/${design}_${view_corner}_$view_edge.arcs
+exec python3 flow/view_arcs.py --model $model.written --arcs $views_dir/${design}_${view_corner}_$view_edge.arcs \
     --out $model.partial >@ stdout
 file rename -force $model.partial $model
 file delete $model.written
-puts "Wrote $model"
+puts "Wrote $model, for its $view_edge arcs, with a [dict get $view_input_edge $view_edge] ps edge at the data inputs"
 
 # Write the abstract once, without the M6 bands, which stay free for the top's wires
-if {$view_corner eq [lindex $view_corners 0]} {
+if {$view_corner eq [lindex $view_corners 0] && $view_edge eq "hold"} {
     set block [ord::get_db_block]
     set bloated $build_dir/reports/${design}_bloated.lef
     write_abstract_lef -bloat_occupied_layers $bloated

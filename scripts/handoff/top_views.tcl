@@ -74,7 +74,7 @@ foreach clock {core_clk reg_clk} {
 # Write the timing model for one kind of check. An input's setup and hold arcs are single figures, not
 # tables of its slew, and a slower edge at the pin makes the path to the first register slower. A session
 # with an ideal edge at every data input gives the hold arcs, one with a slow edge the setup arcs, and
-# scripts/handoff/merge_models.py joins the two. Each session gives its model's checks the derates and its
+# flow/merge_models.py joins the two. Each session gives its model's checks the derates and its
 # clock-to-output arcs an early copy. The two run apart because write_view_arcs takes the derates off.
 file mkdir $out_dir
 set model $out_dir/mir_top_$view_corner.$input_check.lib

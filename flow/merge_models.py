@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 """Join two timing models of one block: setup arcs from one, everything else from the other.
 
-The top's models are written twice in each corner's session, once with an ideal edge at every data input
-and once with a slow edge. An input's setup and hold arcs are single values, not tables of the input's
-slew, and the top's port nets are long, so a slower edge at the pin makes the path to the first register
-slower. The fast edge gives the earliest arrival, which bounds hold; the slow edge gives the latest, which
-bounds setup. The two models must be the same file but for their figures.
+Each level's models are written twice in each corner, in a session of its own with an ideal edge at
+every data input and in one with a slow edge. An input's setup and hold arcs are single values, not tables
+of the input's slew, and a slower edge at the pin makes the path to the first register slower. The fast
+edge gives the earliest arrival, which bounds hold; the slow edge gives the latest, which bounds setup. The two models must be the same file but for their figures.
 """
 
 import argparse
@@ -16,7 +15,7 @@ NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
 
 
 def fail(message):
-    print(f"HANDOFF FAIL: merging timing models: {message}")
+    print(f"MERGE MODELS FAIL: {message}")
     sys.exit(1)
 
 
