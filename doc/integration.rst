@@ -11,17 +11,17 @@ supply bumps over it, and drive its two clocks and two resets. The ports,
 registers and transfer rules are in the Okapi-MIR interface, and the floorplan
 and budgets are derived in the Okapi-MIR plan.
 
-**The design is not signed off.** The top fails sign-off's ``clocks`` check
-on clock slew, flat timing misses hold by 1.72 ps at SS, and the slice misses
-its utilization range (see `Open items`_).
+**Release 1.1 is signed off at both levels** (SIGNOFF PASS of the slice and
+of the top). Four items stay open (see `Open items`_): the slice's insertion
+delay and utilization against the plan, the balance of two slices against
+the top's registers at SS, and the top's timing model on three port
+transitions.
 
-Every measured figure on this page comes from the release run of commit
-``fc0ff6f`` (``runs/release_1.0.rst``), from the build report named beside it.
-A figure that this run did not produce is marked as one from the clean-clone
-run of commit ``9a8e7fa`` (``runs/clean_signoff.rst``). Timing is at SS
-(0.63 V, 100 C) and FF with 5% on-chip variation and the SDC's uncertainty. The
-kit's views of the three SRAM macro types are typical only, so every timing,
-power and IR figure that rests on them is an estimate.
+Every measured figure on this page comes from the release 1.1 run of commit
+``ed4a22f`` (``runs/release_1.1.rst``), from the build report named beside
+it. Timing is at SS (0.63 V, 100 C) and FF with 5% on-chip variation and the
+SDC's uncertainty. The kit's views of the three SRAM macro types are typical
+only, so every timing, power and IR figure that rests on them is an estimate.
 
 
 Hand-off views
@@ -79,7 +79,8 @@ IR maps      ``ir_maps/mir_slice/``         ``ir_maps/mir_top/``
   of its input and your own driver would add it again. An input's setup and
   hold arcs are single figures, not tables of the input's slew, and a slower
   edge at a pin makes the path to the first register slower; the top's port
-  nets are long (up to 40 ps of wire at SS from a pin to its first buffer).
+  nets are long (about 40 ps of wire at SS from the pin to the first buffer
+  on the worst event input read).
   Each corner is therefore written in two sessions (``flow/stages/views.tcl``
   for the slice, ``scripts/handoff/top_views.tcl`` for the top): the hold
   arcs with an ideal edge at every data input and the setup arcs with an
@@ -161,21 +162,20 @@ because a mean taken flat would count the slices' registers too.
 ============================ ============ ============ =======================================
 Session, ``func``            Setup, SS    Hold, FF     Report
 ============================ ============ ============ =======================================
-Flat, both netlists          +30.77 ps    +4.38 ps     ``build/checks/flat_timing/report.txt``
-Top with the slice's views   +70.42 ps    +8.72 ps     ``build/checks/flat_timing/report.txt``
+Flat, both netlists          +31.15 ps    +6.97 ps     ``build/checks/flat_timing/report.txt``
+Top with the slice's views   +58.07 ps    +6.97 ps     ``build/checks/flat_timing/report.txt``
 ============================ ============ ============ =======================================
 
-At SS, flat hold fails by 1.72 ps at one endpoint in both modes, where the top
-with the slice's views reads +21.19 ps (see `Open items`_). On paths across a
-slice boundary the views read up to 20.0 ps more setup slack and up to 30.9 ps
-more hold slack at SS than flat timing does, and 25.0 ps more on the failing
-hold path (``build/checks/flat_timing/report.txt``), so judge those paths on
-flat timing.
+Flat timing passes at SS, TT and FF in both modes with no hold exception
+(``runs/flat_timing.txt``). The top with the views reads more setup slack
+than flat timing because the views leave out paths inside a slice; the worst
+flat setup path, +31.15 ps at SS, lies inside ``u_slice1``.
 
 ``make handoff-timing`` repeats the comparison on the hand-off at SS, TT and
-FF. On the release run's hand-off the models read 2.7 to 39.7 ps more setup
-slack and 4.3 to 22.9 ps more hold slack than flat timing, the most at SS, and
-flat hold misses at SS only (``runs/handoff_timing.txt``).
+FF. On every boundary path that flat timing lists, the views read at most
+2.33 ps more slack than flat timing, against the hand-off rule of 5 ps, and
+their setup arcs read up to 21 ps less on the tightest path, from the 80 ps
+edge that they assume (``runs/handoff_timing.txt``).
 
 
 Pins
@@ -288,7 +288,7 @@ north ones. The bands hold 630 of the slice's 1,831 M6 tracks (34.4%), and
 the slice's abstract obstructs M6 between them.
 
 The bands carry the top's own east-west wires. In the release run the top used
-55 of the 2,520 band tracks over the four slices (2.2%), with no top shape
+65 of the 2,520 band tracks over the four slices (2.6%), with no top shape
 outside a band (``build/checks/m6_reservation/report.txt``). You cannot route
 over the engine on any layer, because its abstract obstructs M1 to M9.
 
@@ -439,7 +439,7 @@ The lengths and parities are from the scan shift run on the routed netlists
 every chain in 1,414 cycles of one 10 ns clock on ``clk`` and ``reg_clk``,
 with ``test_mode`` and ``scan_en`` at 1, both resets low and every other input
 at 0, and ended with ``SCAN SHIFT PASS: 36 chains``. Shift timing comes from
-sign-off's ``shift`` mode, with worst hold +8.7 ps (top) and +8.4 ps (slice)
+sign-off's ``shift`` mode, with worst hold +7.0 ps (top) and +8.6 ps (slice)
 at FF. No capture patterns were run.
 
 
@@ -479,10 +479,8 @@ its bits equal, so it does not detect a fault between bits of one word.
 Open items
 ----------
 
-The design is not signed off. Release 1.0 is the last release that ran to
-its end, and its views carry the top's clock slew and the flat hold miss.
-The fixes for both were measured on a development build (see the README)
-and are not yet in a release.
+Release 1.1 is signed off at both levels. These items of the plan and of the
+hand-off rules stay open, each in ``signoff/pending`` with its cause.
 
 .. list-table::
    :header-rows: 1
@@ -491,22 +489,23 @@ and are not yet in a release.
    * - Item
      - What is open
      - Figure and run
-   * - Top IR share
-     - The top's own VDD drop at 1.25 times full load, on the row rail under
-       the ring banks. The grid fix is measured in ``runs/ir_top_share.rst``.
-     - 1.802% against 1.8% in release 1.0
    * - Top timing model
      - The port-by-port check of ``mir_top_{SS,TT,FF}.lib`` against the routed
-       top has not passed. The ``rst_n`` and ``reg_rst_n`` bounds ignore
-       clock latency, which a model cannot carry.
-     - ``make view-check-top``
-   * - Views against flat timing
-     - ``make handoff-timing`` has not run on views written at zero load
-     - up to 6.6 ps on the earlier views
+       top reads up to 6.65 ps more hold slack in the model on three port
+       transitions of the event inputs, whose port nets run about 40 ps of
+       wire before their first buffer. Time hold at the ``evt_deq_*`` and
+       ``evt_enq_*`` pins with 7 ps of extra margin. The ``rst_n`` and ``reg_rst_n``
+       bounds ignore clock latency, which a model cannot carry.
+     - ``runs/view_check_top.txt``
+   * - Slice clock balance
+     - The registers of ``u_slice0`` and ``u_slice2`` see the clock 36.9 and
+       35.8 ps before the top's registers on average at SS, against the
+       plan's 30 ps. Flat timing passes with it.
+     - ``runs/clock_report.txt``
    * - Slice insertion delay
      - About ten stages of 30 to 40 ps from the clock pin to a flop, two of
        them in the small tree under each leaf gate
-     - 273 to 340 ps at SS against 250 ps
+     - 272.8 to 339.0 ps at SS against 250 ps
    * - Slice utilization
      - The 817 tree buffers took 2.3 points of the core, mostly under the
        193 leaf gates

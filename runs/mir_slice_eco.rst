@@ -78,6 +78,19 @@ the extraction session, because a check earlier in the routing session made
 the route that followed report false markers on a small test design. That
 check holds about 23 GB on this slice.
 
+In the release 1.1 run of commit ``ed4a22f`` the stage made the same five
+edits again (five BUFx12f slew buffers on ``net1669`` and ``_25360_`` at the
+92% margin), changed only the 7 edited nets in 3 passes and 335 s, and read
+no marker of its first pass on a kept net or where the check before the edit
+had one::
+
+   ECO: 5 cells new or resized, 7 nets rerouted
+   ECO: non-default rules taken off 435 routed nets for the route
+   ECO: detailed route changed the shapes of 7 of 29161 nets in 3 passes and 335 s
+   ECO: 0 of them are nets whose wires the stage kept
+   Markers, first pass: 0 on a net with a non-default rule, 135 on a net of the edit, 0 on kept nets only
+   Markers, first pass: 0 where the check before the ECO has a marker of the same type, layer and box
+
 Not yet run
 -----------
 

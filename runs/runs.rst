@@ -225,11 +225,19 @@ clocks and wires estimated from placement.
      - 0
      - not read
      - top 51,972 um2
-   * - Release 1.1, ``make signoff`` from a clean clone of ``fe5b436`` (``runs/release_1.1.rst``)
-     - stopped before its end
+   * - Release 1.1, ``make signoff`` from clean clones of ``fe5b436`` and ``070410e`` (``runs/release_1.1.rst``)
+     - stopped before their end
      - see the record
      - see the record
      - see the record
      - see the record
      - see the record
      - see the record
+   * - Release 1.1, ``make signoff`` from a clean clone of ``ed4a22f``, then ``signoff run --release`` at both levels (``runs/release_1.1.rst``)
+     - both levels to GDS, both sign-off runs (SIGNOFF PASS), own checks, hand-off and its checks
+     - slice +24.1 ps, top +57.9 ps; flat +31.2 ps
+     - 0 / 0 ps
+     - slice +8.6 ps FF, top +7.0 ps FF, flat +7.0 ps FF
+     - 0
+     - 0 (router's checker), deck passed at both levels
+     - slice 77.760 x 117.180 um, 56.73%; top 51,972 um2

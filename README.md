@@ -10,59 +10,62 @@ logic.
 
 ![Routed top](runs/mir_top_units.png)
 
-The picture is the routed top of a development build of commit `7722192`
-(`build/mir_top/6_final.odb`, see `runs/release_1.1.rst`), drawn by
-`make top-route-picture`. The spine's standard cells are shaded by unit, the
-slices and SRAMs are outlined macros, and the pin groups are ticks at the die
-edge. `runs/mir_slice_units.png` shows the routed slice of the same build.
+The picture is the routed top of release 1.1 (`build/mir_top/6_final.odb` of
+the release run of commit `ed4a22f`), drawn by `make top-route-picture`. The
+spine's standard cells are shaded by unit, the slices and SRAMs are outlined
+macros, and the pin groups are ticks at the die edge.
+`runs/mir_slice_units.png` shows the routed slice of the same run.
 
-**Release 1.0, commit `1ab0993`. Not signed off.** `make signoff` ran in one
-piece from a fresh clone of commit `fc0ff6f`, and `signoff run --release` and
-`make handoff` then ran on that build (`runs/release_1.0.rst`). The slice gave
-SIGNOFF PASS and the top SIGNOFF FAIL on `clocks` alone (64.9 ps against 60 ps
-at TT on 15 pins).
+**Release 1.1, commit `e158159`. SIGNOFF PASS at both levels.** Its design,
+constraints and flow are those of commit `ed4a22f`, from which
+`make signoff` ran in one piece on a fresh clone with `build/` on an empty
+folder (3 h 10 min), ending with the hand-off and its checks.
+`signoff run --release` then gave SIGNOFF PASS on the slice (28 checks) and
+on the top (29 checks) (`runs/release_1.1.rst`). Beyond the two plan
+criteria left for the next release (the slice's insertion delay and
+utilization), two own checks miss: the balance of slices 0 and 2 against the
+top's registers at SS, and the top's timing model against its netlist on
+three port transitions. `signoff/pending` lists every open item with its
+figure and cause.
 
-**Release 1.1 is not finished.** Its `make signoff` started from a fresh clone
-of commit `fe5b436` and had not finished when this work was handed in. Its
-slice gave SIGNOFF PASS (28 checks), with the new ECO route rerouting no kept
-net. Later commits fixed the IR share and the timing views further
-(`runs/release_1.1.rst`). The fixes since release 1.0 were measured on a
-development build and are listed below. `signoff/pending` lists every open
-item with its figure and cause.
+Release 1.0 (commit `1ab0993`, `runs/release_1.0.rst`) was not signed off:
+its top failed `clocks`.
 
 ## Targets and results
 
-The figures come from the release run of commit `fc0ff6f` unless the last
-column names another run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV
-and the SDC's uncertainty. The SRAM views are typical only, so every figure
-that rests on them is an estimate.
+The figures come from the release 1.1 run of commit `ed4a22f`
+(`runs/release_1.1.rst`) unless the last column names another run. Timing is
+at SS (0.63 V, 100 C) and FF with 5% OCV and the SDC's uncertainty. The SRAM
+views are typical only, so every figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells, slice | about 27,900 (plan) | 27,717 synthesized, 29,110 placed | slice sign-off |
-| Cells, top | about 13,000 (plan) | 12,970 synthesized, 16,759 placed | top sign-off |
-| Cells, engine | about 110,000 placed (specification) | 133,199 placed | `make cell-share` |
+| Cells, top | about 13,000 (plan) | 12,970 synthesized, 16,208 placed | top sign-off |
+| Cells, engine | about 110,000 placed (specification) | 132,648 placed | `make cell-share` |
 | Macros | 11 | 11 (2 per slice, 3 at the top) | sign-off `macros` |
 | Outline | slice at most 9,300 um2, height 1.47 to 1.53 times the width; top at most 53,000 um2 | slice 77.760 x 117.180 um (9,112 um2, 1.507), top 210.600 x 246.780 um (51,972 um2) | sign-off `goals` |
-| Setup and hold, slice | met in both modes | +24.4 ps SS, +8.4 ps FF | slice sign-off |
-| Setup and hold, top | met in both modes | +70.4 ps SS, +8.7 ps FF | top sign-off |
-| Flat timing across the hierarchy | met at SS, TT and FF in both modes | setup +31.3 ps (SS), hold +6.0 ps (FF), no hold exception; release 1.0 missed hold by 1.72 ps | `make flat-timing`, development build (`runs/flat_timing_development.txt`) |
-| Slew and capacitance | Liberty limits | pass at both levels, slice worst 291.6 ps against 320 | sign-off `electrical` |
-| Clock slew | 60 ps at TT | slice 45.4 ps; top 45.3 ps (release 1.0: 64.9 ps on 15 pins) | sign-off `clocks`; top on the development build |
-| SLVT share | at most 25% of cells | engine 2.20% | `make cell-share` |
-| Slice insertion delay | at most 250 ps at SS (plan) | **273 to 340 ps** (open) | `make clock-report` |
-| Slice register mean against the top's | within 30 ps at SS and FF (plan) | pass | `make clock-report` |
-| Slice utilization, final | 50% to 54% (plan) | **56.73%** (open) | `make utilization` |
+| Setup and hold, slice | met in both modes | +24.1 ps SS, +8.6 ps FF | slice sign-off |
+| Setup and hold, top | met in both modes | +57.9 ps SS, +7.0 ps FF | top sign-off |
+| Flat timing across the hierarchy | met at SS, TT and FF in both modes | setup +31.2 ps (SS), hold +7.0 ps (FF), no hold exception | `make flat-timing` (`runs/flat_timing.txt`) |
+| Views against flat timing | at most 5 ps optimistic on every boundary path (hand-off rule) | at most 2.33 ps | `make handoff-timing` (`runs/handoff_timing.txt`) |
+| Timing models against their netlists | at most 5 ps optimistic on any port (hand-off rule) | slice at most 0.13 ps; **top 6.65 ps on 3 of 1,326 port transitions** (open) | `make view-check` (`runs/view_check_slice.txt`, `runs/view_check_top.txt`) |
+| Slew and capacitance | Liberty limits | pass at both levels | sign-off `electrical` |
+| Clock slew | 60 ps at TT | slice 45.4 ps, top 44.4 ps | sign-off `clocks` |
+| SLVT share | at most 25% of cells | engine 2.21% | `make cell-share` |
+| Slice insertion delay | at most 250 ps at SS (plan) | **272.8 to 339.0 ps** (open, next release) | `make clock-report` |
+| Slice register mean against the top's | within 30 ps at SS and FF (plan) | **+36.9 ps (`u_slice0`) and +35.8 ps (`u_slice2`) at SS** (open); the others and FF within 13.2 ps | `make clock-report` (`runs/clock_report.txt`) |
+| Slice utilization, final | 50% to 54% (plan) | **56.73%** (open, next release) | `make utilization` |
 | M6 over the slices | a third of the tracks for the top | pass, top wires only in the free bands | `make m6-reservation` |
 | Trigger rate | one per 40 cycles | 40 cycles per copy | bench run `full` |
 | Trigger latency | 9 cycles | 8 cycles | bench run `full` |
-| Memory enables | none in an idle slice; none at idle but register reads and BIST | 0 in slices 1 to 3 (partial), 0 in all 11 macros (idle), on the RTL and on the routed netlists | `make sim-partial sim-idle`, `make sim-partial-netlist sim-idle-netlist` (development build) |
+| Memory enables | none in an idle slice; none at idle but register reads and BIST | 0 in slices 1 to 3 (partial), 0 in all 11 macros (idle), on the RTL and on the routed netlists | `make sim-partial sim-idle sim-partial-netlist sim-idle-netlist` |
 | Memory BIST on the final netlists | passes | passes on all 11 macros of the routed engine; a stuck bit fails it | `make bist-netlist bist-netlist-bad` |
-| Static IR drop | slice 0.6%, top 1.8% at full load | passes at both levels (slice 0.37%, top 1.49%) | sign-off `ir` |
-| IR drop at 1.25 x full load | 3% per rail, both levels; top share 1.8% | VDD 1.174% (slice 0.464 + top 0.710), VSS 1.142%; release 1.0 read a top share of 1.802% | `make ir-maps`, development build (`runs/ir_top_share.rst`) |
-| Idle power | at most 15% of full | 8.3% (3.352 of 40.611 mW) | `make power-ratios` |
-| Partial power | at most 40% of full | 38.2% (15.526 mW) | `make power-ratios` |
-| Timing models against their netlists | at most 5 ps optimistic on any port (hand-off rule) | slice at most 3.1 ps (hold, SS); top not yet measured | `make view-check-slice`, development build |
+| Static IR drop | slice 0.6%, top 1.8% at full load | passes at both levels (slice 0.37%, top 1.14%) | sign-off `ir` |
+| IR drop at 1.25 x full load | 3% per rail, both levels; top share 1.8% | VDD 1.174% (slice 0.464 + top 0.710), VSS 1.142% (0.357 + 0.785) | `make ir-maps` (`runs/ir_maps.txt`) |
+| Idle power | at most 15% of full | 8.2% (3.338 of 40.587 mW) | `make power-ratios` (`runs/power_ratios.txt`) |
+| Partial power | at most 40% of full | 38.2% (15.500 mW) | `make power-ratios` |
+| Hand-off read-back | every GDS, SPEF and SDC reads back | pass | `make handoff` |
 | Mutants and coverage | bars of both levels | pass at both levels | sign-off `mutants`, `coverage` |
 
 ## RTL freeze
@@ -72,13 +75,16 @@ reason from a report, a review or a failing test.
 
 ## Changes after the freeze
 
-- **Timing views (flow, commits `e5dcb55` and `10f7e09`).** OpenSTA's
-  `write_timing_model` leaves the 5% derates out of the setup and hold arcs
-  and writes only the late clock-to-output arc, which the parent also used
-  for hold. `flow/view_arcs.py` now corrects each model, and the models are
-  written at zero load with a fixed clock slew. The top's own hold repair
-  then fixed the flat hold miss, and the slice's model reads at most 3.1 ps
-  optimistic against its netlist (`make view-check-slice`).
+- **Timing views (flow, commits `e5dcb55`, `10f7e09`, `2777832` and
+  `ed4a22f`).** OpenSTA's `write_timing_model` leaves the 5% derates out of
+  the setup and hold arcs, writes only the late clock-to-output arc, and
+  counts a driving cell's delay into its input's arcs, whose single figures
+  hold for one input edge. `flow/view_arcs.py` corrects each model, and each
+  corner is written at zero load, at a fixed clock slew and without driving
+  cells, in two sessions: hold arcs from an ideal input edge, setup arcs from
+  an 80 ps edge (`flow/merge_models.py`). The views now read at most 2.33 ps
+  more slack than flat timing on every boundary path, against 39.7 ps in
+  release 1.0, and the top's own hold repair closed flat hold.
 - **Top clock leaves (flow, commit `7722192`).** BUFx4 leaves drove up to 21
   header flops. The tree and global route stages now upsize slow leaf
   drivers to a slew target, and the top's clock slew fell from 64.9 to
@@ -121,29 +127,28 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-- Release 1.1 has not run to its end. The next release run must be a fresh
-  clone of the current commit, since the IR share, the views' load and clock
-  slew and the slice's GDS layers changed after `fe5b436`.
-- The top's own VDD drop at 1.25 times full load was 1.802% against its 1.8%
-  share in release 1.0, on one row rail under the ring banks that had vias
-  only in the gap between them. With the grid of commit `cd6b00c` the
-  development build read 0.710% (`runs/ir_top_share.rst`). No release build
-  has that grid yet.
-- The slice's insertion delay (273 to 340 ps at SS against 250) and final
-  utilization (56.73% against 54%) are left for the next release.
-- The slice's ECO route now reroutes no kept net on the database where it
-  was tried, which had no real violation (`runs/mir_slice_eco.rst`). The run
-  on a real violation is still to come.
-- The top's timing model has not passed the port-by-port check. Its
-  `rst_n` and `reg_rst_n` bounds (`set_max_delay -ignore_clock_latency`)
-  cannot be carried by a model, and its input hold read up to 29 ps
-  optimistic at SS on a model written before the zero-load change.
-- `make handoff-timing` has not run on views written with the zero-load and
-  clock-slew changes. On the development build, flat timing and the top on
-  the earlier views differed by up to 6.6 ps on hold into slice 2 at SS.
+Each stands in `signoff/pending` with its figure and cause.
+
+- The slice's insertion delay (272.8 to 339.0 ps at SS against 250) and
+  final utilization (56.73% against 54%) are left for the next release.
+- Slices 0 and 2 have their registers' mean clock arrival 36.9 and 35.8 ps
+  before the top's at SS, against the plan's 30 ps. The top's tree stage
+  balanced the slice pins on its placement estimate and on the midpoint of
+  the slice model's clock tree paths (291 ps, where the slices' registers
+  average 308 ps), and read +5.8 and +2.6 ps there. A clock-tree item for
+  the next release.
+- The top's timing model reads up to 6.65 ps more hold slack than its
+  netlist on three port transitions of the event inputs. Their port nets run
+  long before their first buffer (about 40 ps of wire at SS on the worst one
+  read) and reach the integrator's driver as a lumped capacitance. The next
+  step is a buffer at each event pin. The resets' `set_max_delay -ignore_clock_latency` bounds cannot be
+  carried by a model; the check lists them as not compared.
+- The slice's ECO stage has not yet run on a database with a real violation
+  (`runs/mir_slice_eco.rst`). In release 1.1 it added five slew buffers at
+  the 92% margin and rerouted 7 nets, none of them a kept net.
 - `reg_reset_access` fails on register resets of one `reg_clk` edge, where
   `reg_ack` is still high in the first cycle after the reset. The interface
-  now asks for two edges. Whether the RTL should accept one is open.
+  asks for two edges. Whether the RTL should accept one is open.
 - The bench's enable watch runs only in `make sim` and on the routed
   netlists, because sign-off's bench check refuses a `bind` into the design.
 
@@ -166,7 +171,7 @@ changes.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench at both levels with coverage and mutants, macro enable counts, slice through global placement, early sign-off of both levels, floorplan check |
-| `make signoff` | Both levels from synthesis to GDS, both sign-off runs and the own checks with their bad inputs |
+| `make signoff` | Both levels from synthesis to GDS, both sign-off runs, the own checks with their bad inputs, and the hand-off with its checks |
 | `make sim` | The testbench runs on the RTL with Verilator |
 | `make model` | The Murphi models of the handshake and the depth pipelines |
 | `make synth-slice synth-top` | Synthesis of both levels |
