@@ -88,12 +88,16 @@ reason from a report, a review or a failing test.
 - **Top clock leaves (flow, commit `7722192`).** BUFx4 leaves drove up to 21
   header flops. The tree and global route stages now upsize slow leaf
   drivers to a slew target, and the top's clock slew fell from 64.9 to
-  45.3 ps at TT (`runs/mir_top_clock_slew.rst`).
+  45.3 ps at TT on the development build and 44.4 ps in release 1.1
+  (`runs/mir_top_clock_slew.rst`).
 - **Top grid (flow, commit `cd6b00c`).** The core straps run 0.6 um further
   into the rows' halo around the macros, so the last row rail under each ring
   bank gets vias (`runs/ir_top_share.rst`).
-- **Hand-off read-back.** Each GDS, SPEF and SDC is read back, and the slice's
-  GDS no longer carries the DEF's placement blockages on layer 31/0.
+- **Hand-off read-back and view checks.** Each GDS, SPEF and SDC is read
+  back, and the slice's GDS no longer carries the DEF's placement blockages
+  on layer 31/0. `make view-check` times each level's model against its
+  routed netlist in a harness whose clock pins get the views' slew. `make
+  signoff` runs the hand-off and these checks at its end.
 - **Resets in mid-traffic (bench).** `core_reset_copy` resets the core during
   a copy and checks that the receiver drops the cut copy at the next
   `mir_first` (review row DR15). `reg_reset_access` is a listed miss.
@@ -119,7 +123,8 @@ reason from a report, a review or a failing test.
   at a time.
 - **Top clock tree (flow).** BUFx4 is the root buffer and delay cell, and
   each slice's clock pin is delayed until the slices' register mean meets the
-  top's.
+  top's on the tree stage's estimate. Routed, slices 0 and 2 miss the plan's
+  30 ps at SS in release 1.1 (see Open items).
 - **Hand-off.** `make handoff` builds and reads back the views of both levels,
   and `make bist-netlist` runs the memory BIST on the routed engine.
 - The lane gates at the south pins were tried and dropped
