@@ -87,7 +87,10 @@ IR maps      ``ir_maps/mir_slice/``         ``ir_maps/mir_top/``
   80 ps edge, joined by ``flow/merge_models.py``. The setup arcs hold for
   edges up to 80 ps at the pins; allow for a slower one. A pin's capacitance
   is its port net's total, which your driver sees lumped, without the net's
-  resistance.
+  resistance. The top's data inputs therefore carry a capacitance range
+  (``scripts/handoff/near_capacitance.py``): the total for late timing and
+  the near-end capacitance of the net's pi model, a sixth of the total, for
+  early timing, so that your driver is not timed late for hold.
 * ``rst_n`` and ``reg_rst_n`` are bounded inside the top by ``set_max_delay
   -ignore_clock_latency`` (the SDC's section on asynchronous resets). A
   Liberty model has no check of that kind: its setup arc on these pins

@@ -49,8 +49,11 @@ handoff:
 				$(OPENROAD) scripts/handoff/top_views.tcl 2>&1 | tee $(HANDOFF)/logs/top_views_$${corner}_$$check.log || exit 1; \
 		done; \
 		python3 flow/merge_models.py --hold $(HANDOFF)/mir_top/mir_top_$$corner.hold.lib \
-			--setup $(HANDOFF)/mir_top/mir_top_$$corner.setup.lib --out $(HANDOFF)/mir_top/mir_top_$$corner.lib || exit 1; \
-		rm -f $(HANDOFF)/mir_top/mir_top_$$corner.hold.lib $(HANDOFF)/mir_top/mir_top_$$corner.setup.lib; \
+			--setup $(HANDOFF)/mir_top/mir_top_$$corner.setup.lib --out $(HANDOFF)/mir_top/mir_top_$$corner.merged.lib || exit 1; \
+		python3 scripts/handoff/near_capacitance.py --model $(HANDOFF)/mir_top/mir_top_$$corner.merged.lib \
+			--clock clk --clock reg_clk --out $(HANDOFF)/mir_top/mir_top_$$corner.lib || exit 1; \
+		rm -f $(HANDOFF)/mir_top/mir_top_$$corner.hold.lib $(HANDOFF)/mir_top/mir_top_$$corner.setup.lib \
+			$(HANDOFF)/mir_top/mir_top_$$corner.merged.lib; \
 	done
 	@python3 scripts/handoff/files.py manifest --out $(HANDOFF) --build $(BUILD) --corners "$(HANDOFF_CORNERS)" \
 		$(foreach file,$(HANDOFF_WRITTEN),--written $(file)) $(HANDOFF_FILES)
