@@ -12,10 +12,9 @@ registers and transfer rules are in the Okapi-MIR interface, and the floorplan
 and budgets are derived in the Okapi-MIR plan.
 
 **Release 1.1 is signed off at both levels** (SIGNOFF PASS of the slice and
-of the top). Four items stay open (see `Open items`_): the slice's insertion
-delay and utilization against the plan, the balance of two slices against
-the top's registers at SS, and the top's timing model on three port
-transitions.
+of the top). Three items of the plan stay open (see `Open items`_): the
+slice's insertion delay and utilization, and the balance of two slices
+against the top's registers at SS.
 
 Every measured figure on this page comes from the release 1.1 run of commit
 ``ed4a22f`` (``runs/release_1.1.rst``), from the build report named beside
@@ -492,14 +491,6 @@ hand-off rules stay open, each in ``signoff/pending`` with its cause.
    * - Item
      - What is open
      - Figure and run
-   * - Top timing model
-     - The port-by-port check of ``mir_top_{SS,TT,FF}.lib`` against the routed
-       top reads up to 6.65 ps more hold slack in the model on three port
-       transitions of the event inputs, whose port nets run about 40 ps of
-       wire before their first buffer. Time hold at the ``evt_deq_*`` and
-       ``evt_enq_*`` pins with 7 ps of extra margin. The ``rst_n`` and ``reg_rst_n``
-       bounds ignore clock latency, which a model cannot carry.
-     - ``runs/view_check_top.txt``
    * - Slice clock balance
      - The registers of ``u_slice0`` and ``u_slice2`` see the clock 36.9 and
        35.8 ps before the top's registers on average at SS, against the

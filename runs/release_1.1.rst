@@ -6,9 +6,11 @@ SIGNOFF PASS. Its design, constraints and flow are those of commit
 ``ed4a22f``. The two commits between change one own check's expected text
 (``0c96b22``), ``signoff/pending`` and the pictures; the commits after it
 change only the run records, the documents and the wording of pending rows. Both levels give SIGNOFF PASS in
-``make signoff`` and in ``signoff run --release``. Two own checks miss beyond
-the two plan criteria that this release leaves for the next (see `Open
-after this release`_).
+``make signoff`` and in ``signoff run --release``. Beyond the two plan criteria that this release
+leaves for the next, the clock report's balance of two slices misses, and
+the top's model missed its check in the run and passes it since its
+hand-off was rewritten on the same build (see `After the release runs`_ and
+`Open after this release`_).
 
 How it was built
 ----------------
@@ -105,7 +107,7 @@ report's three failed items are the slice's insertion delay (272.8 to
 bad input (``runs/own_checks_bad.txt``), ``handoff-bad`` in its run at
 ``0c96b22``. The reports are copied in ``runs/flat_timing.txt``,
 ``runs/handoff_timing.txt``, ``runs/view_check_slice.txt``,
-``runs/view_check_top.txt``, ``runs/clock_report.txt``,
+``runs/view_check_top.txt`` (from its run at ``a64bf7a``, see below), ``runs/clock_report.txt``,
 ``runs/power_ratios.txt`` and ``runs/ir_maps.txt``.
 
 The bench's listed miss ``reg_reset_access`` is not part of ``make
@@ -115,9 +117,9 @@ listed.
 Against release 1.0
 -------------------
 
-================================== ======================= =======================
+================================== ======================= ========================================
 Figure                             Release 1.0 (fc0ff6f)   Release 1.1 (ed4a22f)
-================================== ======================= =======================
+================================== ======================= ========================================
 Slice sign-off                     PASS, 28 checks         PASS, 28 checks
 Top sign-off                       FAIL on ``clocks``      PASS, 29 checks
 Top clock slew, TT                 64.9 ps (15 pins)       44.4 ps
@@ -125,9 +127,9 @@ Slice clock slew, TT               45.4 ps                 45.4 ps
 Slice setup and hold               +24.4 ps SS, +8.4 ps FF +24.1 ps SS, +8.6 ps FF
 Top setup and hold                 +70.4 ps SS, +8.7 ps FF +57.9 ps SS, +7.0 ps FF
 Flat timing, worst                 hold -1.72 ps at SS     setup +31.2 ps SS, hold +7.0 ps FF
-Views against flat timing          up to 39.7 ps optimistic at most 2.33 ps optimistic
+Views against flat timing          up to 39.7 ps more      at most 2.33 ps more
 Slice model against its netlist    not measured            at most 0.13 ps optimistic
-Top model against its netlist      not measured            6.65 ps optimistic (3 of 1326)
+Top model against its netlist      not measured            6.65 ps on hold; after ``a64bf7a`` 0.35
 Top VDD share at 1.25 x full load  1.802%                  0.710%
 Slice VDD drop at 1.25 x full load 0.465%                  0.464%
 Idle and partial power             8.3%, 38.2%             8.2%, 38.2%
@@ -137,7 +139,7 @@ Slice wire length                  229,607 um              229,531 um
 Slice insertion at SS              273.3 to 339.6 ps       272.8 to 339.0 ps
 Slice utilization                  56.73%                  56.73%
 Slice against top register mean    within 30 ps            +36.9 and +35.8 ps (slices 0, 2)
-================================== ======================= =======================
+================================== ======================= ========================================
 
 What changed since release 1.0
 ------------------------------
@@ -161,6 +163,34 @@ What changed since release 1.0
   counts on the routed netlists (``0028c42``), and the view checks
   (``d158aaf``, ``2777832``), all run by ``make signoff`` since ``96081a2``.
 
+After the release runs
+----------------------
+
+The top's model read up to 6.65 ps more hold slack than its netlist on
+three port transitions of the event inputs, whose port nets run long before
+their first buffer (about 40 ps of wire at SS on the worst one read). The
+integrator's driver saw the whole net as one lumped load and was timed late.
+Three ways were tried on the release build's top:
+
+* written without driving cells and with hold arcs from an ideal input edge
+  (commit ``2777832``, in the run): from 39 ps on a model with driving cells
+  to 6.65 ps;
+* the loads' pin capacitance alone, about 1 fF, as the early capacitance:
+  never optimistic, but up to 30.6 ps pessimistic on hold at SS;
+* the near-end capacitance of the net's pi model, a sixth of the total, as
+  the early capacitance (commit ``a64bf7a``): never optimistic, up to
+  26.4 ps pessimistic on hold at SS, 14.9 at TT and 9.7 at FF.
+
+The third was kept. ``make handoff``, ``make view-check-top`` and ``make
+handoff-bad`` ran again at ``a64bf7a`` on the same build; nothing was
+rebuilt, since no stage reads the hand-off scripts:
+
+.. code-block:: text
+
+   READ BACK PASS
+   VIEW CHECK PASS: mir_top model at most 5 ps optimistic on every port, modes func shift, corners SS TT FF
+   handoff read-back rejected the bad input as expected
+
 Open after this release
 -----------------------
 
@@ -175,10 +205,8 @@ Every item stands in ``signoff/pending`` with its figure and cause.
   paths (291 ps, where the slices' registers average 308 ps), and read +5.8
   and +2.6 ps there. Release 1.0 passed at +21.6 ps on the same estimate.
   It belongs to the next release's clock-tree work.
-* The top's model reads up to 6.65 ps more hold slack than its netlist on
-  three port transitions of the event inputs (``runs/view_check_top.txt``),
-  from the lumped capacitance of port nets with about 40 ps of wire before
-  their first buffer. ``rst_n`` and ``reg_rst_n`` are listed as not compared
-  for setup, with the reason, in the report.
+* ``rst_n`` and ``reg_rst_n`` are listed by the top's model check as not
+  compared for setup, with the reason, since their bounds ignore clock
+  latency.
 * The slice ECO stage has not yet run on a database with a real violation.
 * ``reg_reset_access`` fails as listed.
