@@ -142,10 +142,11 @@ Each stands in `signoff/pending` with its figure and cause.
   final utilization (56.73% against 54%) are left for the next release.
 - Slices 0 and 2 have their registers' mean clock arrival 36.9 and 35.8 ps
   before the top's at SS, against the plan's 30 ps. The top's tree stage
-  balanced the slice pins on its placement estimate and on the midpoint of
-  the slice model's clock tree paths (291 ps, where the slices' registers
-  average 308 ps), and read +5.8 and +2.6 ps there. A clock-tree item for
-  the next release.
+  balances the slice pins on a measure of its own, which read +18.1 and
+  +17.0 ps on the routed top. It differs from the clock report's in the
+  slice's insertion (the midpoint of the model's clock tree paths, 291 ps,
+  against the slices' register mean, 308 ps), in the top's mean and in the
+  clock port's driving cell. A clock-tree item for the next release.
 - The slice's ECO stage has not yet run on a database with a real violation
   (`runs/mir_slice_eco.rst`). In release 1.1 it added five slew buffers at
   the 92% margin and rerouted 7 nets, none of them a kept net.
