@@ -145,8 +145,9 @@ Each stands in `signoff/pending` with its figure and cause.
   balances the slice pins on a measure of its own, which read +18.1 and
   +17.0 ps on the routed top. It differs from the clock report's in the
   slice's insertion (the midpoint of the model's clock tree paths, 291 ps,
-  against the slices' register mean, 308 ps), in the top's mean and in the
-  clock port's driving cell. A clock-tree item for the next release.
+  against the slices' register mean, 308 ps), and in counting the clock
+  port's driving cell and the late derate on one side of the balance but
+  not the other. A clock-tree item for the next release.
 - The slice's ECO stage has not yet run on a database with a real violation
   (`runs/mir_slice_eco.rst`). In release 1.1 it added five slew buffers at
   the 92% margin and rerouted 7 nets, none of them a kept net.
