@@ -203,8 +203,12 @@ Every item stands in ``signoff/pending`` with its figure and cause.
   +35.8 ps against 30 ps). The top's tree stage balanced the pins on its
   placement estimate and on the midpoint of the slice model's clock tree
   paths (291 ps, where the slices' registers average 308 ps), and read +5.8
-  and +2.6 ps there. Release 1.0 passed at +21.6 ps on the same estimate.
-  It belongs to the next release's clock-tree work.
+  and +2.6 ps there; its final stage read +18.1 and +17.0 ps on the routed
+  top. Besides the insertion, the flow counts the clock port's driving cell
+  and the late derate on the slice pins' side of the balance but not on the
+  top registers' side (``signoff/pending``, row ``clock_balance``). Release
+  1.0 passed at +21.6 ps on the same estimate. It belongs to the next
+  release's clock-tree work.
 * ``rst_n`` and ``reg_rst_n`` are listed by the top's model check as not
   compared for setup, with the reason, since their bounds ignore clock
   latency.
