@@ -204,9 +204,12 @@ Every item stands in ``signoff/pending`` with its figure and cause.
   placement estimate and on the midpoint of the slice model's clock tree
   paths (291 ps, where the slices' registers average 308 ps), and read +5.8
   and +2.6 ps there; its final stage read +18.1 and +17.0 ps on the routed
-  top. Besides the insertion, the flow counts the clock port's driving cell
-  and the late derate on the slice pins' side of the balance but not on the
-  top registers' side (``signoff/pending``, row ``clock_balance``). Release
+  top. Read on the routed top, the flow takes the top registers' mean midway
+  between early and late arrival (541.3 ps) but the slice pins' late
+  arrival, and the slice's insertion as its model's midpoint (291.2 ps);
+  on the clock report's terms, late arrival on both sides and the slice's
+  register mean (308.1 ps), the same top reads +37.1 ps
+  (``signoff/pending``, row ``clock_balance``). Release
   1.0 passed at +21.6 ps on the same estimate. It belongs to the next
   release's clock-tree work.
 * ``rst_n`` and ``reg_rst_n`` are listed by the top's model check as not

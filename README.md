@@ -145,9 +145,9 @@ Each stands in `signoff/pending` with its figure and cause.
   balances the slice pins on a measure of its own, which read +18.1 and
   +17.0 ps on the routed top. It differs from the clock report's in the
   slice's insertion (the midpoint of the model's clock tree paths, 291 ps,
-  against the slices' register mean, 308 ps), and in counting the clock
-  port's driving cell and the late derate on one side of the balance but
-  not the other. A clock-tree item for the next release.
+  against the slices' register mean, 308 ps) and in the top registers' mean,
+  which it takes midway between early and late arrival while it takes the
+  slice pins' late arrival (541.3 against 577.2 ps). A clock-tree item for the next release.
 - The slice's ECO stage has not yet run on a database with a real violation
   (`runs/mir_slice_eco.rst`). In release 1.1 it added five slew buffers at
   the 92% margin and rerouted 7 nets, none of them a kept net.
