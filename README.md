@@ -20,11 +20,13 @@ macros, and the pin groups are ticks at the die edge.
 constraints and flow are those of commit `ed4a22f`, from which
 `make signoff` ran in one piece on a fresh clone with `build/` on an empty
 folder (3 h 10 min), ending with the hand-off and its checks.
-`signoff run --release` then gave SIGNOFF PASS on the slice (28 checks) and
-on the top (29 checks) (`runs/release_1.1.rst`). Beyond the two plan
-criteria left for the next release (the slice's insertion delay and
-utilization), one own check misses: the balance of slices 0 and 2 against
-the top's registers at SS. The top's timing model, which missed its check
+`signoff run --release` at `e158159`, with the lock compared, then gave
+SIGNOFF PASS on the slice (29 checks) and on the top (30 checks)
+(`runs/release_1.1.rst`). Beyond the two plan criteria left for the next
+release (the slice's insertion delay and utilization), one own check
+misses: the balance of slices 0 and 2 against the top's registers at SS.
+The bench run `reg_reset_access` stays a listed miss, and the slice's ECO
+stage has not yet met a real violation. The top's timing model, which missed its check
 by 1.65 ps in the release run, passes it since its hand-off was rewritten at
 commit `a64bf7a` on the same build. `signoff/pending` lists every open item
 with its figure and cause.
