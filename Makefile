@@ -22,7 +22,7 @@ include $(wildcard scripts/view_check.mk)
 OWN_CHECKS := sim-partial sim-idle utilization fourstate scan-shift scan-shift-top cell-share flat-timing power-ratios ir-maps clock-report m6-reservation \
 	bist-netlist
 OWN_CHECKS_BAD := enables-bad utilization-bad fourstate-bad scan-shift-bad cell-share-bad flat-timing-bad power-ratios-bad ir-maps-bad \
-	clock-report-bad m6-reservation-bad bist-netlist-bad
+	clock-report-bad m6-reservation-bad bist-netlist-bad reg-reset-bad
 
 signoff:
 	$(MAKE) -j2 synth-slice synth-top
@@ -40,7 +40,7 @@ signoff:
 # the own checks then read the finished databases side by side. The IR maps and the power analyses read
 # the activity of the power simulation, so they run after it.
 SIGNOFF_JOBS ?= 3
-SIGNOFF_RTL := sim-partial sim-idle enables-bad fourstate fourstate-bad
+SIGNOFF_RTL := sim-partial sim-idle enables-bad fourstate fourstate-bad sim-core_reset_copy sim-reg_reset_access reg-reset-bad
 SIGNOFF_SECOND := power-analysis power-ratios-bad ir-maps ir-maps-bad
 # The hand-off collects the power and IR reports, so it comes last; the checks of its views follow it
 SIGNOFF_HANDOFF := handoff-bad handoff-timing view-check view-check-bad sim-partial-netlist sim-idle-netlist \

@@ -234,21 +234,31 @@ RTL. Where a row's case is not reached or its check fails, the row says so.
        resets the register port alone for one to four ``reg_clk`` cycles
        during writes, reads and a raised ``reg_ack``, with copies on the
        stream, and makes an access in the first ``reg_clk`` cycle after each
-       reset. An abandoned write must be seen at most once and never after
-       that access (DR9), and a read must return its own data. On the RTL of
-       commit ``b57f5eb``, ``core_reset_copy`` passes, with 2 copies cut and
-       dropped and 28 copies checked after the resets. Run
-       ``reg_reset_access`` fails: after a register reset of one ``reg_clk``
-       cycle, ``reg_ack`` is high in the first cycle after it and then falls
-       while the next request is high. Its cases with resets of two to four
-       cycles pass. Each new check was seen to fail once on a bad input that
-       is not kept in the repository (a copy of the RTL whose emitter or FIFO
-       ignores the core reset, or whose register side takes a request before
-       the core has dropped the last acknowledge, or a bench edit that
-       mis-scores). Sign-off's bench takes at most twelve runs, so neither
-       is in its list. ``make ci`` runs ``core_reset_copy``, and runs
-       ``reg_reset_access`` as a listed miss, which it reports without
-       failing. It fails if that run passes or fails in another way.
+       reset. It then resets the port for one to three cycles, with no access
+       open and during a write, and raises the next write's request together
+       with ``reg_rst_n``. An abandoned write must be seen at most once and
+       never after that access (DR9), and a read must return its own data.
+       In ``make sim`` the bench also counts the core side's starts of each
+       open access and fails at a second one. On the RTL of commit
+       ``b57f5eb``, ``core_reset_copy`` passes, with 2 copies cut and dropped
+       and 28 copies checked after the resets. Run ``reg_reset_access``
+       failed there: after a register reset of one ``reg_clk`` cycle,
+       ``reg_ack`` was high in the first cycle after it, because the register
+       side takes its reset through a two-flop synchronizer. The RTL now
+       forces ``reg_ack`` low while the synchronized reset is low, and takes a
+       request only at the second edge that samples ``reg_req`` high, so that
+       a request raised as a reset of one edge ends waits for the
+       synchronized reset instead of reaching the core side before it. A copy
+       of the RTL with the ack gate alone passed the run as it then stood;
+       the start count and the requests raised with ``reg_rst_n`` were added
+       for that reason, and ``make reg-reset-bad`` shows the run failing on
+       that copy (the write started twice). Each other new check was seen to
+       fail once on a bad input that is not kept in the repository (a copy of
+       the RTL whose emitter or FIFO ignores the core reset, or whose register
+       side takes a request before the core has dropped the last acknowledge,
+       or a bench edit that mis-scores). Sign-off's bench takes at most twelve
+       runs, so neither run is in its list. ``make ci`` and ``make signoff``
+       run both, and ``reg-reset-bad``.
    * - DR16
      - Threshold levels reset to zero. Every event after a reset then meets
        its on level, which raises false triggers and leaves the queues fired,

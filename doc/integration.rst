@@ -369,17 +369,19 @@ Reset          Clears                                          Leaves running
 
 A core reset leaves the bank contents, and a raised ``reg_ack`` stays until
 ``reg_req`` falls. A request made during it is performed after it. While
-``reg_rst_n`` is low, ``reg_ack`` falls at the second rising edge of ``reg_clk``
-and an access in flight is abandoned.
+``reg_rst_n`` is low, ``reg_ack`` is low from the second rising edge of
+``reg_clk`` on, and an access in flight is abandoned. The register side takes a
+request at the second edge that samples ``reg_req`` high.
 During a reset you must do the following:
 
 #. Keep ``clk`` and ``reg_clk`` running, because every reset is synchronous.
 #. Hold ``test_mode`` and ``scan_en`` low.
 #. Hold ``rst_n`` low for at least four rising edges of ``clk``. A shorter
    pulse still resets the engine, but event time 0 then comes later.
-#. Hold ``reg_rst_n`` low for at least two rising edges of ``reg_clk``, and
-   release it with ``reg_req`` low. The first access can start in the next
-   cycle.
+#. Hold ``reg_rst_n`` low for at least one rising edge of ``reg_clk``, and
+   release it with ``reg_req`` low, or raise ``reg_req`` together with it.
+   The access is then performed once, after the register side leaves its
+   reset (bench run ``reg_reset_access``).
 
 The fifth rising edge of ``clk`` after ``rst_n`` rises has event time 0, and
 events sampled earlier are ignored. A threshold stays disabled until you load
@@ -504,7 +506,3 @@ hand-off rules stay open, each in ``signoff/pending`` with its cause.
      - The 817 tree buffers took 2.3 points of the core, mostly under the
        193 leaf gates
      - 56.73% against 50% to 54%
-   * - Register reset of one edge
-     - ``reg_ack`` is still high in the first cycle after a register reset
-       of one ``reg_clk`` edge. Hold ``reg_rst_n`` low for two edges.
-     - bench run ``reg_reset_access``

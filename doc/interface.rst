@@ -429,21 +429,21 @@ Register access and core reset     A request made during a core reset waits
                                    reset registers. A core reset never cuts a
                                    handshake. A raised ``reg_ack`` stays until
                                    ``reg_req`` falls.
-Register access and register reset Hold ``reg_rst_n`` low for at least two
-                                   rising edges of ``reg_clk``. ``reg_ack``
-                                   falls at the second edge and stays low
-                                   until the reset ends. An access in flight
-                                   is abandoned and a write in it is
+Register access and register reset Hold ``reg_rst_n`` low for at least one
+                                   rising edge of ``reg_clk``. ``reg_ack`` is
+                                   low from the edge after the first edge
+                                   that samples ``reg_rst_n`` low, and stays
+                                   low until the reset ends. An access in
+                                   flight is abandoned and a write in it is
                                    performed at most once. Read the register
                                    back if you must know whether the write
                                    took effect. After the reset, start with
-                                   ``reg_req`` low. You can raise it in the
-                                   first ``reg_clk`` cycle after the reset
-                                   ends, and the access is then performed
-                                   once the core side has settled. A reset of
-                                   one edge does not clear a raised
-                                   ``reg_ack`` in time (run
-                                   ``reg_reset_access``, a listed miss).
+                                   ``reg_req`` low, or raise it together with
+                                   ``reg_rst_n``. The access is then performed
+                                   once, after the register side has left
+                                   its reset and the core side has settled.
+                                   The register side takes a request at the
+                                   second edge that samples ``reg_req`` high.
 ================================== ===========================================
 
 Memory BIST

@@ -966,8 +966,10 @@ interface, apart from the RTL. You select each run with
    * - ``reg_reset_access``
      - ``reg_rst_n`` alone for one to four ``reg_clk`` cycles during writes,
        reads and a raised ``reg_ack``, with copies on the stream, then an
-       access in the first ``reg_clk`` cycle after it ends. An abandoned write
-       is seen at most once and never after that access.
+       access in the first ``reg_clk`` cycle after it ends, and resets of one
+       to three cycles released together with the next request. An abandoned
+       write is seen at most once and never after that access, and the core
+       side starts an open access at most once.
    * - ``backpressure``
      - ``mir_ready`` low for long gaps, past 16 cycles, while captures go on.
        All copies are checked.

@@ -40,29 +40,10 @@ step signoff_top signoff run signoff/mir_top.toml --only lock,design,bench,cover
 # Count the macro enables of the idle slices and of the idle engine, and show the count failing
 step memory_enables make TB_JOBS=8 sim-partial sim-idle enables-bad
 
-# Run the bench runs that sign-off's list of twelve leaves out
-step reset_runs make TB_JOBS=8 sim-core_reset_copy
+# Run the bench runs that sign-off's list of twelve leaves out, and show the count of core-side
+# starts failing on a register side that takes a request too early
+step reset_runs make TB_JOBS=8 sim-core_reset_copy sim-reg_reset_access reg-reset-bad
 
-# Run the listed misses, which must still fail with their known message
-listed_miss() {
-    local name=$1
-    local pattern=$2
-    local log="$out/miss_$name.log"
-    echo "== listed miss $name"
-    if make "sim-$name" >"$log" 2>&1; then
-        failed=$((failed + 1))
-        failures+=("miss_$name")
-        echo "   FAIL: $name now passes, so take it off the listed misses"
-    elif grep -qE "$pattern" build/tb/$name.log; then
-        echo "   listed miss: $(grep -m1 -E "$pattern" build/tb/$name.log)"
-    else
-        failed=$((failed + 1))
-        failures+=("miss_$name")
-        echo "   FAIL: $name failed without its known message, last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/   | /'
-    fi
-}
-listed_miss reg_reset_access "^BENCH FAIL: .*reg_ack high in the first reg_clk cycle after a register reset"
 
 # Take the slice through global placement
 step slice_place make slice-ci

@@ -157,6 +157,7 @@ module mir_tb;
   int access_raised_req;
   bit access_quiet_req;
   bit access_in_core_reset;
+  int access_starts;
   int record_select[SLICES];
   longint unsigned record_low[SLICES];
   int slice_bist[SLICES];
@@ -710,6 +711,22 @@ module mir_tb;
     end
   end
 
+  // A write is performed exactly once, and a read is taken once: the core side starts the open access
+  // at most once. An access cut by a register reset is no longer open, so a start of it after the
+  // reset is not counted here. Only make's own builds look inside the design.
+`ifdef MIR_ENABLE_WATCH
+  always @(posedge clk) begin
+    if (dut.u_reg_port.start && access_open && dut.u_reg_port.request_write == access_write
+        && dut.u_reg_port.request_addr == access_address[15:0]
+        && (!access_write || dut.u_reg_port.request_wdata == access_data)) begin
+      access_starts++;
+      if (access_starts > 1)
+        fail($sformatf("the core side started the %s of %h %0d times", access_write ? "write" : "read",
+                       access_address, access_starts));
+    end
+  end
+`endif
+
   // Register map helpers
 
   function automatic int slice_address(int s, int offset);
@@ -985,6 +1002,7 @@ module mir_tb;
       access_address = address;
       access_data = data;
       access_edge_req = edge_count;
+      access_starts = 0;
       access_completed_req = completed_copies;
       access_raised_req = model.raised_triggers();
       access_quiet_req = stream_quiet();

@@ -16,6 +16,7 @@
     access_address = address;
     access_data = data;
     access_edge_req = edge_count;
+    access_starts = 0;
     request_hook(write, address, data);
   endtask
 
@@ -62,6 +63,25 @@
     repeat (cycles) @(posedge reg_clk);
     #(REG_DRIVE);
     reg_rst_n = 1;
+  endtask
+
+  // Register reset of the given number of edges whose release comes with the
+  // next request: the caller's next access raises reg_req at the same time as
+  // reg_rst_n rises, the earliest that a requester on reg_clk can raise it
+  task automatic pulse_register_reset_to_request(int cycles);
+    @(posedge reg_clk);
+    #(REG_DRIVE);
+    reg_rst_n = 0;
+    reg_req = 0;
+    access_open = 0;
+    repeat (cycles - 1) @(posedge reg_clk);
+    fork
+      begin
+        @(posedge reg_clk);
+        #(REG_DRIVE);
+        reg_rst_n = 1;
+      end
+    join_none
   endtask
 
   // After the reset the requester waits three reg_clk cycles before its
@@ -626,6 +646,18 @@
     read_record(3, 1, 63);
   endtask
 
+  // Register reset with no access open or during a write, released together
+  // with the rise of a write's request, which must be performed once and stand
+  task automatic reset_to_request(int pulse, bit during);
+    if (during)
+      raise_request(1, profile_address(1, 2, FIELD_DEPTH_ON), 12000 + 10 * pulse);
+    pulse_register_reset_to_request(pulse);
+    if (during)
+      model.settle_write(1, FIELD_DEPTH_ON, 2, 1);
+    write_register(profile_address(1, 2, FIELD_DEPTH_ON), 13000 + 10 * pulse + during);
+    check_register(profile_address(1, 2, FIELD_DEPTH_ON));
+  endtask
+
   // Register reset alone during register accesses, each followed by an access
   // in the first reg_clk cycle after it
   task automatic run_reg_reset_access();
@@ -654,6 +686,12 @@
       read_reset_read(delay, 1);
     end
     acked_reset_record(1);
+
+    note("register resets of one to three cycles released with the next request, with no access open and during a write");
+    for (int pulse = 1; pulse <= 3; pulse++) begin
+      reset_to_request(pulse, 0);
+      reset_to_request(pulse, 1);
+    end
 
     if (model.copies == copies_before)
       fail("bench: no copy was sent while the register port was reset");

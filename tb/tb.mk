@@ -48,3 +48,20 @@ enables-bad:
 		$(ENABLES_BAD_MAKE) sim-partial,tests/cases/enables_bad_partial.expected)
 	$(call expect_failure,the idle enable check,$(ENABLES_BAD)/idle.run.log,\
 		$(ENABLES_BAD_MAKE) sim-idle,tests/cases/enables_bad_idle.expected)
+
+# Run reg_reset_access on a copy of the RTL whose register side takes a request at the first edge
+# that sees reg_req, and expect the bench's count of core-side starts to fail: a request raised as a
+# register reset of one edge ends then reaches the core side before the synchronized reset cuts it,
+# and is started again after it.
+REG_RESET_BAD := $(TB_BUILD)/reg_reset_bad
+REG_RESET_BAD_MAKE := $(MAKE) --no-print-directory TB_BUILD=$(REG_RESET_BAD) TB_RTL=$(REG_RESET_BAD)/source/
+
+.PHONY: reg-reset-bad
+reg-reset-bad:
+	@rm -rf $(REG_RESET_BAD)
+	@mkdir -p $(REG_RESET_BAD)/source
+	cp -r rtl macros $(REG_RESET_BAD)/source/
+	patch -d $(REG_RESET_BAD)/source -p1 --no-backup-if-mismatch < tests/cases/reg_reset_bad.patch
+	$(REG_RESET_BAD_MAKE) tb-build
+	$(call expect_failure,the count of core-side starts,$(REG_RESET_BAD)/reg_reset_access.run.log,\
+		$(REG_RESET_BAD_MAKE) sim-reg_reset_access,tests/cases/reg_reset_bad.expected)

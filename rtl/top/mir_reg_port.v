@@ -6,7 +6,7 @@ module mir_reg_port (
     input  wire        reg_write,
     input  wire [15:0] reg_addr,
     input  wire [31:0] reg_wdata,
-    output reg         reg_ack,
+    output wire        reg_ack,
     output reg  [31:0] reg_rdata,
     input  wire        clk,
     input  wire        core_rst_n,
@@ -29,6 +29,8 @@ module mir_reg_port (
     reg         core_ack;
     reg  [31:0] core_rdata;
     reg         busy;
+    reg         ack;
+    reg         req_seen;
     wire        reg_reset_n;
     wire        ack_sync;
     wire        request_sync;
@@ -51,15 +53,23 @@ module mir_reg_port (
     // acknowledge, so that a new request always finds the crossing idle. A register
     // reset starts in WAIT_DROP for the same reason, since the core may still be
     // answering the abandoned access.
-    wire load_request = (state == IDLE) && reg_req && !ack_sync;
+    // The synchronized reset reaches the handshake two edges after the pin, one edge
+    // after the first cycle in which a request may follow a reset of one edge. A
+    // request is therefore taken only once reg_req has been high at two edges, so
+    // that such a request waits for the synchronized reset instead of reaching the
+    // core side and being cut by it, and reg_ack is forced low while the synchronized
+    // reset is low, so that it is low in that first cycle.
+    wire load_request = (state == IDLE) && reg_req && req_seen && !ack_sync;
     wire load_rdata = (state == WAIT_ACK) && ack_sync;
 
     always @(posedge reg_clk) begin
         if (!reg_reset_n) begin
             state <= WAIT_DROP;
             request <= 1'b0;
-            reg_ack <= 1'b0;
+            ack <= 1'b0;
+            req_seen <= 1'b0;
         end else begin
+            req_seen <= reg_req;
             case (state)
                 IDLE: begin
                     if (load_request) begin
@@ -69,7 +79,7 @@ module mir_reg_port (
                 end
                 WAIT_ACK: begin
                     if (ack_sync) begin
-                        reg_ack <= 1'b1;
+                        ack <= 1'b1;
                         state <= HOLD_ACK;
                     end
                 end
@@ -81,13 +91,15 @@ module mir_reg_port (
                 end
                 default: begin
                     if (!ack_sync) begin
-                        reg_ack <= 1'b0;
+                        ack <= 1'b0;
                         state <= IDLE;
                     end
                 end
             endcase
         end
     end
+
+    assign reg_ack = ack && reg_reset_n;
 
     // Gate the held request and the read data
     // scan_en opens the gate for shift and leaves capture to the enable

@@ -106,7 +106,11 @@ reason from a report, a review or a failing test.
   integrator's driver late on the long event-input nets.
 - **Resets in mid-traffic (bench).** `core_reset_copy` resets the core during
   a copy and checks that the receiver drops the cut copy at the next
-  `mir_first` (review row DR15). `reg_reset_access` is a listed miss.
+  `mir_first` (review row DR15). `reg_reset_access` failed in release 1.1
+  on a register reset of one `reg_clk` edge; the RTL now gates `reg_ack`
+  with the synchronized reset and takes a request at its second edge, and
+  the run passes on the RTL, with `make reg-reset-bad` showing its new start
+  count failing on a copy without the second change.
 - **Stream gate (RTL, commit `fc0ff6f`).** Every slice streams its snapshot
   for 33 cycles of each trigger. With the stream on the root clock, an idle
   slice's root reached 193 gates and stayed open 33 cycles in 40, and partial
@@ -153,9 +157,6 @@ Each stands in `signoff/pending` with its figure and cause.
 - The slice's ECO stage has not yet run on a database with a real violation
   (`runs/mir_slice_eco.rst`). In release 1.1 it added five slew buffers at
   the 92% margin and rerouted 7 nets, none of them a kept net.
-- `reg_reset_access` fails on register resets of one `reg_clk` edge, where
-  `reg_ack` is still high in the first cycle after the reset. The interface
-  asks for two edges. Whether the RTL should accept one is open.
 - The bench's enable watch runs only in `make sim` and on the routed
   netlists, because sign-off's bench check refuses a `bind` into the design.
 
