@@ -34,11 +34,12 @@ top-inputs:
 # Slice views: the abstract, and a timing model for each corner from a session of its own
 ifneq ($(wildcard $(SLICE_VIEWS)/mir_slice.lef),)
 $(TOP)/views.sum: top-inputs
-	$(call top_checksum,$(SLICE_VIEWS)/mir_slice.lef $(foreach corner,$(TOP_CORNERS),$(SLICE_VIEWS)/mir_slice_$(corner).lib))
+	$(call top_checksum,$(SLICE_VIEWS)/mir_slice.lef $(foreach corner,$(TOP_CORNERS),$(SLICE_VIEWS)/mir_slice_$(corner).lib \
+		$(SLICE_VIEWS)/mir_slice_$(corner).clock))
 
 $(TOP)/views/mir_slice.lef: $(TOP)/views.sum
 	@mkdir -p $(@D)
-	for view in mir_slice.lef $(foreach corner,$(TOP_CORNERS),mir_slice_$(corner).lib); do \
+	for view in mir_slice.lef $(foreach corner,$(TOP_CORNERS),mir_slice_$(corner).lib mir_slice_$(corner).clock); do \
 		cp $(SLICE_VIEWS)/$$view $(@D)/$$view.partial && mv $(@D)/$$view.partial $(@D)/$$view || exit 1; \
 	done
 	@echo "Slice views taken from $(SLICE_VIEWS)"
@@ -78,9 +79,12 @@ $(TOP)/3_place.odb: $(TOP)/3_place.sum
 
 # Clock tree at the slow and fast corners, with setup and hold repair after it
 TOP_CORNER_VIEWS := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/mir_slice_$(corner).lib)
+# The slice's register mean clock arrival, which the top's tree balances its registers against
+TOP_CORNER_CLOCKS := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/mir_slice_$(corner).clock)
 
 $(TOP)/4_cts.sum: $(TOP)/3_place.odb top-inputs
-	$(call top_checksum,$< $(TOP_SDC_FUNC) $(TOP_CORNER_VIEWS) $(TOP_COMMON) flow/mir_top/timing.tcl flow/mir_top/stage_cts.tcl)
+	$(call top_checksum,$< $(TOP_SDC_FUNC) $(TOP_CORNER_VIEWS) $(TOP_CORNER_CLOCKS) $(TOP_COMMON) flow/mir_top/timing.tcl \
+		flow/mir_top/stage_cts.tcl)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sum
 	$(call top_stage,,flow/mir_top/stage_cts.tcl,4_cts)
@@ -109,7 +113,8 @@ $(TOP)/5_2_eco.odb: $(TOP)/5_2_eco.sum
 
 # Routed database, DEF, netlist and parasitics, then the GDS with the slices' own layout where it exists
 $(TOP)/6_final.sum: $(TOP)/5_2_eco.odb top-inputs
-	$(call top_checksum,$< $(TOP_SDC_FUNC) $(TOP_CORNER_VIEWS) $(TOP_COMMON) flow/mir_top/timing.tcl flow/mir_top/stage_final.tcl)
+	$(call top_checksum,$< $(TOP_SDC_FUNC) $(TOP_CORNER_VIEWS) $(TOP_CORNER_CLOCKS) $(TOP_COMMON) flow/mir_top/timing.tcl \
+		flow/mir_top/stage_final.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.sum
 	$(call top_stage,,flow/mir_top/stage_final.tcl,6_final)

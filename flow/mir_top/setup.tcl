@@ -80,10 +80,10 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx4_ASAP7_75t_L
 set cts_cluster_size 20
 
-# Mean slice register arrival less the top's at the tree, at SS, taking the middle of the view's
-# insertion range for the slice. In run mir_top_lanes the slice's register mean lay 23 ps after that
-# middle, and routing moved the slices' pins about 20 ps ahead of the top's registers, so the two
-# cancel and the tree aims at zero.
+# Mean slice register arrival less the top's at the tree, at SS, both late, the slice's from its own
+# register mean (flow/mir_top/stage_cts.tcl). From the tree to the routed top of release 1.1, the flow's
+# balance moved by +12.3, -4.4, +14.5 and -6.9 ps at slices 0 to 3, 3.9 ps on average, so the tree aims
+# at zero and leaves the 30 ps step of the delay buffers and those moves within the plan's 30 ps.
 set slice_balance_target 0.0
 set cts_cluster_diameter 40
 

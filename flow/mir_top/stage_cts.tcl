@@ -185,28 +185,23 @@ set_propagated_clock [all_clocks]
 time_test_inputs_from_tree $test_inputs
 estimate_parasitics -placement
 
-# Delay each slice's clock pin until the mean arrival at its registers, the pin's arrival plus the
-# middle of its view's insertion delay, lies slice_balance_target ps after the top registers' mean at
-# the slow corner. The tree builder holds the top's registers back to the slices' largest insertion,
-# which left them 80 to 100 ps behind the slices' mean once routed.
-set view [open [slice_view _SS.lib]]
-set view_text [read $view]
-close $view
-foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\S\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $view_text -> slice_insertion($kind)]} {
-        utl::error FLW 75 "no ${kind}_clock_tree_path in the slice's SS view"
-    }
-}
-set slice_middle [expr {($slice_insertion(min) + $slice_insertion(max)) / 2.0}]
-set target [expr {[mean_clock_arrival $core_clock SS] + $slice_balance_target}]
+# Delay each slice's clock pin until the mean late arrival at its registers, the pin's late arrival plus
+# the slice's own register mean, lies slice_balance_target ps after the top registers' mean late arrival
+# at the slow corner, the terms of the clock report and the plan's balance. The tree builder holds the
+# top's registers back to the slices' largest insertion, which left them 80 to 100 ps behind the slices'
+# mean once routed. Release 1.1 balanced the middle of the view's clock tree paths against the mean
+# midway between early and late arrival, and read 37 ps on these terms.
+set slice_mean [slice_register_mean SS]
+set target [expr {[top_register_mean $core_clock SS] + $slice_balance_target}]
+puts [format "Slice register mean %.1f ps from the pin, top registers' mean %.1f ps, target %.1f ps" \
+    $slice_mean [expr {$target - $slice_balance_target}] $target]
 foreach slice [get_cells -filter "ref_name == mir_slice"] {
     set name [get_full_name $slice]
     set pin $name/clk
     set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set base [regsub -all {[^A-Za-z0-9_]} $name _]
-    set arrival [expr {[clock_pin_arrival $pin SS] + $slice_middle}]
+    set arrival [expr {[clock_pin_arrival $pin SS] + $slice_mean}]
     set count 0
     while {$arrival < $target - $delay_step / 2.0} {
         if {[incr count] > $delay_chain_max} {
@@ -228,7 +223,7 @@ foreach slice [get_cells -filter "ref_name == mir_slice"] {
 
         # Update the arrivals, which the path iterator alone does not do after an edit of the database
         sta::worst_slack -scene SS -max
-        set arrival [expr {[clock_pin_arrival $pin SS] + $slice_middle}]
+        set arrival [expr {[clock_pin_arrival $pin SS] + $slice_mean}]
     }
 
     puts [format "%s: %d delay buffers, registers at %.1f ps against %.1f ps" $pin $count $arrival $target]

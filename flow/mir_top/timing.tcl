@@ -57,8 +57,47 @@ proc clock_pin_arrival {pin corner} {
     return [tcl::mathfunc::max {*}$arrival]
 }
 
-# Compare the mean clock arrival at the top's registers with that at the slices' registers, which is
-# the arrival at the slice's clock pin plus the insertion delay that its timing model gives
+# Mean late rising clock arrival, in ps, at the top's own registers of CLOCK for CORNER, leaving out the
+# SRAMs and the slices, as the clock report takes it
+proc top_register_mean {clock corner} {
+    sta::worst_slack -scene $corner -max
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} { continue }
+        set vertex [lindex [$pin vertices] 0]
+        set latest {}
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[lindex [$path tag] 1] ne $corner} { continue }
+            set time [sta::time_sta_ui [$path arrival]]
+            if {$latest eq "" || $time > $latest} { set latest $time }
+        }
+        $paths finish
+        if {$latest ne ""} { lappend arrivals $latest }
+    }
+    if {[llength $arrivals] == 0} {
+        utl::error FLW 121 "no clock arrival at any top register of $clock at corner $corner"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The slice's register mean late clock arrival from its clock pin for CORNER, in ps, which the slice's views
+# session wrote beside its timing model (flow/stages/views.tcl)
+proc slice_register_mean {corner} {
+    set file [open [slice_view _$corner.clock]]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^register_mean ([0-9.]+)$} $text -> mean]} {
+        utl::error FLW 122 "no register_mean in the slice's $corner clock view"
+    }
+    return $mean
+}
+
+# Compare the mean late clock arrival at the top's registers with that at each slice's registers, the late
+# arrival at the slice's clock pin plus the slice's own register mean, as the clock report and the plan's
+# balance take them. The flow's earlier measure, the middle of the view's clock tree paths against the
+# mean midway between early and late arrival, is printed beside it.
 proc report_clock_balance {} {
     foreach corner $::cts_corners {
         set view [open [slice_view _$corner.lib]]
@@ -70,13 +109,16 @@ proc report_clock_balance {} {
                 utl::error FLW 73 "no ${kind}_clock_tree_path in the slice's $corner view"
             }
         }
-        set top [mean_clock_arrival $::core_clock $corner]
+        set top [top_register_mean $::core_clock $corner]
+        set midway [mean_clock_arrival $::core_clock $corner]
+        set inside [slice_register_mean $corner]
         foreach inst [get_cells -filter "ref_name == mir_slice"] {
             set name [get_full_name $inst]
             set pin [clock_pin_arrival $name/clk $corner]
-            set inside [expr {$pin + ($insertion(min) + $insertion(max)) / 2.0}]
-            puts [format "Clock balance, corner %s: top registers %.1f ps, %s pin %.1f + insertion %.1f to %.1f = %.1f ps, top less slice %.1f ps" \
-                $corner $top $name $pin $insertion(min) $insertion(max) $inside [expr {$top - $inside}]]
+            set slice [expr {$pin + $inside}]
+            set middle [expr {$pin + ($insertion(min) + $insertion(max)) / 2.0}]
+            puts [format "Clock balance, corner %s: top registers %.1f ps, %s pin %.1f + register mean %.1f = %.1f ps, top less slice %.1f ps (midway measure %.1f less %.1f = %.1f ps)" \
+                $corner $top $name $pin $inside $slice [expr {$top - $slice}] $midway $middle [expr {$midway - $middle}]]
         }
     }
 }

@@ -50,6 +50,40 @@ read_spef $build_dir/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 
+# Write the mean late rising clock arrival at the block's registers, from its clock pin, for the level above,
+# which balances its own registers against it. The model gives only the earliest and latest clock tree
+# path, whose middle lay 17 ps before the slice's register mean at SS in release 1.1.
+if {$view_edge eq "hold"} {
+    set register_arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} { continue }
+        set vertex [lindex [$pin vertices] 0]
+        set latest {}
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            set time [sta::time_sta_ui [$path arrival]]
+            if {$latest eq "" || $time > $latest} { set latest $time }
+        }
+        $paths finish
+        if {$latest ne ""} { lappend register_arrivals $latest }
+    }
+    if {[llength $register_arrivals] == 0} {
+        utl::error FLW 120 "no clock arrival at any register of $design"
+    }
+    file mkdir $views_dir
+    set clock_file [open $views_dir/${design}_$view_corner.clock.partial w]
+    puts $clock_file "# Late rising clock arrival at the registers of $design from its clock pin, $view_corner, ps (flow/stages/views.tcl)"
+    puts $clock_file [format "registers %d" [llength $register_arrivals]]
+    puts $clock_file [format "register_mean %.2f" [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]]
+    puts $clock_file [format "register_min %.2f" [tcl::mathfunc::min {*}$register_arrivals]]
+    puts $clock_file [format "register_max %.2f" [tcl::mathfunc::max {*}$register_arrivals]]
+    close $clock_file
+    file rename -force $views_dir/${design}_$view_corner.clock.partial $views_dir/${design}_$view_corner.clock
+    puts [format "Clock arrival at %d registers, %s: mean %.1f ps" [llength $register_arrivals] $view_corner \
+        [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]]
+}
+
 # Write the timing model for this session's kind of check, then give its checks the derates and its
 # clock-to-output arcs an early copy. The two sessions of a corner run apart, because write_view_arcs
 # takes the derates off.
