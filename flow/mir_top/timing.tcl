@@ -63,7 +63,7 @@ proc top_register_mean {clock corner} {
     sta::worst_slack -scene $corner -max
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} { continue }
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { continue }
         set vertex [lindex [$pin vertices] 0]
         set latest {}
         set paths [$vertex path_iterator rise max]

@@ -56,7 +56,7 @@ report_worst_slack -min
 if {$view_edge eq "hold"} {
     set register_arrivals {}
     foreach pin [all_registers -clock_pins] {
-        if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} { continue }
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { continue }
         set vertex [lindex [$pin vertices] 0]
         set latest {}
         set paths [$vertex path_iterator rise max]

@@ -27,6 +27,12 @@ set ::env(SDC_VIEWS) 1
 set ::clock_tree_built 1
 read_constraints [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
+# Give the slice's clock pin the slew at which its views are written (flow/stages/views.tcl), a BUFx4 beside
+# it as the top's last delay buffer stands, so that its insertion and register mean are those that the top
+# balances against. With an ideal edge the register mean read 7.0 ps earlier at SS in release 1.1.
+if {$level eq "mir_slice"} {
+    set_input_transition [dict get {SS 24 TT 17 FF 14} $corner] [get_ports clk]
+}
 
 # Read the extracted parasitics and count what they leave out
 puts "clock report: reading $spef"
