@@ -163,7 +163,12 @@ proc sink_spread {driver pins} {
 # a round, until none is. The tree builder sizes neither the gates nor their leaves for slew, and one
 # header leaf came out at 65 ps at TT against the 60 ps limit. A buffer at the largest size gets copies,
 # and a gate at the largest size is only reported, because a buffer after it would delay its SRAM.
-# estimate is the option of estimate_parasitics for this stage.
+# estimate is the option of estimate_parasitics for this stage. With -global_routing the caller has an
+# incremental route open: each round closes it, so that the changed nets are routed before their wires
+# are estimated, and opens it again. A global-route estimate alone leaves the upsized drivers' nets on
+# the estimator's list of changed nets, and the next repair_timing then stopped (EST-0104, seen on the
+# top once a round had upsized a driver), so a placement estimate clears that list first and the
+# global-route estimate then replaces its wires. A round that changes nothing ends the repair.
 proc repair_clock_slew {limit estimate} {
     set ladders {
         {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
@@ -175,6 +180,7 @@ proc repair_clock_slew {limit estimate} {
         set slow [slow_loads [clock_sink_pins] $limit]
         if {[dict size $slow] == 0} { break }
         set full {}
+        set changes_before [expr {$upsized + $copied}]
         dict for {net_name pins} $slow {
             set driver [[[ord::get_db_block] findNet $net_name] getFirstOutput]
             set inst [$driver getInst]
@@ -203,7 +209,15 @@ proc repair_clock_slew {limit estimate} {
         if {[dict size $full] > 0} {
             incr copied [clone_clock_drivers $full 20000 16 slew_clock_$round BUFx12f_ASAP7_75t_L]
         }
-        estimate_parasitics $estimate
+        if {$upsized + $copied == $changes_before} { break }
+        if {$estimate eq "-global_routing"} {
+            global_route -end_incremental
+            estimate_parasitics -placement
+            estimate_parasitics -global_routing
+            global_route -start_incremental
+        } else {
+            estimate_parasitics $estimate
+        }
     }
     set left [slow_loads [clock_sink_pins] $limit]
     puts "Clock slew: $upsized drivers upsized and $copied copies added, [dict size $left] nets over $limit ps left"

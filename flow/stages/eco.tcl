@@ -7,6 +7,17 @@ set eco_step $::env(ECO_STEP)
 stage_begin eco_$eco_step
 
 load_stage_corners $build_dir/5_3_fill.odb $timing_corners
+
+# The edit step reads the extracted wires before the constraints, as the sign-off reads them: the
+# register that the port budgets count from (at_mean_arrival) is chosen when the constraints are read,
+# and on estimated wires it was another register, which put the stage's slack of cfg_addr[4] 1.3 ps
+# over the sign-off's (runs/mir_slice_eco.rst).
+set spef $build_dir/reports/5_4_eco_start.spef
+if {$eco_step ne "extract"} {
+    foreach timing_corner $timing_corners {
+        read_spef -corner $timing_corner $spef
+    }
+}
 read_tree_constraints [dict get $sdc_files func]
 set_layer_parasitics
 set_dont_use $dont_use_cells
@@ -101,7 +112,6 @@ if {$eco_step eq "extract"} {
 
 # Extract the routed wires in a session of its own that writes no database, because extraction drops
 # the router's patches from the database that it reads. The next session reads this SPEF.
-set spef $build_dir/reports/5_4_eco_start.spef
 if {$eco_step eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -110,9 +120,6 @@ if {$eco_step eq "extract"} {
     puts "Wrote $spef"
     stage_end
     exit
-}
-foreach timing_corner $timing_corners {
-    read_spef -corner $timing_corner $spef
 }
 puts "Before the ECO"
 report_corner_slack $timing_corners

@@ -16,6 +16,14 @@ set propagated [expr {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)}]
 if {$propagated} {
     set ::clock_tree_built 1
 }
+# Once routed, the extracted wires are read before the constraints, as the sign-off reads them, since
+# the register that the port budgets count from (at_mean_arrival) is chosen when the constraints are read
+set_layer_parasitics
+if {$extracted} {
+    foreach timing_corner $timing_corners {
+        read_spef -corner $timing_corner $::env(SPEF)
+    }
+}
 read_constraints [dict get $sdc_files $mode]
 if {$propagated} {
     set_propagated_clock [all_clocks]
@@ -33,12 +41,7 @@ if {$mode eq "shift"} {
     }
     set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 }
-set_layer_parasitics
-if {$extracted} {
-    foreach timing_corner $timing_corners {
-        read_spef -corner $timing_corner $::env(SPEF)
-    }
-} else {
+if {!$extracted} {
     estimate_parasitics -placement
 }
 check_constrained

@@ -1,0 +1,61 @@
+Clock balance of the slices against the top
+============================================
+
+The plan asks that the mean clock arrival at each slice's registers lie
+within 30 ps of the mean at the top's registers at SS. ``make clock-report``
+measures it with late rising arrivals on both sides: the top's own registers
+(not the SRAMs or the slices) in the routed top with its SPEF, and for each
+slice the late arrival at its clock pin plus the slice's own register mean,
+read in the routed slice with its SPEF.
+
+Release 1.1 (commit ``ed4a22f``)
+--------------------------------
+
+The top's tree stage delayed each slice's clock pin with BUFx4 cells, 30 ps
+each at SS, until the middle of the slice view's clock tree paths (252.9 to
+329.4 ps) lay level with the top registers' mean from the sign-off library's
+``mean_clock_arrival``, which is midway between each register's early and
+late arrival. The clock report read +36.9, +11.4, +35.8 and +1.9 ps at slices
+0 to 3 (``runs/clock_report.txt``). Read on the routed top, the two measures
+differ in two terms: the top's mean, late against midway (577.2 against
+541.3 ps, 35.9 ps), and the slice's insertion, register mean against the
+view's middle (308.1 against 291.2 ps, 16.9 ps).
+
+Change (commit ``8dd3533``)
+---------------------------
+
+- The slice's views session writes, beside each corner's model, the mean late
+  rising arrival at the slice's registers from its clock pin
+  (``mir_slice_CORNER.clock``, flow/stages/views.tcl), with the clock pin at
+  the views' slew.
+- The top's tree stage takes the top registers' mean late arrival at SS and
+  delays each slice pin until the pin's late arrival plus that register mean
+  reaches it, to within half a delay buffer. ``report_clock_balance`` prints
+  both measures.
+- The clock report gives the slice's clock pin the views' slew (commit
+  ``8240756``). With an ideal edge, the slice's register mean at SS read
+  7.0 ps earlier on the release 1.1 slice (308.1 against 315.1 ps).
+
+First reading, on the release 1.1 top's placement
+-------------------------------------------------
+
+The tree stage of ``8dd3533`` ran on the release 1.1 top's placed database
+(``3_place.odb`` of the release build) with clock views that the views
+session of ``8240756`` wrote from the release 1.1 slice. Figures at SS from
+the stage's log, on the placement's wire estimate:
+
+========= ============== ============== ===================== =================
+Slice     Delay buffers  Delay buffers  Top less slice, this  Midway measure,
+          release 1.1    this run       stage's terms (ps)    this run (ps)
+========= ============== ============== ===================== =================
+u_slice0  1              2              -6.2                  -20.0
+u_slice1  3              3              +10.7                 -3.0
+u_slice2  1              2              -9.5                  -23.3
+u_slice3  3              3              +3.7                  -10.0
+========= ============== ============== ===================== =================
+
+The top registers' mean late arrival was 616.2 ps there, and the midway mean
+578.6 ps. From the tree to the routed top, release 1.1's own measure moved
+by +12.3, -4.4, +14.5 and -6.9 ps at slices 0 to 3. If the routed top moves
+the same way, the report would read about +6, +6, +5 and -3 ps. This database
+was not routed.
