@@ -4,8 +4,9 @@ Slice ECO on a routed database
 The ECO stage ``5_4_eco`` extracts the routed slice in a session of its own,
 applies the slice's edits (``flow/mir_slice/eco.tcl``) in a second session
 and routes only the nets of new or resized cells. This record covers two
-runs of it: the last release's run on a real violation, and a run of the new
-route on the slice of a clean build of commit ``b57f5eb``.
+runs of it: the last release's run on a real violation, a run of the new
+route on the slice of a clean build of commit ``b57f5eb``, and two runs of the
+new route on a real violation.
 
 Earlier run, old route
 ----------------------
@@ -91,10 +92,72 @@ had one::
    Markers, first pass: 0 on a net with a non-default rule, 135 on a net of the edit, 0 on kept nets only
    Markers, first pass: 0 where the check before the ECO has a marker of the same type, layer and box
 
-Not yet run
------------
+On a real violation
+-------------------
 
-The new route on a real violation. The rebuild of commit ``67d1b57`` for it
-was stopped by the kernel's out-of-memory killer in its detailed route, while
-two other routes shared the machine, and did not run again in time. The
-DRT-1231 retry and the repair passes did not run in either ECO above.
+The routed slice of commit ``67d1b57`` was rebuilt to its fill stage on a
+scratch build (detailed route ended with 0 violations) and the stage ran on
+it twice: first the stage of commit ``5ac4392``, then the stage of commit
+``a23d2a3``, which reads the extracted wires before the constraints. Both
+used the same extraction session and so the same check before the edit::
+
+   Markers, check before the ECO: 518
+   Markers, check before the ECO: 1 on a net with a non-default rule, 0 on a net of the edit, 518 on kept nets only
+
+Before the edit, at SS and FF on the extracted wires, hold missed at FF and
+two data nets were over the stage's 92% slew margin:
+
+========================== ========================= =========================
+Figure                     Stage of ``5ac4392``      Stage of ``a23d2a3``
+========================== ========================= =========================
+Setup, SS, stage's reading +7.9 ps                   +6.7 ps
+Hold, FF, stage's reading  -2.3 ps (2 endpoints)     -2.3 ps (1 endpoint)
+Edits                      4 clock leaf splits,      4 clock leaf splits,
+                           6 slew buffers,           6 slew buffers,
+                           2 hold buffers            1 hold buffer
+Hold, FF, after the edits  +7.1 ps                   +7.8 ps
+Nets with new wires        18, and 5 more after      16, and 5 more after
+                           DRT-1231                  DRT-1231
+First-pass markers         295: 14 on a rule net,    299: 14 on a rule net,
+                           262 on the edit,          266 on the edit,
+                           33 on kept nets only      33 on kept nets only
+First-pass markers where   0                         0
+the check had one
+Markers after each pass    295, 62, 48, 1, 1, 0      299, 62, 48, 0
+Nets changed by the route  76, 53 of them kept       75, 54 of them kept
+Route time                 944 s in 6 passes         705 s in 4 passes
+Sign-off ``electrical``    PASS                      PASS
+Sign-off ``clocks``        PASS                      PASS
+Sign-off ``slack``         FAIL, setup -4.129 ps     PASS, setup +6.494 ps,
+                           (``cfg_addr[4]``)         hold +7.616 ps
+========================== ========================= =========================
+
+Both routes stopped once on DRT-1231 (no access point at
+``u_snapshot.shadow[899]_reg/SE``), and the retry routed the five nets of that
+flop again. The sign-off runs were ``signoff run --only
+electrical,clocks,slack`` on each run's final database.
+
+Why the first run missed setup. The input budgets of the slice's constraints
+count from the register that ``at_mean_arrival`` in the sign-off library
+picks, and it picks it when the constraints are read. The stage of
+``5ac4392`` read the constraints before the extracted wires, so its reference
+register was ``u_snapshot.shadow[736]_reg``, where sign-off, which reads the
+SPEF first, takes
+``u_profiles.g_profile[1].g_present.latency_off_value[3]_reg``. A probe
+session on the first run's final database read the ``cfg_addr[4]`` path at
+-2.8 ps with the constraints first and at -4.13 ps with the SPEF first at SS,
+as sign-off reads it (-3.99 ps with SS and FF loaded). The stage's hold
+repair had put three hold buffers on ``cfg_addr[4]`` against a budget that
+sign-off does not use. Commit ``a23d2a3`` reads the SPEF first in the stage's
+edit session and in the slice's report sessions; on the same database the
+stage then saw one hold endpoint, not two, and sign-off passed.
+
+What stays open. The reroute of kept nets fell from 1,001 (old route) to 53
+and 54, but did not stop: the repair pass after the three incremental passes
+rips up every net at a marker. The router reports markers on wires that it
+wrote itself and passed: its route of the slice ended with 0 violations, its
+check of that slice read back before any edit reports 518 markers, all on
+kept nets, and its first ECO pass reports 33 on kept nets, none of them where
+the check before the edit had one.
+The pending row ``slice_eco`` keeps this as a fault of the router, with this
+evidence.
