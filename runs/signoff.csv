@@ -21,11 +21,11 @@ mir_top,core_area_um2,51858.1
 mir_top,die_area_um2,51971.9
 mir_top,excepted_endpoints,628
 mir_top,exceptions,18
-mir_top,hold_slack_ns,0.0034
+mir_top,hold_slack_ns,0.002933
 mir_top,max_delays_ns,16.176
 mir_top,period_ns,1.176
 mir_top,power_mw,96.2416
-mir_top,setup_slack_ns,0.049582
+mir_top,setup_slack_ns,0.077
 mir_top,synth_cells,12970
 mir_top,timed_endpoints,18094
 mir_top,wire_length_um,241541
