@@ -713,8 +713,9 @@ module mir_tb;
 
   // A write is performed exactly once, and a read is taken once: the core side starts the open access
   // at most once. An access cut by a register reset is no longer open, so a start of it after the
-  // reset is not counted here. Only make's own builds look inside the design.
-`ifdef MIR_ENABLE_WATCH
+  // reset is not counted here. Only make's own RTL build (MIR_RTL_PROBES) looks inside the design; the
+  // benches on the routed netlists have no hierarchy to look into.
+`ifdef MIR_RTL_PROBES
   always @(posedge clk) begin
     if (dut.u_reg_port.start && access_open && dut.u_reg_port.request_write == access_write
         && dut.u_reg_port.request_addr == access_address[15:0]

@@ -18,7 +18,7 @@ $(TB_BINARY): $(TB_DEPENDS)
 	@mkdir -p $(TB_BUILD)
 	@echo "building the testbench"
 	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style $(TB_FLAGS) \
-		--timescale 1ns/1ps --top-module mir_tb -Itb -Imodel -DMIR_ENABLE_WATCH \
+		--timescale 1ns/1ps --top-module mir_tb -Itb -Imodel -DMIR_ENABLE_WATCH -DMIR_RTL_PROBES \
 		-Mdir $(TB_BUILD)/obj $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
 		|| (tail -40 $(TB_BUILD)/build.log; exit 1)
 
