@@ -59,3 +59,28 @@ The top registers' mean late arrival was 616.2 ps there, and the midway mean
 by +12.3, -4.4, +14.5 and -6.9 ps at slices 0 to 3. If the routed top moves
 the same way, the report would read about +6, +6, +5 and -3 ps. This database
 was not routed.
+
+Routed reading, release 1.1 second run (commit ``a23d2a3``)
+-----------------------------------------------------------
+
+The release run built the top from an empty build with the stage of
+``8dd3533`` and the clock report of ``8240756``. Its tree stage put 2, 3, 2
+and 3 delay buffers on slices 0 to 3, as in the first reading, and read
++0.6, +9.7, -0.9 and -13.7 ps at SS on its placement. The final stage read
++9.3, +0.4, +7.8 and -23.8 ps at SS on the routed top. The clock report, on
+the routed databases with their SPEF:
+
+========= ========================= ======================
+Slice     Top less slice, SS (ps)   Top less slice, FF (ps)
+========= ========================= ======================
+u_slice0  +9.1                      -8.0
+u_slice1  +0.2                      -13.7
+u_slice2  +7.6                      -9.3
+u_slice3  -23.9                     -28.9
+========= ========================= ======================
+
+Every balance item passes against the plan's 30 ps (the top registers' mean
+534.7 ps at SS and 309.5 ps at FF; the slice register mean 315.1 and
+187.4 ps). The item that sits closest to its bound is ``u_slice3`` at FF,
+1.1 ps inside it; the tree stage balances at SS alone. The pending row ``clock_balance`` is closed by this run
+(``runs/release_1.1.rst``).

@@ -92,6 +92,12 @@ had one::
    Markers, first pass: 0 on a net with a non-default rule, 135 on a net of the edit, 0 on kept nets only
    Markers, first pass: 0 where the check before the ECO has a marker of the same type, layer and box
 
+In the second release 1.1 run (commit ``a23d2a3``) the stage read +25.3 ps
+of setup and +8.6 ps of hold before the edit, made the same five slew edits,
+and changed only the 7 edited nets in 3 passes and 388 s; its first pass had
+135 markers, all on the edit, and its check before the edit 511, all on kept
+nets.
+
 On a real violation
 -------------------
 

@@ -1,7 +1,207 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ``e158159``, at which the release runs below gave
+Release 1.1 is commit ``a3bf9c6``. Its design, constraints and flow are those
+of commit ``a23d2a3``, from which ``make signoff`` ran in one piece on a fresh
+clone with ``build/`` on an empty folder: the second run of this release.
+``signoff run --release`` at ``a3bf9c6``, with the lock compared, gave
+SIGNOFF PASS on the slice (29 checks) and on the top (30 checks). The
+commits between change the sign-off record (``1de23d4``), one bench build
+flag (``5186a5d``, see below) and ``signoff/pending``; the commits after it
+change only the run records and the documents.
+
+Beyond the two plan criteria that this release leaves for the next (the
+slice's insertion delay and utilization), one own check misses in this run:
+flat timing in shift mode, hold at two scan inputs (-14.28 ps at SS). The
+clock report's balance, open after the first run, passes. The first run
+(commit ``ed4a22f``) is recorded below the second.
+
+Second run (commit ``a23d2a3``)
+-------------------------------
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once in one piece on a fresh clone of commit ``a23d2a3``,
+with ``build/`` linked to an empty folder. It started at 2026-12-24 14:53:30
+UTC and ended at 18:00:18 UTC (3 h 7 min) with exit status 2. A run of the
+test command shared the machine for 17 minutes during the slice's detailed
+route. The targets that failed were:
+
+* ``utilization`` and ``clock-report``, on the plan criteria left for the next
+  release (the clock report's only failed item is the slice's insertion);
+* ``flat-timing`` (and ``flat-timing`` inside ``handoff-timing``), on shift
+  hold at two scan inputs, see `Open after the second run`_;
+* ``signoff-top``, on ``record`` alone: the top's setup slack, +77.0 ps,
+  lay outside 2% of the period of the recorded +49.6 ps. ``signoff run
+  signoff/mir_top.toml --only slack --record`` renewed the top's slack
+  figures in ``runs/signoff.csv`` on the same build (commit ``1de23d4``);
+* ``sim-partial-netlist``, ``sim-idle-netlist`` and ``enables-netlist-bad``:
+  the bench did not build on the routed netlists, because the core-side start
+  count that commit ``d0bfde4`` added to the bench looked into
+  ``dut.u_reg_port``, which a netlist does not have, under a define that the
+  netlist benches set too. Commit ``5186a5d`` puts the count under a define of
+  the RTL build alone; ``make sim-partial-netlist sim-idle-netlist
+  enables-netlist-bad`` then ran on the same build and passed. No stage reads
+  the bench, so nothing was rebuilt.
+
+``signoff run --release`` then ran on both levels at ``a3bf9c6`` in the same
+clone, beside the lock, the slice first.
+
+Two runs of this release stopped partway before it:
+
+* A fresh clone of ``8240756`` (started 2026-12-24 09:40:28 UTC) gave the slice
+  SIGNOFF PASS (29 checks) and stopped at 11:32 in the top's global route:
+  ``repair_timing`` ended the stage with EST-0104, "inconsistent parasitics
+  state", after the clock-slew repair had upsized a leaf driver inside the
+  open incremental route. ``make signoff`` ended at 11:41:41 with exit
+  status 2. Commit ``a23d2a3`` closes and reopens the incremental route around
+  each round of that repair, with a placement estimate before the global-route
+  one; the stage then passed on the same placed database.
+* The development runs of the first run's session, listed in its section
+  below.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` at ``a23d2a3``:
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL mir_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run --release`` at ``a3bf9c6``, with the lock compared (slice
+18:14:20 to 18:21:18 UTC, top 18:21:18 to 18:32:10 UTC):
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mir_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Own checks
+~~~~~~~~~~
+
+The lines of ``make signoff`` at ``a23d2a3``, in the order they ran, and of
+the enable counts run again at ``5186a5d``:
+
+.. code-block:: text
+
+   FOURSTATE PASS: 699 core and 161 reg_clk cycles checked, 1 copy of 17 beats, no unknown output
+   FIGURE partial_idle_slice_enables 0                                   (sim-partial, RTL)
+   FIGURE idle_macro_enables 0                                           (sim-idle, RTL)
+   BENCH PASS                                                            (sim-core_reset_copy, sim-reg_reset_access)
+   UTILIZATION FAIL: 56.73% outside 50% to 54%
+   SCAN SHIFT PASS: 8 chains, 128 bits each after exactly the chain's length
+   SCAN SHIFT PASS: 36 chains, 128 bits each after exactly the chain's length
+   CELL SHARE PASS: SLVT at most 25% of cells at every level and in total
+   FLAT TIMING FAIL: 3 faults, see above
+   M6 RESERVATION PASS
+   CLOCK REPORT FAIL: 1 of the checked items failed
+   BIST NETLIST PASS: 11 macros, both banks of slices 0 to 3 and the top's FIFO and ring banks
+   POWER RATIO idle/full 8.2% limit 15% PASS
+   POWER RATIO partial/full 38.1% limit 40% PASS
+   POWER PASS: idle and partial cell power within their limits
+   IR MAPS PASS
+   READ BACK PASS
+   VIEW CHECK PASS: mir_slice model at most 5 ps optimistic on every port, modes func shift, corners SS TT FF
+   VIEW CHECK PASS: mir_top model at most 5 ps optimistic on every port, modes func shift, corners SS TT FF
+   HANDOFF TIMING PASS: the views are at most 5 ps optimistic on every boundary path
+   ENABLES NETLIST PASS: partial, 0 macro enables in the counted window (partial_idle_slice_enables)   (at 5186a5d)
+   ENABLES NETLIST PASS: idle, 0 macro enables in the counted window (idle_macro_enables)             (at 5186a5d)
+
+The flat timing faults are shift-mode hold at SS (-14.28 ps), TT (-7.08 ps)
+and FF (-6.86 ps), each at two endpoints. The clock report's failed item is
+the slice's insertion, 279.7 to 345.9 ps at SS against 250 ps; every balance
+item passes (+9.1, +0.2, +7.6 and -23.9 ps at SS, -8.0, -13.7, -9.3 and
+-28.9 ps at FF, against 30 ps). ``reg_reset_access`` passes on the RTL, and
+``reg-reset-bad`` fails its copy on the start count as expected. Every own
+check rejected its bad input (``runs/own_checks_bad.txt``) but
+``enables-netlist-bad`` in the run itself, which had no bench, and passed on
+the rerun at ``5186a5d``. The reports are copied in ``runs/flat_timing.txt``,
+``runs/handoff_timing.txt``, ``runs/view_check_slice.txt``,
+``runs/view_check_top.txt``, ``runs/clock_report.txt``,
+``runs/power_ratios.txt`` and ``runs/ir_maps.txt``.
+
+Against the first run and release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================== ======================= ======================= ========================
+Figure                             Release 1.0 (fc0ff6f)   First run (ed4a22f)     Second run (a23d2a3)
+================================== ======================= ======================= ========================
+Slice sign-off                     PASS, 28 checks         PASS, 29 checks         PASS, 29 checks
+Top sign-off                       FAIL on ``clocks``      PASS, 30 checks         PASS, 30 checks
+Top clock slew, TT                 64.9 ps (15 pins)       44.4 ps                 38.1 ps
+Slice clock slew, TT               45.4 ps                 45.4 ps                 45.4 ps
+Slice setup and hold               +24.4 ps SS, +8.4 ps FF +24.1 ps SS, +8.6 ps FF +24.1 ps SS, +8.6 ps FF
+Top setup and hold                 +70.4 ps SS, +8.7 ps FF +57.9 ps SS, +7.0 ps FF +77.0 ps SS, +2.9 ps FF
+Flat timing, func                  hold -1.72 ps at SS     pass, hold +7.0 ps FF   pass, hold +2.9 ps FF
+Flat timing, shift                 pass                    pass                    hold -14.28 ps at SS
+Views against flat timing          up to 39.7 ps more      at most 2.33 ps more    at most 2.30 ps more
+Slice model against its netlist    not measured            at most 0.13 ps         at most 0.13 ps
+Top model against its netlist      not measured            0.35 ps after a64bf7a   at most 0.34 ps
+Top VDD share at 1.25 x full load  1.802%                  0.710%                  0.710%
+Slice VDD drop at 1.25 x full load 0.465%                  0.464%                  0.464%
+Idle and partial power             8.3%, 38.2%             8.2%, 38.2%             8.2%, 38.1%
+Placed cells, engine               133,199                 132,648 (top 16,208)    132,796 (top 16,356)
+Slice wire length                  229,607 um              229,531 um              229,531 um
+Slice insertion at SS              273.3 to 339.6 ps       272.8 to 339.0 ps       279.7 to 345.9 ps [#]_
+Slice utilization                  56.73%                  56.73%                  56.73%
+Slice against top register mean    within 30 ps            +36.9 and +35.8 ps      within 28.9 ps
+================================== ======================= ======================= ========================
+
+.. [#] With the slice's clock pin at the views' slew since commit ``8240756``;
+   the first run's figures take an ideal edge.
+
+The slice's sign-off figures are the same in both runs of this release. Its
+RTL and constraints did not change, its flow changed only in the ECO stage's
+order of reading, and its ECO made the same five slew edits and rerouted no
+kept net.
+
+What changed since the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Register port (``d0bfde4``): ``reg_ack`` is gated by the synchronized reset
+  and a request is taken at its second edge, so ``reg_reset_access`` passes.
+* Clock balance (``8dd3533``, ``8240756``): the top's tree stage balances the
+  slices on the clock report's terms, the top registers' mean late arrival
+  against the slice pin's late arrival plus the slice's own register mean,
+  which the slice's views session writes (``runs/clock_balance.rst``).
+* Top global route (``a23d2a3``): the clock-slew repair routes and
+  re-estimates outside the open incremental route.
+* Slice ECO and reports (``a23d2a3``): the extracted wires are read before the
+  constraints, so the port budgets count from the register that sign-off
+  picks (``runs/mir_slice_eco.rst``).
+
+Open after the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every item stands in ``signoff/pending`` with its figure and cause.
+
+* Plan criteria left for the next release: the slice's insertion delay
+  (279.7 to 345.9 ps at SS against 250 ps) and final utilization (56.73%
+  against 50% to 54%).
+* Flat timing in shift mode: hold misses at ``scan_in[32]`` into
+  ``u_trig_arb.gen_slice[0].slot0[42]_reg/SI`` (-14.28 ps at SS) and
+  ``scan_in[33]`` into ``u_cfg_hub.cfg_wdata[31]_reg/SI`` (-3.09 ps), with the
+  slice views as well as flat. Sign-off's top run reads the same two paths at
+  +9.99 and +21.18 ps. The scan inputs' budgets count from the register that
+  ``at_mean_arrival`` picks: ``u_trig_arb.arb_data[58]_reg`` in the flat
+  check's session (clock at 466.0 ps early, 530.0 ps late at SS), and
+  ``u_header.gen_entry[6].value[84]_reg`` in sign-off's. The top's hold repair
+  works to its own session's register only, and the path has 73 ps from the
+  port to the flop with no hold buffer. Func mode and every boundary path
+  pass. The check passed in the first run; the top's tree differs between the
+  runs in the slice pins' delay cells, and the change was not traced to these
+  two paths.
+* The slice ECO stage's router reports markers on wires that it wrote itself
+  and passed; the stage passes sign-off on a real violation
+  (``runs/mir_slice_eco.rst``, pending row ``slice_eco``).
+
+First run (commit ``ed4a22f``)
+------------------------------
+
+The first run's release commit was ``e158159``, at which the release runs below gave
 SIGNOFF PASS. Its design, constraints and flow are those of commit
 ``ed4a22f``. The two commits between change one own check's expected text
 (``0c96b22``), ``signoff/pending`` and the pictures; the commits after it
@@ -13,7 +213,7 @@ hand-off was rewritten on the same build (see `After the release runs`_ and
 `Open after this release`_).
 
 How it was built
-----------------
+~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran once in one piece on a fresh clone of commit ``ed4a22f``,
 with ``build/`` linked to an empty folder, on an otherwise idle machine but
@@ -44,7 +244,7 @@ detailed route, since the views fix of ``ed4a22f`` changes the slice's views
 and so the top's layout.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff`` at ``ed4a22f``:
 
@@ -70,7 +270,7 @@ to 07:13:44 and 07:13:44 to 07:24:08 UTC):
    SIGNOFF PASS mir_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks
-----------
+~~~~~~~~~~
 
 The lines of ``make signoff`` at ``ed4a22f``, in the order they ran:
 
@@ -115,7 +315,7 @@ signoff``; it runs in the test command (``make ci``), where it fails as
 listed.
 
 Against release 1.0
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ================================== ======================= ========================================
 Figure                             Release 1.0 (fc0ff6f)   Release 1.1 (ed4a22f)
@@ -142,7 +342,7 @@ Slice against top register mean    within 30 ps            +36.9 and +35.8 ps (s
 ================================== ======================= ========================================
 
 What changed since release 1.0
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Top clock tree (``7722192``): slow leaf drivers are upsized to a slew
   target in the tree and global-route stages (``runs/mir_top_clock_slew.rst``).
@@ -164,7 +364,7 @@ What changed since release 1.0
   (``d158aaf``, ``2777832``), all run by ``make signoff`` since ``96081a2``.
 
 After the release runs
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The top's model read up to 6.65 ps more hold slack than its netlist on
 three port transitions of the event inputs, whose port nets run long before
@@ -192,7 +392,7 @@ rebuilt, since no stage reads the hand-off scripts:
    handoff read-back rejected the bad input as expected
 
 Open after this release
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Every item stands in ``signoff/pending`` with its figure and cause.
 

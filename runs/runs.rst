@@ -241,3 +241,27 @@ clocks and wires estimated from placement.
      - 0
      - 0 (router's checker), deck passed at both levels
      - slice 77.760 x 117.180 um, 56.73%; top 51,972 um2
+   * - slice ECO, stages of ``5ac4392`` and ``a23d2a3``, on the real violation of the ``67d1b57`` slice (``runs/mir_slice_eco.rst``)
+     - ECO route, final, sign-off electrical, slack, clocks
+     - ``5ac4392``: -4.129 ps; ``a23d2a3``: +6.494 ps
+     - 0 / 0 ps
+     - -2.3 ps FF before; +7.616 ps after ``a23d2a3``
+     - 0
+     - 0 (router's checker), 53 and 54 kept nets rerouted
+     - 77.760 x 117.180 um
+   * - Release 1.1, ``make signoff`` from a clean clone of ``8240756`` (``runs/release_1.1.rst``)
+     - stopped in the top's global route (EST-0104); slice SIGNOFF PASS
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+   * - Release 1.1 second run, ``make signoff`` from a clean clone of ``a23d2a3``, then ``signoff run --release`` at ``a3bf9c6`` (``runs/release_1.1.rst``)
+     - both levels to GDS, both sign-off runs (SIGNOFF PASS at ``a3bf9c6``), own checks, hand-off and its checks
+     - slice +24.1 ps, top +77.0 ps; flat +31.2 ps
+     - 0 / 0 ps
+     - slice +8.6 ps FF, top +2.9 ps FF; flat func +2.9 ps FF, shift -14.28 ps SS
+     - 0
+     - 0 (router's checker), deck passed at both levels
+     - slice 77.760 x 117.180 um, 56.73%; top 51,972 um2

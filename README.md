@@ -10,54 +10,56 @@ logic.
 
 ![Routed top](runs/mir_top_units.png)
 
-The picture is the routed top of release 1.1 (`build/mir_top/6_final.odb` of
-the release run of commit `ed4a22f`), drawn by `make top-route-picture`. The
+The picture is the routed top of release 1.1 (`build/mir_top/6_final.odb`
+of the second release run, `make signoff` of commit `a23d2a3`), drawn with
+the picture stage (`flow/stages/image.tcl`, `flow/image.py`). The
 spine's standard cells are shaded by unit, the slices and SRAMs are outlined
 macros, and the pin groups are ticks at the die edge.
 `runs/mir_slice_units.png` shows the routed slice of the same run.
 
-**Release 1.1, commit `e158159`. SIGNOFF PASS at both levels.** Its design,
-constraints and flow are those of commit `ed4a22f`, from which
-`make signoff` ran in one piece on a fresh clone with `build/` on an empty
-folder (3 h 10 min), ending with the hand-off and its checks.
-`signoff run --release` at `e158159`, with the lock compared, then gave
-SIGNOFF PASS on the slice (29 checks) and on the top (30 checks)
-(`runs/release_1.1.rst`). Beyond the two plan criteria left for the next
-release (the slice's insertion delay and utilization), one own check
-misses: the balance of slices 0 and 2 against the top's registers at SS.
-The bench run `reg_reset_access` stays a listed miss, and the slice's ECO
-stage has not yet met a real violation. The top's timing model, which missed its check
-by 1.65 ps in the release run, passes it since its hand-off was rewritten at
-commit `a64bf7a` on the same build. `signoff/pending` lists every open item
-with its figure and cause.
+**Release 1.1, commit `a3bf9c6`. SIGNOFF PASS at both levels.** Its design,
+constraints and flow are those of commit `a23d2a3`, from which `make
+signoff` ran in one piece on a fresh clone with `build/` on an empty folder
+(3 h 7 min), ending with the hand-off and its checks. `signoff run
+--release` at `a3bf9c6`, with the lock compared, gave SIGNOFF PASS on the
+slice (29 checks) and on the top (30 checks) (`runs/release_1.1.rst`, second
+run). Beyond the two plan criteria left for the next release (the slice's
+insertion delay and utilization), one own check misses: flat timing in shift
+mode, hold at two scan inputs (-14.28 ps at SS), which sign-off's top run
+reads at +9.99 ps. The clock balance and `reg_reset_access`, open after the
+first run of this release (commit `e158159`), pass. The slice's ECO stage
+passed sign-off on a real violation; its router's markers on its own wires
+stay listed. `signoff/pending` lists every open item with its figure and
+cause.
 
 Release 1.0 (commit `1ab0993`, `runs/release_1.0.rst`) was not signed off:
 its top failed `clocks`.
 
 ## Targets and results
 
-The figures come from the release 1.1 run of commit `ed4a22f`
-(`runs/release_1.1.rst`) unless the last column names another run. Timing is
+The figures come from the second release 1.1 run, `make signoff` of commit
+`a23d2a3` (`runs/release_1.1.rst`), unless the last column names another
+run. Timing is
 at SS (0.63 V, 100 C) and FF with 5% OCV and the SDC's uncertainty. The SRAM
 views are typical only, so every figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells, slice | about 27,900 (plan) | 27,717 synthesized, 29,110 placed | slice sign-off |
-| Cells, top | about 13,000 (plan) | 12,970 synthesized, 16,208 placed | top sign-off |
-| Cells, engine | about 110,000 placed (specification) | 132,648 placed | `make cell-share` |
+| Cells, top | about 13,000 (plan) | 12,950 synthesized, 16,356 placed | top sign-off |
+| Cells, engine | about 110,000 placed (specification) | 132,796 placed | `make cell-share` |
 | Macros | 11 | 11 (2 per slice, 3 at the top) | sign-off `macros` |
 | Outline | slice at most 9,300 um2, height 1.47 to 1.53 times the width; top at most 53,000 um2 | slice 77.760 x 117.180 um (9,112 um2, 1.507), top 210.600 x 246.780 um (51,972 um2) | sign-off `goals` |
 | Setup and hold, slice | met in both modes | +24.1 ps SS, +8.6 ps FF | slice sign-off |
-| Setup and hold, top | met in both modes | +57.9 ps SS, +7.0 ps FF | top sign-off |
-| Flat timing across the hierarchy | met at SS, TT and FF in both modes | setup +31.2 ps (SS), hold +7.0 ps (FF), no hold exception | `make flat-timing` (`runs/flat_timing.txt`) |
-| Views against flat timing | at most 5 ps optimistic on every boundary path (hand-off rule) | at most 2.33 ps | `make handoff-timing` (`runs/handoff_timing.txt`) |
-| Timing models against their netlists | at most 5 ps optimistic on any port (hand-off rule) | slice at most 0.13 ps, top at most 0.35 ps (setup) and never on hold; the release run's top models, without the near-end capacitance, read 6.65 ps on hold | `make view-check` (`runs/view_check_slice.txt`, `runs/view_check_top.txt`; the top's after `make handoff` at `a64bf7a` on the release build) |
+| Setup and hold, top | met in both modes | +77.0 ps SS, +2.9 ps FF | top sign-off |
+| Flat timing across the hierarchy | met at SS, TT and FF in both modes | func: setup +31.2 ps (SS), hold +2.9 ps (FF), no hold exception; **shift: hold -14.28 ps (SS) at two scan inputs** (open) | `make flat-timing` (`runs/flat_timing.txt`) |
+| Views against flat timing | at most 5 ps optimistic on every boundary path (hand-off rule) | at most 2.30 ps | `make handoff-timing` (`runs/handoff_timing.txt`) |
+| Timing models against their netlists | at most 5 ps optimistic on any port (hand-off rule) | slice at most 0.13 ps, top at most 0.34 ps (setup) and 0.02 ps (hold) | `make view-check` (`runs/view_check_slice.txt`, `runs/view_check_top.txt`) |
 | Slew and capacitance | Liberty limits | pass at both levels | sign-off `electrical` |
-| Clock slew | 60 ps at TT | slice 45.4 ps, top 44.4 ps | sign-off `clocks` |
-| SLVT share | at most 25% of cells | engine 2.21% | `make cell-share` |
-| Slice insertion delay | at most 250 ps at SS (plan) | **272.8 to 339.0 ps** (open, next release) | `make clock-report` |
-| Slice register mean against the top's | within 30 ps at SS and FF (plan) | **+36.9 ps (`u_slice0`) and +35.8 ps (`u_slice2`) at SS** (open); the others and FF within 13.2 ps | `make clock-report` (`runs/clock_report.txt`) |
+| Clock slew | 60 ps at TT | slice 45.4 ps, top 38.1 ps | sign-off `clocks` |
+| SLVT share | at most 25% of cells | engine 2.17% | `make cell-share` |
+| Slice insertion delay | at most 250 ps at SS (plan) | **279.7 to 345.9 ps** with the clock pin at the views' slew (open, next release) | `make clock-report` |
+| Slice register mean against the top's | within 30 ps at SS and FF (plan) | +9.1, +0.2, +7.6 and -23.9 ps at SS; within 28.9 ps at FF | `make clock-report` (`runs/clock_report.txt`) |
 | Slice utilization, final | 50% to 54% (plan) | **56.73%** (open, next release) | `make utilization` |
 | M6 over the slices | a third of the tracks for the top | pass, top wires only in the free bands | `make m6-reservation` |
 | Trigger rate | one per 40 cycles | 40 cycles per copy | bench run `full` |
@@ -65,9 +67,9 @@ views are typical only, so every figure that rests on them is an estimate.
 | Memory enables | none in an idle slice; none at idle but register reads and BIST | 0 in slices 1 to 3 (partial), 0 in all 11 macros (idle), on the RTL and on the routed netlists | `make sim-partial sim-idle sim-partial-netlist sim-idle-netlist` |
 | Memory BIST on the final netlists | passes | passes on all 11 macros of the routed engine; a stuck bit fails it | `make bist-netlist bist-netlist-bad` |
 | Static IR drop | slice 0.6%, top 1.8% at full load | passes at both levels (slice 0.37%, top 1.14%) | sign-off `ir` |
-| IR drop at 1.25 x full load | 3% per rail, both levels; top share 1.8% | VDD 1.174% (slice 0.464 + top 0.710), VSS 1.142% (0.357 + 0.785) | `make ir-maps` (`runs/ir_maps.txt`) |
-| Idle power | at most 15% of full | 8.2% (3.338 of 40.587 mW) | `make power-ratios` (`runs/power_ratios.txt`) |
-| Partial power | at most 40% of full | 38.2% (15.500 mW) | `make power-ratios` |
+| IR drop at 1.25 x full load | 3% per rail, both levels; top share 1.8% | VDD 1.174% (slice 0.464 + top 0.710), VSS 1.139% (0.357 + 0.781) | `make ir-maps` (`runs/ir_maps.txt`) |
+| Idle power | at most 15% of full | 8.2% (3.337 of 40.497 mW) | `make power-ratios` (`runs/power_ratios.txt`) |
+| Partial power | at most 40% of full | 38.1% (15.421 mW) | `make power-ratios` |
 | Hand-off read-back | every GDS, SPEF and SDC reads back | pass | `make handoff` |
 | Mutants and coverage | bars of both levels | pass at both levels | sign-off `mutants`, `coverage` |
 
@@ -106,11 +108,13 @@ reason from a report, a review or a failing test.
   integrator's driver late on the long event-input nets.
 - **Resets in mid-traffic (bench).** `core_reset_copy` resets the core during
   a copy and checks that the receiver drops the cut copy at the next
-  `mir_first` (review row DR15). `reg_reset_access` failed in release 1.1
-  on a register reset of one `reg_clk` edge; the RTL now gates `reg_ack`
-  with the synchronized reset and takes a request at its second edge, and
-  the run passes on the RTL, with `make reg-reset-bad` showing its new start
-  count failing on a copy without the second change.
+  `mir_first` (review row DR15). `reg_reset_access` failed in the first
+  release 1.1 run on a register reset of one `reg_clk` edge; the RTL now
+  gates `reg_ack` with the synchronized reset and takes a request at its
+  second edge (commit `d0bfde4`), and the run passes on the RTL in the
+  second release run, with `make reg-reset-bad` showing its start count
+  failing on a copy without the second change. The start count looks into
+  the design in make's RTL build only (commit `5186a5d`).
 - **Stream gate (RTL, commit `fc0ff6f`).** Every slice streams its snapshot
   for 33 cycles of each trigger. With the stream on the root clock, an idle
   slice's root reached 193 gates and stayed open 33 cycles in 40, and partial
@@ -126,15 +130,24 @@ reason from a report, a review or a failing test.
   cluster of slow flops, and the ECO stage `5_4_eco` repairs the rest on the
   routed slice (`runs/mir_slice_eco.rst`). The slice's slew and clock slew now
   pass sign-off.
-- **ECO stages.** The slice's stage extracts in a session of its own and
-  retries a route that stops on a pin without access point. The top's stage
-  routes only what the edits need (`runs/mir_top_eco.rst`).
+- **ECO stages.** The slice's stage extracts in a session of its own,
+  retries a route that stops on a pin without access point, and reads the
+  extracted wires before the constraints, so that its port budgets count
+  from the register that sign-off picks (commit `a23d2a3`). On a real
+  violation it then passed sign-off, where it had left -4.1 ps of setup
+  (`runs/mir_slice_eco.rst`). The top's stage routes only what the edits
+  need (`runs/mir_top_eco.rst`).
 - **Chain stitching (flow).** The slice's chains are stitched one gated clock
   at a time.
 - **Top clock tree (flow).** BUFx4 is the root buffer and delay cell, and
-  each slice's clock pin is delayed until the slices' register mean meets the
-  top's on the tree stage's estimate. Routed, slices 0 and 2 miss the plan's
-  30 ps at SS in release 1.1 (see Open items).
+  each slice's clock pin is delayed until the slice pin's late arrival plus
+  the slice's register mean meets the top registers' mean late arrival at
+  SS, the clock report's terms (commits `8dd3533`, `8240756`). Slices 0 and
+  2 missed the plan's 30 ps in the first release 1.1 run; in the second
+  every slice is within 28.9 ps at SS and FF (`runs/clock_balance.rst`). The
+  clock-slew repair at global route closes the incremental route around
+  each round (commit `a23d2a3`), since an estimate inside it stopped the
+  stage with EST-0104.
 - **Hand-off.** `make handoff` builds and reads back the views of both levels,
   and `make bist-netlist` runs the memory BIST on the routed engine.
 - The lane gates at the south pins were tried and dropped
@@ -144,19 +157,19 @@ reason from a report, a review or a failing test.
 
 Each stands in `signoff/pending` with its figure and cause.
 
-- The slice's insertion delay (272.8 to 339.0 ps at SS against 250) and
+- The slice's insertion delay (279.7 to 345.9 ps at SS against 250) and
   final utilization (56.73% against 54%) are left for the next release.
-- Slices 0 and 2 have their registers' mean clock arrival 36.9 and 35.8 ps
-  before the top's at SS, against the plan's 30 ps. The top's tree stage
-  balances the slice pins on a measure of its own, which read +18.1 and
-  +17.0 ps on the routed top. It differs from the clock report's in the
-  slice's insertion (the midpoint of the model's clock tree paths, 291 ps,
-  against the slices' register mean, 308 ps) and in the top registers' mean,
-  which it takes midway between early and late arrival while it takes the
-  slice pins' late arrival (541.3 against 577.2 ps). A clock-tree item for the next release.
-- The slice's ECO stage has not yet run on a database with a real violation
-  (`runs/mir_slice_eco.rst`). In release 1.1 it added five slew buffers at
-  the 92% margin and rerouted 7 nets, none of them a kept net.
+- Flat timing in shift mode misses hold at two scan inputs: `scan_in[32]`
+  into `u_trig_arb.gen_slice[0].slot0[42]_reg/SI` by 14.28 ps at SS (7.08 at
+  TT, 6.86 at FF) and `scan_in[33]` by 3.09 ps. Sign-off's top run reads the
+  same paths at +9.99 and +21.18 ps. The scan inputs' budgets count from the
+  register that `at_mean_arrival` picks, which is another register in the
+  flat check's session than in sign-off's, and the top's hold repair works to
+  its own session's register only.
+- The slice ECO stage passed sign-off on a real violation, but its router
+  reports markers on wires that it wrote and passed, and its repair pass
+  rerouted 54 kept nets there (`runs/mir_slice_eco.rst`; the pending row
+  starts with 'tool:').
 - The bench's enable watch runs only in `make sim` and on the routed
   netlists, because sign-off's bench check refuses a `bind` into the design.
 
