@@ -193,7 +193,9 @@ Every item stands in ``signoff/pending`` with its figure and cause.
   port to the flop with no hold buffer. Func mode and every boundary path
   pass. The check passed in the first run; the top's tree differs between the
   runs in the slice pins' delay cells, and the change was not traced to these
-  two paths.
+  two paths. After the release, a 25 ps hold margin on the core scan
+  inputs in the top's ECO stage, run on a copy of this build's top, gave
+  FLAT TIMING PASS (``runs/flat_shift_hold.rst``); it is not in a release run.
 * The slice ECO stage's router reports markers on wires that it wrote itself
   and passed; the stage passes sign-off on a real violation
   (``runs/mir_slice_eco.rst``, pending row ``slice_eco``).

@@ -265,3 +265,11 @@ clocks and wires estimated from placement.
      - 0
      - 0 (router's checker), deck passed at both levels
      - slice 77.760 x 117.180 um, 56.73%; top 51,972 um2
+   * - top ECO with a 25 ps hold margin on the core scan inputs, on a copy of the release 1.1 second run's top (``runs/flat_shift_hold.rst``)
+     - ECO route, final, flat timing, sign-off slack, electrical, clocks, routing
+     - top +77.0 ps; flat +31.2 ps
+     - 0 / 0 ps
+     - top +2.9 ps FF; flat shift +26.07 ps SS, +2.93 ps FF
+     - 0
+     - 0 (router's checker)
+     - top 51,972 um2

@@ -14,7 +14,14 @@ set block [ord::get_db_block]
 # At most a few endpoints are left to the ECO, each with a few buffers
 set eco_hold_margin 0.0
 set eco_max_endpoints 40
-set eco_buffers_per_endpoint 4
+set eco_buffers_per_endpoint 8
+
+# The core scan inputs' hold budget counts from the register that at_mean_arrival picks when the
+# constraints are read, and sessions pick different ones: on the release 1.1 top, flat timing's
+# register read scan_in[32] into its first flop 24.3 ps worse than sign-off's. The ECO takes those
+# inputs 25 ps earlier for hold, so that the repair holds for either register; a path from
+# scan_in[32] needed 5 buffers (runs/flat_shift_hold.rst).
+set scan_in_hold_margin 25
 
 # Extract the routed wires in a session of its own, which finds the edits and writes no database,
 # because extraction drops the router's patches from the database that it reads
@@ -33,6 +40,9 @@ read_constraints [dict get $sdc_files func]
 free_test_inputs $test_inputs $core_clock
 set_propagated_clock [all_clocks]
 time_test_inputs_from_tree $test_inputs
+set core_scan_inputs {}
+for {set chain 0} {$chain < 35} {incr chain} { lappend core_scan_inputs "scan_in\[$chain\]" }
+set_input_delay {*}[at_mean_arrival $core_clock] -min [expr {-$scan_in_hold_margin}] [get_ports $core_scan_inputs]
 report_corner_slack "Before the ECO"
 
 if {$eco_step eq "find"} {

@@ -165,7 +165,10 @@ Each stands in `signoff/pending` with its figure and cause.
   same paths at +9.99 and +21.18 ps. The scan inputs' budgets count from the
   register that `at_mean_arrival` picks, which is another register in the
   flat check's session than in sign-off's, and the top's hold repair works to
-  its own session's register only.
+  its own session's register only. A hold margin for the core scan inputs in the
+  top's ECO stage, committed after the release and run on a copy of the
+  release build's top, gave FLAT TIMING PASS (`runs/flat_shift_hold.rst`);
+  it awaits a release run.
 - The slice ECO stage passed sign-off on a real violation, but its router
   reports markers on wires that it wrote and passed, and its repair pass
   rerouted 54 kept nets there (`runs/mir_slice_eco.rst`; the pending row
