@@ -167,3 +167,33 @@ kept nets, and its first ECO pass reports 33 on kept nets, none of them where
 the check before the edit had one.
 The pending row ``slice_eco`` keeps this as a fault of the router, with this
 evidence.
+
+Where the markers of the read-back slice first appear
+-----------------------------------------------------
+
+To find whether a stage after the route adds the markers that the router's
+check reports on the read-back slice, ``scripts/route_probe/check_route.tcl``
+runs that check (``drt::check_drc``, 3 threads) on one database in a session
+of its own. It ran on the release build of ``a23d2a3`` (the second run of
+release 1.1), on the detailed route stage's own output and on the fill
+stage's output:
+
+========================== ========== ======== ============== ================
+Database                   Markers    Time     Peak memory    Same as the ECO
+                                                              stage's check
+========================== ========== ======== ============== ================
+``5_2_route.odb``          511        193 s    30.5 GB        511 of 511
+``5_3_fill.odb``           511        185 s    30.6 GB        511 of 511
+========================== ========== ======== ============== ================
+
+The two lists hold the same 511 markers by type, layer and box, and the list
+of the ECO stage's extraction session, which reads ``5_3_fill.odb``, is the
+same file byte for byte as the probe's on that database. The detailed route
+stage ended that route with 0 violations and wrote ``5_2_route.odb`` without
+any edit between. So the markers are on the route as the router wrote it, and
+no stage of the flow adds them. By type and layer: 217 ``Lef58EolKeepOut``
+on M2, 75 on M3 and 47 on M4, 51 metal spacing on M2, 22 corner spacing on
+M3; 455 of the 511 name one net only. Sign-off's DRC check passed on the GDS
+of the same slice in that release run. A check in the routing session right
+after ``detailed_route`` was not run, since it costs a full route of the
+slice (72 minutes). The row ``slice_eco`` keeps 'tool:' with this evidence.
