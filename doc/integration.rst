@@ -118,9 +118,9 @@ clock arrival lies nearest the mean of the level. Set ``::clock_tree_built``
 to 1 before ``read_sdc``, so that the budgets count from the propagated clock.
 Without the sign-off tool, replace the two calls by ``-clock CLOCK
 -reference_pin PIN``. The pins differ by corner, and the flat timing run lists
-them in ``build/checks/flat_timing/*_references.txt`` (at SS,
-``u_trig_arb.gen_slice[3].slot0[60]_reg/CLK`` and
-``u_reg_port.request_wdata[29]_reg/CLK``).
+them in ``build/checks/flat_timing/*_references.txt`` (at SS in the third
+release 1.1 run, ``u_emit.skid_data[99]_reg/CLK`` and
+``u_reg_port.reg_rdata[3]_reg/CLK``).
 
 To time the top with the slice as a Liberty view, read the kit's L and SL
 cell libraries of one corner and then the following (``$kit`` is the ASAP7
@@ -159,19 +159,20 @@ banks take the 10% derate of the slice's own SDC:
 
 ``mir_top_func_flat.sdc`` is the top's SDC with the reference pins written in,
 because a mean taken flat would count the slices' registers too.
-``make flat-timing`` runs both sessions at SS and FF in both modes.
+``make flat-timing`` runs both sessions at SS, TT and FF in both modes. In
+the third release 1.1 run, ``make signoff`` of commit ``1cf399d``, they read:
 
 ============================ ============ ============ =======================================
 Session, ``func``            Setup, SS    Hold, FF     Report
 ============================ ============ ============ =======================================
-Flat, both netlists          +31.15 ps    +6.97 ps     ``build/checks/flat_timing/report.txt``
-Top with the slice's views   +58.07 ps    +6.97 ps     ``build/checks/flat_timing/report.txt``
+Flat, both netlists          +31.15 ps    +2.93 ps     ``build/checks/flat_timing/report.txt``
+Top with the slice's views   +79.86 ps    +2.93 ps     ``build/checks/flat_timing/report.txt``
 ============================ ============ ============ =======================================
 
 Flat timing passes at SS, TT and FF in both modes with no hold exception
 (``runs/flat_timing.txt``). The top with the views reads more setup slack
 than flat timing because the views leave out paths inside a slice; the worst
-flat setup path, +31.15 ps at SS, lies inside ``u_slice1``.
+flat setup path, +31.15 ps at SS, lies inside ``u_slice2``.
 
 ``make handoff-timing`` repeats the comparison on the hand-off at SS, TT and
 FF. On every boundary path that flat timing lists, the views read at most

@@ -73,6 +73,17 @@ SS, and +2.9 ps hold at FF, as before.
 on that database passed all four checks (``SIGNOFF PARTIAL``, the other
 checks not run).
 
-This is not a release: the change is in the flow for the next ``make
-signoff``, and release 1.1 (commit ``a3bf9c6``) keeps the miss, listed in
-``signoff/pending`` as ``flat_timing``.
+This run was not a release. The change went into the flow for the next
+``make signoff``, and release 1.1 as marked at commit ``a3bf9c6`` kept the
+miss, listed in ``signoff/pending`` as ``flat_timing``.
+
+In the release run
+------------------
+
+The third release 1.1 run, ``make signoff`` from a clean clone of commit
+``1cf399d`` (``runs/release_1.1.rst``), built both levels anew with this
+stage. The top's ECO made the same 10 hold buffers on the same three SI
+pins, changed the wires of the same 28 nets in 2 passes (454 s) with 0
+violations, and ``make flat-timing`` read the same table as above to the
+hundredth of a picosecond: ``FLAT TIMING PASS``. The ``flat_timing`` row has
+left ``signoff/pending``.

@@ -3,10 +3,11 @@ Slice ECO on a routed database
 
 The ECO stage ``5_4_eco`` extracts the routed slice in a session of its own,
 applies the slice's edits (``flow/mir_slice/eco.tcl``) in a second session
-and routes only the nets of new or resized cells. This record covers two
-runs of it: the last release's run on a real violation, a run of the new
-route on the slice of a clean build of commit ``b57f5eb``, and two runs of the
-new route on a real violation.
+and routes only the nets of new or resized cells. This record covers
+its runs: the last release's run on a real violation, a run of the new
+route on the slice of a clean build of commit ``b57f5eb``, its runs in the
+release 1.1 builds, two runs of the new route on a real violation, and the
+router's check on the stages before it.
 
 Earlier run, old route
 ----------------------
@@ -97,6 +98,19 @@ of setup and +8.6 ps of hold before the edit, made the same five slew edits,
 and changed only the 7 edited nets in 3 passes and 388 s; its first pass had
 135 markers, all on the edit, and its check before the edit 511, all on kept
 nets.
+
+In the third release 1.1 run (commit ``1cf399d``) the stage made the same
+five slew edits again and changed only the 7 edited nets::
+
+   Markers, check before the ECO: 511
+   Markers, check before the ECO: 0 on a net with a non-default rule, 0 on a net of the edit, 511 on kept nets only
+   ECO: 5 cells new or resized, 7 nets rerouted
+   ECO: non-default rules taken off 435 routed nets for the route
+   ECO: detailed route changed the shapes of 7 of 29161 nets in 3 passes and 386 s
+   ECO: 0 of them are nets whose wires the stage kept
+   Markers, first pass: 135
+   Markers, first pass: 0 on a net with a non-default rule, 135 on a net of the edit, 0 on kept nets only
+   Markers, first pass: 0 where the check before the ECO has a marker of the same type, layer and box
 
 On a real violation
 -------------------

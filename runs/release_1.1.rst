@@ -1,20 +1,209 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ``a3bf9c6``. Its design, constraints and flow are those
-of commit ``a23d2a3``, from which ``make signoff`` ran in one piece on a fresh
-clone with ``build/`` on an empty folder: the second run of this release.
-``signoff run --release`` at ``a3bf9c6``, with the lock compared, gave
-SIGNOFF PASS on the slice (29 checks) and on the top (30 checks). The
-commits between change the sign-off record (``1de23d4``), one bench build
-flag (``5186a5d``, see below) and ``signoff/pending``; the commits after it
-change only the run records and the documents.
+Release 1.1 is commit ``f0125ea``. Its design, constraints and flow are those
+of commit ``1cf399d``, from which ``make signoff`` ran in one piece on a fresh
+clone with ``build/`` on an empty folder: the third run of this release.
+``signoff run --release`` at ``f0125ea``, with the lock compared, gave
+SIGNOFF PASS on the slice (29 checks) and on the top (30 checks). The one
+commit between changes only ``signoff/pending``; the commits after it change
+only the run records, the pictures and the documents.
 
-Beyond the two plan criteria that this release leaves for the next (the
-slice's insertion delay and utilization), one own check misses in this run:
-flat timing in shift mode, hold at two scan inputs (-14.28 ps at SS). The
-clock report's balance, open after the first run, passes. The first run
-(commit ``ed4a22f``) is recorded below the second.
+Every own check passes in this run but the two plan criteria that this
+release leaves for the next (the slice's insertion delay and utilization).
+Flat timing, which missed shift-mode hold at two scan inputs in the second
+run, passes at every corner in both modes with no hold exception. The
+second run (commit ``a23d2a3``) and the first (commit ``ed4a22f``) are
+recorded below the third.
+
+Third run (commit ``1cf399d``)
+------------------------------
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once in one piece on a fresh clone of commit ``1cf399d``,
+with ``build/`` linked to an empty folder on a machine that had just been
+replaced (``/var/cache`` empty). It started at 2026-12-24 22:08:29 UTC and
+ended at 2026-12-25 01:47:21 UTC (3 h 39 min) with exit status 2. A run of
+the test command on a clean clone of the same commit shared the machine from
+22:10 to 22:29 and passed (13 steps, exit 0). The slice's detailed route
+took 4,610 s, against about 4,350 s in the run before it on the old machine.
+The only targets that failed were ``utilization`` and ``clock-report``, on
+the plan criteria left for the next release (the clock report's only failed
+item is the slice's insertion). ``record`` passed at both levels: the top's
+setup slack, +77.1 ps, lies within 2% of the period of the recorded +77.0 ps.
+
+Against the second run, the design, constraints and the slice's flow are
+unchanged. The top's ECO stage takes the core scan inputs 25 ps earlier for
+hold than the register that their budgets count from, and allows up to 8
+hold buffers an endpoint (commit ``fb992d6``, ``runs/flat_shift_hold.rst``).
+Commit ``1cf399d`` adds a probe script that no stage runs.
+
+A run of this release before it, a fresh clone of ``fb992d6`` started at
+2026-12-24 19:50:43 UTC, gave the slice SIGNOFF PASS (29 checks) in its
+``make signoff`` and had finished the top's detailed route with 0 violations
+when the machine was shut down at about 22:00; its build and log were lost
+with the machine, and it is not counted as a result.
+
+``signoff run --release`` then ran on both levels at ``f0125ea`` in the same
+clone, beside the lock, the slice first.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` at ``1cf399d``:
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mir_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run --release`` at ``f0125ea``, with the lock compared (slice
+01:49:51 to 01:57:54 UTC, top 01:57:54 to 02:09:47 UTC):
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mir_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Own checks
+~~~~~~~~~~
+
+The lines of ``make signoff`` at ``1cf399d``, in the order they ran:
+
+.. code-block:: text
+
+   FOURSTATE PASS: 699 core and 161 reg_clk cycles checked, 1 copy of 17 beats, no unknown output
+   BENCH PASS                                                            (sim-core_reset_copy, sim-reg_reset_access)
+   FIGURE partial_idle_slice_enables 0                                   (sim-partial, RTL)
+   FIGURE idle_macro_enables 0                                           (sim-idle, RTL)
+   UTILIZATION FAIL: 56.73% outside 50% to 54%
+   SCAN SHIFT PASS: 8 chains, 128 bits each after exactly the chain's length
+   SCAN SHIFT PASS: 36 chains, 128 bits each after exactly the chain's length
+   CELL SHARE PASS: SLVT at most 25% of cells at every level and in total
+   FLAT TIMING PASS
+   M6 RESERVATION PASS
+   CLOCK REPORT FAIL: 1 of the checked items failed
+   BIST NETLIST PASS: 11 macros, both banks of slices 0 to 3 and the top's FIFO and ring banks
+   POWER RATIO idle/full 8.2% limit 15% PASS
+   POWER RATIO partial/full 38.1% limit 40% PASS
+   POWER PASS: idle and partial cell power within their limits
+   IR MAPS PASS
+   READ BACK PASS
+   VIEW CHECK PASS: mir_slice model at most 5 ps optimistic on every port, modes func shift, corners SS TT FF
+   VIEW CHECK PASS: mir_top model at most 5 ps optimistic on every port, modes func shift, corners SS TT FF
+   FLAT TIMING PASS                                                      (inside handoff-timing)
+   HANDOFF TIMING PASS: the views are at most 5 ps optimistic on every boundary path
+   ENABLES NETLIST PASS: idle, 0 macro enables in the counted window (idle_macro_enables)
+   ENABLES NETLIST PASS: partial, 0 macro enables in the counted window (partial_idle_slice_enables)
+
+The flat timing script prints ``FLAT TIMING PASS`` twice, before and after
+it writes its report; ``handoff-timing`` runs it once more. The
+clock report's failed item is the slice's insertion, 279.7 to 345.9 ps at SS
+(mean 315.1) against 250 ps; every balance item passes (+9.1, +0.2, +7.6 and
+-24.0 ps at SS, -8.0, -13.7, -9.3 and -28.9 ps at FF, against 30 ps). All 26
+bad-input runs in the log rejected their input (``runs/own_checks_bad.txt``,
+written from this run's log by ``scripts/excerpts/own_checks_bad.py``). The
+reports are copied in ``runs/flat_timing.txt``, ``runs/handoff_timing.txt``,
+``runs/view_check_slice.txt``, ``runs/view_check_top.txt``,
+``runs/clock_report.txt``, ``runs/power_ratios.txt`` and ``runs/ir_maps.txt``;
+the pictures ``runs/mir_top_units.png`` and ``runs/mir_slice_units.png`` are
+drawn from this run's ``6_final.odb`` of each level.
+
+The ECO stages
+~~~~~~~~~~~~~~
+
+The top's ECO stage read, before its edits, with the scan-input margin:
+
+.. code-block:: text
+
+   Before the ECO, corner SS: setup worst 77.0 total 0.0, hold worst -15.0 total -18.8
+   Before the ECO, corner FF: setup worst 278.7 total 0.0, hold worst -15.2 total -34.7
+   ECO: 3 hold endpoints under 0.0 ps
+   ECO: u_cfg_hub.cfg_wdata[31]_reg/SI, 2 buffers, hold slack 4.6 ps
+   ECO: u_header.gen_entry[4].value[35]_reg/SI, 3 buffers, hold slack 7.5 ps
+   ECO: u_trig_arb.gen_slice[0].slot0[42]_reg/SI, 5 buffers, hold slack 2.6 ps
+   ECO: non-default rules taken off 88 routed nets for the route
+   ECO: detailed route changed the shapes of 28 of 17643 nets in 2 passes and 454 s
+   ECO: 10 hold buffers, routed with 0 violations
+
+These are the edits and figures of attempt 1 on the copy of the second run's
+top (``runs/flat_shift_hold.rst``), and flat timing reads the same figures
+to the hundredth of a picosecond. The slice's ECO stage made the same five
+slew edits as in the runs before it; its lines are in
+``runs/mir_slice_eco.rst``.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` (ps):
+
+====== ====== ========= ========= ======================
+Mode   Corner Setup WNS Hold WNS  Failing setup / hold
+====== ====== ========= ========= ======================
+func   SS     31.15     26.07     0 / 0
+func   TT     208.25    16.54     0 / 0
+func   FF     279.59    2.93      0 / 0
+shift  SS     6490.24   26.07     0 / 0
+shift  TT     6603.21   15.39     0 / 0
+shift  FF     6665.52   2.93      0 / 0
+====== ====== ========= ========= ======================
+
+On every boundary path that flat timing lists, the views are at most 2.33 ps
+optimistic (``runs/handoff_timing.txt``). Each model against its own routed
+netlist: the slice at most 0.13 ps optimistic, the top at most 0.34 ps on
+setup and 0.02 ps on hold.
+
+Against the second run and release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================== ======================= ======================= ========================
+Figure                             Release 1.0 (fc0ff6f)   Second run (a23d2a3)    Third run (1cf399d)
+================================== ======================= ======================= ========================
+Slice sign-off                     PASS, 28 checks         PASS, 29 checks         PASS, 29 checks
+Top sign-off                       FAIL on ``clocks``      PASS, 30 checks         PASS, 30 checks
+Top clock slew, TT                 64.9 ps (15 pins)       38.1 ps                 38.1 ps
+Slice clock slew, TT               45.4 ps                 45.4 ps                 45.4 ps
+Slice setup and hold               +24.4 ps SS, +8.4 ps FF +24.1 ps SS, +8.6 ps FF +24.1 ps SS, +8.6 ps FF
+Top setup and hold                 +70.4 ps SS, +8.7 ps FF +77.0 ps SS, +2.9 ps FF +77.1 ps SS, +2.9 ps FF
+Flat timing, func                  hold -1.72 ps at SS     pass, hold +2.9 ps FF   pass, hold +2.93 ps FF
+Flat timing, shift                 pass                    hold -14.28 ps at SS    pass, hold +26.07 ps SS
+Views against flat timing          up to 39.7 ps more      at most 2.30 ps more    at most 2.33 ps more
+Slice model against its netlist    not measured            at most 0.13 ps         at most 0.13 ps
+Top model against its netlist      not measured            at most 0.34 ps         at most 0.34 ps
+Top VDD share at 1.25 x full load  1.802%                  0.710%                  0.710%
+Slice VDD drop at 1.25 x full load 0.465%                  0.464%                  0.464%
+Idle and partial power             8.3%, 38.2%             8.2%, 38.1%             8.2%, 38.1%
+Placed cells, engine               133,199                 132,796 (top 16,356)    132,806 (top 16,366)
+Slice wire length                  229,607 um              229,531 um              229,531 um
+Slice insertion at SS              273.3 to 339.6 ps       279.7 to 345.9 ps       279.7 to 345.9 ps
+Slice utilization                  56.73%                  56.73%                  56.73%
+Slice against top register mean    within 30 ps            within 28.9 ps          within 28.9 ps
+Own checks failing                 see its record          3 (flat timing, plans)  2 (the plan criteria)
+================================== ======================= ======================= ========================
+
+The slice's figures are the same as in the second run: its RTL,
+constraints and flow did not change. The top differs by the ten hold
+buffers of its ECO stage.
+
+Open after the third run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every item stands in ``signoff/pending`` with its figure and cause.
+
+* Plan criteria left for the next release: the slice's insertion delay
+  (279.7 to 345.9 ps at SS against 250 ps) and final utilization (56.73%
+  against 50% to 54%).
+* The slice ECO stage's router reports markers on wires that it wrote itself
+  and passed: in this run its check of the routed slice read back before the
+  edit reports 511 markers, all on kept nets, the same 511 that it reports on
+  the route stage's own database, while the route ended with 0 violations.
+  The stage passes sign-off on a real violation (``runs/mir_slice_eco.rst``,
+  pending row ``slice_eco``, which starts with 'tool:').
+* Why the flat check's session and sign-off's pick different registers for
+  the scan inputs' budgets was not traced; the top's ECO now leaves 25 ps of
+  margin against that choice (``runs/flat_shift_hold.rst``).
 
 Second run (commit ``a23d2a3``)
 -------------------------------

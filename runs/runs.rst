@@ -273,3 +273,11 @@ clocks and wires estimated from placement.
      - 0
      - 0 (router's checker)
      - top 51,972 um2
+   * - Release 1.1 third run, ``make signoff`` from a clean clone of ``1cf399d``, then ``signoff run --release`` at ``f0125ea`` (``runs/release_1.1.rst``)
+     - both levels to GDS, both sign-off runs (SIGNOFF PASS), own checks, hand-off and its checks
+     - slice +24.1 ps, top +77.1 ps; flat +31.15 ps
+     - 0 / 0 ps
+     - slice +8.6 ps FF, top +2.9 ps FF; flat func +2.93 ps FF, shift +26.07 ps SS and +2.93 ps FF
+     - 0
+     - 0 (router's checker), deck passed at both levels
+     - slice 77.760 x 117.180 um, 56.73%; top 51,972 um2

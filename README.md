@@ -11,34 +11,33 @@ logic.
 ![Routed top](runs/mir_top_units.png)
 
 The picture is the routed top of release 1.1 (`build/mir_top/6_final.odb`
-of the second release run, `make signoff` of commit `a23d2a3`), drawn with
+of the third release run, `make signoff` of commit `1cf399d`), drawn with
 the picture stage (`flow/stages/image.tcl`, `flow/image.py`). The
 spine's standard cells are shaded by unit, the slices and SRAMs are outlined
 macros, and the pin groups are ticks at the die edge.
 `runs/mir_slice_units.png` shows the routed slice of the same run.
 
-**Release 1.1, commit `a3bf9c6`. SIGNOFF PASS at both levels.** Its design,
-constraints and flow are those of commit `a23d2a3`, from which `make
+**Release 1.1, commit `f0125ea`. SIGNOFF PASS at both levels.** Its design,
+constraints and flow are those of commit `1cf399d`, from which `make
 signoff` ran in one piece on a fresh clone with `build/` on an empty folder
-(3 h 7 min), ending with the hand-off and its checks. `signoff run
---release` at `a3bf9c6`, with the lock compared, gave SIGNOFF PASS on the
-slice (29 checks) and on the top (30 checks) (`runs/release_1.1.rst`, second
-run). Beyond the two plan criteria left for the next release (the slice's
-insertion delay and utilization), one own check misses: flat timing in shift
-mode, hold at two scan inputs (-14.28 ps at SS), which sign-off's top run
-reads at +9.99 ps. The clock balance and `reg_reset_access`, open after the
-first run of this release (commit `e158159`), pass. The slice's ECO stage
-passed sign-off on a real violation; its router's markers on its own wires
-stay listed. `signoff/pending` lists every open item with its figure and
-cause.
+(3 h 39 min), ending with the hand-off and its checks. `signoff run
+--release` at `f0125ea`, with the lock compared, gave SIGNOFF PASS on the
+slice (29 checks) and on the top (30 checks) (`runs/release_1.1.rst`, third
+run). Every own check passes but the two plan criteria left for the next
+release (the slice's insertion delay and utilization). Flat timing, which
+missed shift-mode hold at two scan inputs in the second run of this release
+(commit `a23d2a3`), passes at every corner in both modes with no hold
+exception. The slice's ECO stage passed sign-off on a real violation; its
+router's markers on its own wires stay listed. `signoff/pending` lists every
+open item with its figure and cause.
 
 Release 1.0 (commit `1ab0993`, `runs/release_1.0.rst`) was not signed off:
 its top failed `clocks`.
 
 ## Targets and results
 
-The figures come from the second release 1.1 run, `make signoff` of commit
-`a23d2a3` (`runs/release_1.1.rst`), unless the last column names another
+The figures come from the third release 1.1 run, `make signoff` of commit
+`1cf399d` (`runs/release_1.1.rst`), unless the last column names another
 run. Timing is
 at SS (0.63 V, 100 C) and FF with 5% OCV and the SDC's uncertainty. The SRAM
 views are typical only, so every figure that rests on them is an estimate.
@@ -46,20 +45,20 @@ views are typical only, so every figure that rests on them is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells, slice | about 27,900 (plan) | 27,717 synthesized, 29,110 placed | slice sign-off |
-| Cells, top | about 13,000 (plan) | 12,950 synthesized, 16,356 placed | top sign-off |
-| Cells, engine | about 110,000 placed (specification) | 132,796 placed | `make cell-share` |
+| Cells, top | about 13,000 (plan) | 12,950 synthesized, 16,366 placed | top sign-off |
+| Cells, engine | about 110,000 placed (specification) | 132,806 placed | `make cell-share` |
 | Macros | 11 | 11 (2 per slice, 3 at the top) | sign-off `macros` |
 | Outline | slice at most 9,300 um2, height 1.47 to 1.53 times the width; top at most 53,000 um2 | slice 77.760 x 117.180 um (9,112 um2, 1.507), top 210.600 x 246.780 um (51,972 um2) | sign-off `goals` |
 | Setup and hold, slice | met in both modes | +24.1 ps SS, +8.6 ps FF | slice sign-off |
-| Setup and hold, top | met in both modes | +77.0 ps SS, +2.9 ps FF | top sign-off |
-| Flat timing across the hierarchy | met at SS, TT and FF in both modes | func: setup +31.2 ps (SS), hold +2.9 ps (FF), no hold exception; **shift: hold -14.28 ps (SS) at two scan inputs** (open) | `make flat-timing` (`runs/flat_timing.txt`) |
-| Views against flat timing | at most 5 ps optimistic on every boundary path (hand-off rule) | at most 2.30 ps | `make handoff-timing` (`runs/handoff_timing.txt`) |
+| Setup and hold, top | met in both modes | +77.1 ps SS, +2.9 ps FF | top sign-off |
+| Flat timing across the hierarchy | met at SS, TT and FF in both modes | func: setup +31.15 ps (SS), hold +2.93 ps (FF); shift: hold +26.07 ps (SS), +2.93 ps (FF); no hold exception | `make flat-timing` (`runs/flat_timing.txt`) |
+| Views against flat timing | at most 5 ps optimistic on every boundary path (hand-off rule) | at most 2.33 ps | `make handoff-timing` (`runs/handoff_timing.txt`) |
 | Timing models against their netlists | at most 5 ps optimistic on any port (hand-off rule) | slice at most 0.13 ps, top at most 0.34 ps (setup) and 0.02 ps (hold) | `make view-check` (`runs/view_check_slice.txt`, `runs/view_check_top.txt`) |
 | Slew and capacitance | Liberty limits | pass at both levels | sign-off `electrical` |
 | Clock slew | 60 ps at TT | slice 45.4 ps, top 38.1 ps | sign-off `clocks` |
 | SLVT share | at most 25% of cells | engine 2.17% | `make cell-share` |
 | Slice insertion delay | at most 250 ps at SS (plan) | **279.7 to 345.9 ps** with the clock pin at the views' slew (open, next release) | `make clock-report` |
-| Slice register mean against the top's | within 30 ps at SS and FF (plan) | +9.1, +0.2, +7.6 and -23.9 ps at SS; within 28.9 ps at FF | `make clock-report` (`runs/clock_report.txt`) |
+| Slice register mean against the top's | within 30 ps at SS and FF (plan) | +9.1, +0.2, +7.6 and -24.0 ps at SS; within 28.9 ps at FF | `make clock-report` (`runs/clock_report.txt`) |
 | Slice utilization, final | 50% to 54% (plan) | **56.73%** (open, next release) | `make utilization` |
 | M6 over the slices | a third of the tracks for the top | pass, top wires only in the free bands | `make m6-reservation` |
 | Trigger rate | one per 40 cycles | 40 cycles per copy | bench run `full` |
@@ -136,7 +135,12 @@ reason from a report, a review or a failing test.
   from the register that sign-off picks (commit `a23d2a3`). On a real
   violation it then passed sign-off, where it had left -4.1 ps of setup
   (`runs/mir_slice_eco.rst`). The top's stage routes only what the edits
-  need (`runs/mir_top_eco.rst`).
+  need (`runs/mir_top_eco.rst`), and takes the core scan inputs 25 ps earlier
+  for hold than the register that their budgets count from, with up to 8
+  hold buffers an endpoint (commit `fb992d6`): flat timing had missed shift
+  hold by 14.28 ps at SS in the second release 1.1 run, because its session
+  and the top's pick different registers for those budgets, and passes in
+  the third with 10 hold buffers (`runs/flat_shift_hold.rst`).
 - **Chain stitching (flow).** The slice's chains are stitched one gated clock
   at a time.
 - **Top clock tree (flow).** BUFx4 is the root buffer and delay cell, and
@@ -155,24 +159,19 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure and cause.
+The first two stand in `signoff/pending` with their figures and causes;
+the last two are weaknesses that no check fails on.
 
 - The slice's insertion delay (279.7 to 345.9 ps at SS against 250) and
   final utilization (56.73% against 54%) are left for the next release.
-- Flat timing in shift mode misses hold at two scan inputs: `scan_in[32]`
-  into `u_trig_arb.gen_slice[0].slot0[42]_reg/SI` by 14.28 ps at SS (7.08 at
-  TT, 6.86 at FF) and `scan_in[33]` by 3.09 ps. Sign-off's top run reads the
-  same paths at +9.99 and +21.18 ps. The scan inputs' budgets count from the
-  register that `at_mean_arrival` picks, which is another register in the
-  flat check's session than in sign-off's, and the top's hold repair works to
-  its own session's register only. A hold margin for the core scan inputs in the
-  top's ECO stage, committed after the release and run on a copy of the
-  release build's top, gave FLAT TIMING PASS (`runs/flat_shift_hold.rst`);
-  it awaits a release run.
 - The slice ECO stage passed sign-off on a real violation, but its router
-  reports markers on wires that it wrote and passed, and its repair pass
-  rerouted 54 kept nets there (`runs/mir_slice_eco.rst`; the pending row
-  starts with 'tool:').
+  reports markers on wires that it wrote and passed (511 on the routed slice
+  of the release run, all on kept nets, the same on the route stage's own
+  database), and its repair pass rerouted 54 kept nets on the real violation
+  (`runs/mir_slice_eco.rst`; the pending row starts with 'tool:').
+- Why the flat check's session and sign-off's pick different registers for
+  the scan inputs' hold budgets was not traced; the top's ECO leaves 25 ps
+  of margin against that choice.
 - The bench's enable watch runs only in `make sim` and on the routed
   netlists, because sign-off's bench check refuses a `bind` into the design.
 
