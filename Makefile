@@ -41,7 +41,7 @@ signoff:
 # the activity of the power simulation, so they run after it.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_RTL := sim-partial sim-idle enables-bad fourstate fourstate-bad sim-core_reset_copy sim-reg_reset_access reg-reset-bad
-SIGNOFF_SECOND := power-analysis power-ratios-bad ir-maps ir-maps-bad
+SIGNOFF_SECOND := power-analysis power-ratios-bad ir-maps ir-maps-bad cell-classes
 # The hand-off collects the power and IR reports, so it comes last; the checks of its views follow it
 SIGNOFF_HANDOFF := handoff-bad handoff-timing view-check view-check-bad sim-partial-netlist sim-idle-netlist \
 	enables-netlist-bad

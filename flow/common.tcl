@@ -372,128 +372,11 @@ proc macro_clock_pins {} {
     return $pins
 }
 
-# Take the macros' clock pins off their nets, so that the tree builder balances registers alone
-proc detach_macro_clocks {} {
-    set detached {}
-    foreach pin [macro_clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { continue }
-        lappend detached [list $iterm [$net getName]]
-        $iterm disconnect
-        puts "Detached [get_full_name $pin] from [$net getName]"
-    }
-    return $detached
-}
-
-# Hang each macro clock pin on a buffer of its own, a twin of the register leaf buffer nearest to the
-# pin and fed from the same net, so that the pin sees the leaves' insertion delay. A bank's clock pin
-# loads 25 fF, and two of them on a leaf of twenty flops broke the clock slew limit (98.8 ps at TT).
-proc attach_macro_clocks {detached} {
-    set block [ord::get_db_block]
-    set count 0
-    foreach entry $detached {
-        lassign $entry iterm root_name
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set best ""
-        set best_distance 0
-        set nets [list [$block findNet $root_name]]
-        while {[llength $nets] > 0} {
-            set nets [lassign $nets net]
-            if {$net eq "NULL"} { continue }
-            set leaf 0
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} { continue }
-                set inst [$load getInst]
-                set master [$inst getMaster]
-                if {[$master isSequential]} {
-                    set leaf 1
-                } elseif {[string match BUF* [$master getName]]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
-                    }
-                }
-            }
-            set driver [$net getFirstOutput]
-            if {!$leaf || $driver eq "NULL"} { continue }
-            if {![string match BUF* [[[$driver getInst] getMaster] getName]]} { continue }
-            lassign [[$driver getInst] getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} {
-            utl::error FLW 12 "no buffered register leaf under $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        set leaf_buffer [[$best getFirstOutput] getInst]
-        set master [$leaf_buffer getMaster]
-        set feed ""
-        foreach input [$leaf_buffer getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set feed [$input getNet] }
-        }
-        if {$feed eq ""} {
-            utl::error FLW 13 "leaf buffer [$leaf_buffer getName] has no input net"
-        }
-        set name "clkbuf_macro_${count}_$root_name"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block "clknet_macro_${count}_$root_name"]
-        $net setSigType CLOCK
-        foreach buffer_term [$buffer getITerms] {
-            set mterm [$buffer_term getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL"} { continue }
-            if {[$mterm getIoType] eq "INPUT"} {
-                $buffer_term connect $feed
-            } else {
-                $buffer_term connect $net
-            }
-        }
-        $iterm connect $net
-        # Beside the pin, outside the macro's halo; the next detailed placement legalizes it
-        set macro_box [[$iterm getInst] getBBox]
-        set buffer_x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? \
-            [$macro_box xMin] - [ord::microns_to_dbu 3.0] - [$master getWidth] : [$macro_box xMax] + [ord::microns_to_dbu 3.0]}]
-        $buffer setLocation $buffer_x $pin_y
-        $buffer setPlacementStatus PLACED
-        puts [format "Attached %s/%s to %s (%s), fed like %s from %s, %.1f um from that leaf buffer" \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$master getName] \
-            [$leaf_buffer getName] [$feed getName] [ord::dbu_to_microns $best_distance]]
-        incr count
-    }
-}
-
 # Free the test inputs as free_test_inputs does, at the registers' mean clock arrival once the tree is built
 proc free_test_inputs_at_tree {ports clock} {
     unset_case_analysis [get_ports $ports]
     set_input_delay 0 {*}[at_mean_arrival $clock] [get_ports $ports]
     set_false_path -setup -from [get_ports $ports]
-}
-
-# Swap the clock gates of the first levels below the clock port that drive more than min_sinks pins to
-# a stronger master, since the smallest ICG gives the trunk below it a slow edge
-proc upsize_clock_gates {clock_port master_name levels min_sinks} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
-    set nets [list [[$block findBTerm $clock_port] getNet]]
-    set swapped 0
-    for {set level 0} {$level < $levels} {incr level} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} { continue }
-                set gated_net [[$inst findITerm GCLK] getNet]
-                if {[$inst getMaster] ne $master && [llength [$gated_net getITerms]] > $min_sinks + 1} {
-                    $inst swapMaster $master
-                    incr swapped
-                }
-                lappend next $gated_net
-            }
-        }
-        set nets $next
-    }
-    puts "Clock gates: $swapped swapped to $master_name"
 }
 
 # Run global_route with its arguments, and stop on any overflow in its final congestion report, or on a
@@ -589,26 +472,34 @@ proc buffer_clusters {nets master reach size prefix} {
 
 # Give each cluster of slow clock pins a copy of the leaf's driver, fed from the driver's input net and
 # placed at the cluster's centre. A copy in parallel keeps the insertion delay that a buffer in series
-# would add, and with it the hold of the flops behind it. A leaf behind a clock gate gets a buffer.
+# would add, and with it the hold of the flops behind it. A clock gate is copied with all its inputs.
 proc clone_clock_drivers {nets reach size prefix buffer_master} {
     set block [ord::get_db_block]
     set count 0
     dict for {net_name pins} $nets {
         set net [$block findNet $net_name]
         set driver [[$net getFirstOutput] getInst]
-        if {[$driver findITerm A] eq "NULL" || [$driver findITerm Y] eq "NULL"} {
+        if {[$driver findITerm A] ne "NULL" && [$driver findITerm Y] ne "NULL"} {
+            set inputs {A}
+            set output Y
+        } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+            # A clock gate's copy takes the same clock, enable and test enable, and passes the same edges
+            set inputs {CLK ENA SE}
+            set output GCLK
+        } else {
             incr count [buffer_clusters [dict create $net_name $pins] $buffer_master $reach $size ${prefix}_buffer]
             continue
         }
-        set input_net [[$driver findITerm A] getNet]
         foreach cluster [cluster_pins $pins $reach $size] {
             lassign $cluster x y members
             set name ${prefix}_$count
             set copy [odb::dbInst_create $block [$driver getMaster] $name]
             set copy_net [odb::dbNet_create $block ${name}_net]
             $copy_net setSigType CLOCK
-            [$copy findITerm A] connect $input_net
-            [$copy findITerm Y] connect $copy_net
+            foreach input $inputs {
+                [$copy findITerm $input] connect [[$driver findITerm $input] getNet]
+            }
+            [$copy findITerm $output] connect $copy_net
             foreach pin $members {
                 set iterm [sta::sta_to_db_pin $pin]
                 $iterm disconnect

@@ -107,3 +107,63 @@ Hold at FF before the ECO       +0.7 ps (sign-off)     +4.0 ps
 
 Both corners now pass the plan's 30 ps. The slice's insertion delay still
 fails (393.8 ps at SS against 250).
+
+Gate tree (release 1.2)
+-----------------------
+
+The slice's tree is now built to the clock gates alone (``flow/gate_tree.tcl``,
+settings in ``flow/mir_slice/clock.tcl``). The root gate, the stream gate, a
+copy of the stream gate for its own 41 registers and a buffer for the 106
+port registers sit beside the clock pin. Each leaf gate drives its registers
+with no tree below it. A gate whose registers are too many or too far apart
+is copied, one copy for each cluster, with the same clock, enable and test
+enable, and each copy is placed at its cluster's centre. Each bank clock pin
+gets a copy of its gate beside the pin. The tree builder then builds only the
+four nets above the leaf gates, and the branches are balanced at the pin by
+BUFx4 cells ahead of each branch's root. A path from the clock pin now runs
+through the root gate, three buffer levels and the leaf gate.
+
+The trials below ran the tree stage on the placed slice of the third release
+1.1 run (the placement is the same at ``HEAD``), with hold repair at the
+stage's 10 ps margin. Arrivals are the tree stage's estimate at SS after the
+branches are balanced.
+
+============================== ======= ========== ========== ========== ============
+Tree stage                     leaves  arrival    hold       utiliz.    note
+                                       (ps)       buffers
+============================== ======= ========== ========== ========== ============
+Release 1.1, stock tree        193     300-354    1,198      56.31%
+32 registers in 30 um,         611     178-224    1,446      55.87%     shadow and
+shadow balanced to the mean                                             depth level
+32 in 30 um, shadow 30 ps      611     155-221    653        54.94%
+ahead
+32 in 40 um                    459     151-219    528        54.23%     kept
+40 in 40 um                    452     173-225    576        54.25%
+48 in 50 um                    390     155-233    473        53.86%
+40 in 50 um                    396     155-225    487        53.92%
+40 in 50 um, no dummy loads,   396     150-221    461        53.74%
+BUFx12f cluster buffers
+Runs of one scan chain,        674     157-230    330        54.89%
+32 in 40 um
+============================== ======= ========== ========== ========== ============
+
+With the shadow's word gates balanced to the same mean as the depth words,
+893 paths from a depth word to the shadow word that copies it over a bare
+wire missed hold. The shadow's branch now runs about 30 ps ahead
+(``gate_tree_offsets``). Most of the hold buffers left at the tree stage sit
+on scan inputs where a chain passes from one copy of a gate to another.
+Clustering each gate's flops along its scan chains halved them but needed
+215 more leaf gates, which cost more area than the buffers saved.
+
+The flow keeps 32 registers within 40 um, without dummy loads and with
+BUFx12f cluster buffers. At global route, 59 leaves of the 40-in-50-um tree
+read over the 70 ps clock slew target, and the copies of their gates made
+there left hold at FF 7 to 10 ps short after the routes were updated. The kept
+tree had no leaf over the target, and global route ended at 54.30%
+utilization with setup +27.0 ps at SS and hold +12.0 ps at FF, against 56.71%,
++13.6 ps and +10.9 ps in release 1.1.
+
+Every leaf gate is an ICGx5 in SLVT. With ICGx1 to ICGx5 chosen by the
+register count, a leaf of six registers behind an ICGx1 had a 77 ps edge at
+SS against 20 ps behind an ICGx5, and the latest register came at 290 ps.
+SLVT gates and buffers took 7 to 8 ps off each stage at SS.

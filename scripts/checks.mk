@@ -100,3 +100,12 @@ utilization-bad:
 	$(call expect_failure,utilization,$(CHECKS)/utilization_bad/run.log,\
 		$(OPENROAD_PYTHON) scripts/utilization/check.py --db $(BUILD)/mir_top/6_final.odb,\
 		tests/cases/utilization_bad.expected)
+
+# Cells and area of each routed level by the step that added them
+.PHONY: cell-classes
+cell-classes:
+	@mkdir -p $(BUILD)/checks
+	set -o pipefail; for level in mir_slice mir_top; do \
+		CELL_CLASSES_DB=$(BUILD)/$$level/6_final.odb openroad -no_splash -exit scripts/cell_classes/cell_classes.tcl \
+			2>&1 | grep -v '^\[' || exit 1; echo; \
+	done | tee $(BUILD)/checks/cell_classes.txt

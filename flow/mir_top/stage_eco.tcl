@@ -17,11 +17,10 @@ set eco_max_endpoints 40
 set eco_buffers_per_endpoint 8
 
 # The core scan inputs' hold budget counts from the register that at_mean_arrival picks when the
-# constraints are read, and sessions pick different ones: on the release 1.1 top, flat timing's
-# register read scan_in[32] into its first flop 24.3 ps worse than sign-off's. The ECO takes those
-# inputs 25 ps earlier for hold, so that the repair holds for either register; a path from
-# scan_in[32] needed 5 buffers (runs/flat_shift_hold.rst).
-set scan_in_hold_margin 25
+# constraints are read. Flat timing now takes shift's register from its functional session, as
+# sign-off does (runs/flat_shift_hold.rst), and the two picks lie 2.2 ps apart in early arrival at SS
+# on the release 1.1 top. The ECO takes those inputs 5 ps earlier for hold to cover such a near tie.
+set scan_in_hold_margin 5
 
 # Extract the routed wires in a session of its own, which finds the edits and writes no database,
 # because extraction drops the router's patches from the database that it reads

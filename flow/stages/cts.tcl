@@ -12,17 +12,29 @@ set_layer_parasitics
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# Build the tree for the registers alone, then hang the banks on its leaves, because a macro tree of
-# its own would clock them long before the flops that they exchange data with
-set detached [detach_macro_clocks]
-upsize_clock_gates clk $cts_gate_master $cts_gate_levels $cts_gate_min_sinks
+# Build the tree to the clock gates alone, with each leaf gate driving its registers
+source flow/gate_tree.tcl
+set ::gate_tree_nets {}
+set ::gate_tree_roots {}
+split_port_net $gate_tree_clock_port $gate_tree_port_buffer $gate_tree_root_gate
+split_leaf_gates $gate_tree_leaf_size $gate_tree_leaf_span $gate_tree_leaf_sizes $gate_tree_bank_gate
+puts "Tree nets: [lmap net $::gate_tree_nets {$net getName}]"
 detailed_placement
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
-attach_macro_clocks $detached
+lock_gate_tree_roots LOCKED
+clock_tree_synthesis -clk_nets [lmap net $::gate_tree_nets {$net getName}] -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -sink_clustering_buffer $cts_sink_buffer \
+    -dont_use_dummy_load
+lock_gate_tree_roots PLACED
 set_propagated_clock [all_clocks]
 repair_clock_nets
 global_connect
+
+# Balance the branches at the pin
+detailed_placement
+estimate_parasitics -placement
+report_clock_arrivals
+balance_gate_tree $::gate_tree_nets $gate_tree_delay_buffer $gate_tree_offsets
 
 # Read the constraints again, so that the port budgets count from the built tree
 read_tree_constraints [dict get $sdc_files func]

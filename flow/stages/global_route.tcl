@@ -21,6 +21,9 @@ global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 clone_clock_drivers [slow_loads [get_pins -of_objects [all_registers] -filter "is_clock"] $route_clock_slew] \
     20000 16 split_clock $clock_split_buffer
+
+# Legalize the copies before timing repair, which otherwise judges hold on overlapping cells
+detailed_placement
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin

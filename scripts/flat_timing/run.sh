@@ -133,7 +133,11 @@ run_view() {
 
 # Time the top alone with the slice views, then the flat design with the same port references
 echo "flat timing: modes $modes, corners $corners"
+# Every mode's port budgets count from the functional sessions' reference registers
+all_modes=$modes
+modes=func
 FLAT_REFERENCES_ONLY=1 run_view abstract || fail "a session of the top with slice views did not finish, see above"
+modes=$all_modes
 run_view flat || fail "a flat session did not finish, see above"
 run_view abstract || fail "a session of the top with slice views did not finish, see above"
 

@@ -234,7 +234,14 @@ if {[catch {
     # Apply the top's constraints of the mode to the built tree
     require_file $sdc
     set references $out/${mode}_${corner}_references.txt
-    if {$view eq "flat"} {
+    if {$mode eq "shift"} {
+        # Take shift's reference registers from the functional session. With the test enables held
+        # at 1 OpenSTA passes no rising edge through the kit's clock gates, so at_mean_arrival would
+        # count only the ungated registers, 184 of the top's 3,858 clock pins, where sign-off counts
+        # them all in both modes (runs/flat_shift_hold.rst).
+        set references $out/func_${corner}_references.txt
+    }
+    if {$view eq "flat" || $mode eq "shift"} {
         # Take each port budget's reference register from the top with slice views, as the top's
         # sign-off does. Measured flat, the mean arrival would count the slices' flops too.
         require_file $references
@@ -260,7 +267,7 @@ if {[catch {
     puts "Reading $sdc"
     set ::clock_tree_built 1
     set output [captured { read_sdc $sdc }]
-    if {$view eq "abstract"} {
+    if {$view eq "abstract" && $mode eq "func"} {
         set file [open $references w]
         foreach key [lsort [array names ::clock_arrival::chosen]] {
             set comma [string first , $key]
