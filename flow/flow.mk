@@ -57,7 +57,7 @@ $(SLICE)/3_place.odb: $(SLICE)/3_place.sum
 
 # Clock tree
 $(SLICE)/4_cts.sum: $(SLICE)/3_place.odb flow-inputs
-	$(call checksum,$< $(SLICE_SDC_FUNC) $(FLOW_COMMON) flow/mir_slice/clock.tcl flow/gate_tree.tcl flow/stages/cts.tcl)
+	$(call checksum,$< $(SLICE_SDC_FUNC) $(FLOW_COMMON) flow/mir_slice/clock.tcl flow/gate_tree.tcl flow/scan.tcl flow/stages/cts.tcl)
 
 $(SLICE)/4_cts.odb: $(SLICE)/4_cts.sum
 	$(call openroad_stage,,flow/stages/cts.tcl,4_cts)

@@ -139,3 +139,113 @@ proc scan_stitch_chains {chain_count in_port out_port serpentine_pitch} {
         puts "Scan chain $chain: [llength $ordered] flops on [dict size $branch_rank] gated clocks"
     }
 }
+
+# Net that a chain's next scan input hangs on, from a net, through buffers
+proc scan_next_input {net} {
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# Load of the chain's last flop that leads to the scan output port
+proc scan_tail_input {net out_term} {
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {[lsearch -exact [$net getBTerms] $out_term] >= 0} { return $out_term }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { continue }
+            set output [[$inst findITerm Y] getNet]
+            if {[lsearch -exact [$output getBTerms] $out_term] >= 0} { return $iterm }
+            lappend nets $output
+        }
+    }
+    return ""
+}
+
+# Reorder each stitched chain so that the flops behind one clock net follow each other, keeping its
+# flops, its first scan input's net and its output port's buffer. The clock gates are copied by cluster
+# after the chains are stitched, and a chain that passes between two copies of a gate needs hold
+# buffers where it does.
+proc scan_group_chains {in_port out_port} {
+    set block [ord::get_db_block]
+    set in_terms [port_bits $in_port]
+    set out_terms [port_bits $out_port]
+    set old_nets {}
+    set moved 0
+    for {set chain 0} {$chain < [llength $in_terms]} {incr chain} {
+        # Walk the chain
+        set head [[lindex $in_terms $chain] getNet]
+        set out_term [lindex $out_terms $chain]
+        set flops {}
+        set seen [dict create]
+        set net $head
+        while {1} {
+            set si [scan_next_input $net]
+            if {$si eq ""} { break }
+            set inst [$si getInst]
+            if {[dict exists $seen [$inst getName]]} {
+                utl::error FLW 42 "scan chain $chain loops at [$inst getName]"
+            }
+            dict set seen [$inst getName] 1
+            if {[llength $flops] == 0} { set head [$si getNet] }
+            lappend flops $inst
+            set net [[$inst findITerm QN] getNet]
+        }
+        set tail [scan_tail_input $net $out_term]
+        if {[llength $flops] == 0 || $tail eq ""} {
+            utl::error FLW 43 "scan chain $chain: no flops, or no path from its last flop to [$out_term getName]"
+        }
+
+        # Group by clock net, in the order the chain first meets each
+        set rank [dict create]
+        set keyed {}
+        set index 0
+        foreach inst $flops {
+            set clock [[[$inst findITerm CLK] getNet] getName]
+            if {![dict exists $rank $clock]} { dict set rank $clock [dict size $rank] }
+            lappend keyed [list $inst [dict get $rank $clock] $index]
+            incr index
+        }
+        set ordered [lmap entry [lsort -integer -index 1 $keyed] {lindex $entry 0}]
+
+        # Reconnect the scan inputs and the output port's buffer
+        set previous $head
+        foreach inst $ordered {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne $previous} {
+                lappend old_nets [[$si getNet] getName]
+                $si disconnect
+                $si connect $previous
+                incr moved
+            }
+            set previous [[$inst findITerm QN] getNet]
+        }
+        set tail_net [$tail getNet]
+        if {$tail_net ne $previous} {
+            lappend old_nets [$tail_net getName]
+            $tail disconnect
+            $tail connect $previous
+        }
+        puts "Scan chain $chain: [llength $ordered] flops on [dict size $rank] clock nets"
+    }
+
+    # Drop buffers that fed only a scan input that moved
+    foreach name [lsort -unique $old_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { remove_dead_logic $net }
+    }
+    puts "Scan: $moved scan inputs moved"
+}

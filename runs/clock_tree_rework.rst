@@ -137,7 +137,10 @@ Release 1.1, stock tree        193     300-354    1,198      56.31%
 shadow balanced to the mean                                             depth level
 32 in 30 um, shadow 30 ps      611     155-221    653        54.94%
 ahead
-32 in 40 um                    459     151-219    528        54.23%     kept
+32 in 40 um                    459     151-219    528        54.23%
+32 in 40 um, chains grouped    459     146-217    372        53.88%     kept
+by leaf, no dummy loads,
+BUFx12f cluster buffers
 40 in 40 um                    452     173-225    576        54.25%
 48 in 50 um                    390     155-233    473        53.86%
 40 in 50 um                    396     155-225    487        53.92%
@@ -156,11 +159,16 @@ Clustering each gate's flops along its scan chains halved them but needed
 215 more leaf gates, which cost more area than the buffers saved.
 
 The flow keeps 32 registers within 40 um, without dummy loads and with
-BUFx12f cluster buffers. At global route, 59 leaves of the 40-in-50-um tree
+BUFx12f cluster buffers, and reorders each scan chain at the tree stage so
+that the flops behind one leaf gate follow each other (``scan_group_chains``
+in ``flow/scan.tcl``). The chains were stitched one gate at a time after
+global placement, before the gates were copied, so a chain passed between two
+copies of a gate at about 500 more places. Grouping moved 524 scan inputs and
+took the tree stage's hold buffers from 528 to 372. At global route, 59 leaves of the 40-in-50-um tree
 read over the 70 ps clock slew target, and the copies of their gates made
 there left hold at FF 7 to 10 ps short after the routes were updated. The kept
-tree had no leaf over the target, and global route ended at 54.30%
-utilization with setup +27.0 ps at SS and hold +12.0 ps at FF, against 56.71%,
+tree had no leaf over the target, and global route ended at 54.12%
+utilization with setup +29.0 ps at SS and hold +12.0 ps at FF, against 56.71%,
 +13.6 ps and +10.9 ps in release 1.1.
 
 Every leaf gate is an ICGx5 in SLVT. With ICGx1 to ICGx5 chosen by the

@@ -13,7 +13,8 @@ set gate_tree_clock_port clk
 set gate_tree_leaf_size 32
 set gate_tree_leaf_span 40
 # One master for every leaf gate: the largest ICG costs 0.06 um2 more than the smallest and keeps the
-# edge at a leaf of six registers to 20 ps at SS, where the smallest gave 77 ps. SLVT took 7 to 8 ps
+# edge at a leaf of six registers to 20 ps at SS, where the smallest gave 77 ps. ICGx2 and ICGx3 for
+# leaves of up to 8 and 16 registers saved 0.08 points but left hold at FF 1.6 ps short at global route. SLVT took 7 to 8 ps
 # a stage off the gates and buffers at SS, for the 460 or so cells of the tree.
 set gate_tree_leaf_sizes {1000 ICGx5_ASAP7_75t_SL}
 set gate_tree_bank_gate ICGx8DC_ASAP7_75t_SL

@@ -20,6 +20,10 @@ split_port_net $gate_tree_clock_port $gate_tree_port_buffer $gate_tree_root_gate
 split_leaf_gates $gate_tree_leaf_size $gate_tree_leaf_span $gate_tree_leaf_sizes $gate_tree_bank_gate
 puts "Tree nets: [lmap net $::gate_tree_nets {$net getName}]"
 detailed_placement
+
+# Keep each leaf's flops together in the chains
+source flow/scan.tcl
+scan_group_chains $scan_in_port $scan_out_port
 lock_gate_tree_roots LOCKED
 clock_tree_synthesis -clk_nets [lmap net $::gate_tree_nets {$net getName}] -buf_list $cts_buffers \
     -root_buf $cts_root_buffer -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
