@@ -89,11 +89,21 @@ $(SLICE)/5_4_eco.sum: $(SLICE)/5_3_fill.odb flow-inputs
 	$(call checksum,$< $(SLICE_SDC_FUNC) $(FLOW_COMMON) flow/mir_slice/clock.tcl flow/mir_slice/eco.tcl flow/stages/eco.tcl)
 
 $(SLICE)/5_4_eco.odb: $(SLICE)/5_4_eco.sum
-	$(call openroad_stage,ECO_STEP=extract,flow/stages/eco.tcl,5_4_eco_extract)
-	$(call openroad_stage,ECO_STEP=apply,flow/stages/eco.tcl,5_4_eco_apply)
+	$(call openroad_stage,ECO_STEP=extract ECO_INPUT=5_3_fill ECO_NAME=5_4_eco,flow/stages/eco.tcl,5_4_eco_extract)
+	$(call openroad_stage,ECO_STEP=apply ECO_INPUT=5_3_fill ECO_NAME=5_4_eco,flow/stages/eco.tcl,5_4_eco_apply)
+
+# A second round on the first one's extracted wires. The first round times its new wires by estimate, and
+# the router's wires of a split clock leaf moved hold by 12 ps; this round repairs what is left, and
+# routes only when it edits.
+$(SLICE)/5_5_eco.sum: $(SLICE)/5_4_eco.odb flow-inputs
+	$(call checksum,$< $(SLICE_SDC_FUNC) $(FLOW_COMMON) flow/mir_slice/clock.tcl flow/mir_slice/eco.tcl flow/stages/eco.tcl)
+
+$(SLICE)/5_5_eco.odb: $(SLICE)/5_5_eco.sum
+	$(call openroad_stage,ECO_STEP=extract ECO_INPUT=5_4_eco ECO_NAME=5_5_eco,flow/stages/eco.tcl,5_5_eco_extract)
+	$(call openroad_stage,ECO_STEP=apply ECO_INPUT=5_4_eco ECO_NAME=5_5_eco,flow/stages/eco.tcl,5_5_eco_apply)
 
 # Final database, DEF and extracted parasitics
-$(SLICE)/6_final.sum: $(SLICE)/5_4_eco.odb flow-inputs
+$(SLICE)/6_final.sum: $(SLICE)/5_5_eco.odb flow-inputs
 	$(call checksum,$< $(FLOW_COMMON) flow/stages/final.tcl)
 
 $(SLICE)/6_final.odb: $(SLICE)/6_final.sum
@@ -178,7 +188,7 @@ slice-final-reports: $(SLICE)/reports/6_final_func.rpt $(SLICE)/reports/6_final_
 	@grep -h "^Timing, mode\|^Slack \|^tns\|^Global route\|^Routing violations" $^ || true
 slice-final: $(SLICE)/6_final.odb $(SLICE)/6_final.gds slice-final-reports
 slice-views: $(SLICE_VIEWS)/mir_slice.lef
-slice-eco: $(SLICE)/5_4_eco.odb
+slice-eco: $(SLICE)/5_5_eco.odb
 
 # Nets whose wiring the ECO changed, against the routed database it started from
 slice-eco-wires: $(SLICE)/5_4_eco.odb

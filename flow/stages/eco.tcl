@@ -4,15 +4,16 @@ source flow/common.tcl
 source flow/$::env(BLOCK)/setup.tcl
 source flow/$::env(BLOCK)/clock.tcl
 set eco_step $::env(ECO_STEP)
-stage_begin eco_$eco_step
+set eco_name $::env(ECO_NAME)
+stage_begin ${eco_name}_$eco_step
 
-load_stage_corners $build_dir/5_3_fill.odb $timing_corners
+load_stage_corners $build_dir/$::env(ECO_INPUT).odb $timing_corners
 
 # The edit step reads the extracted wires before the constraints, as the sign-off reads them: the
 # register that the port budgets count from (at_mean_arrival) is chosen when the constraints are read,
 # and on estimated wires it was another register, which put the stage's slack of cfg_addr[4] 1.3 ps
 # over the sign-off's (runs/mir_slice_eco.rst).
-set spef $build_dir/reports/5_4_eco_start.spef
+set spef $build_dir/reports/${eco_name}_start.spef
 if {$eco_step ne "extract"} {
     foreach timing_corner $timing_corners {
         read_spef -corner $timing_corner $spef
@@ -103,7 +104,7 @@ proc rule_nets {block} {
 # Check the routed slice as read back with the router's own checker, before any edit. The check runs
 # in this session, because the router keeps its view of the design for the session, and a route after
 # the check reported markers on wires that it had not touched.
-set start_check $build_dir/reports/5_4_eco_start_drc.rpt
+set start_check $build_dir/reports/${eco_name}_start_drc.rpt
 if {$eco_step eq "extract"} {
     file delete $start_check
     drt::check_drc -output_file $start_check
@@ -225,8 +226,8 @@ if {[llength $changed] > 0} {
     set repair_passes {0 1 2  -1 1 2  -2 1 2  -3 1 2  -4 1 2  -5 1 2  -6 1 2
         0 2 3  -1 2 3  -2 2 3  -3 2 3  -4 2 3  -5 2 4  -6 2 4}
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set drc_report $build_dir/reports/5_4_eco_drc.rpt
-    file delete $drc_report {*}[glob -nocomplain $drc_report-*.rpt $build_dir/reports/5_4_eco_drc_pass*.rpt]
+    set drc_report $build_dir/reports/${eco_name}_drc.rpt
+    file delete $drc_report {*}[glob -nocomplain $drc_report-*.rpt $build_dir/reports/${eco_name}_drc_pass*.rpt]
     set route_start [clock seconds]
 
     # Take the tree's non-default rules off the routed clock nets for this route, and put them back after
@@ -298,7 +299,7 @@ if {[llength $changed] > 0} {
     # Keep the pass lists under names of their own, and drop their marker groups from the database
     foreach pass_report [glob -nocomplain $drc_report-*.rpt] {
         regexp {(\d+)\.rpt$} $pass_report -> pass
-        file rename -force $pass_report $build_dir/reports/5_4_eco_drc_pass$pass.rpt
+        file rename -force $pass_report $build_dir/reports/${eco_name}_drc_pass$pass.rpt
     }
     foreach category [$block getMarkerCategories] {
         if {[string match "DRC - iter *" [$category getName]]} { odb::dbMarkerCategory_destroy $category }
@@ -336,11 +337,11 @@ if {[llength $changed] > 0} {
     puts "ECO: [llength $kept_nets] of them are nets whose wires the stage kept: [join $kept_nets]"
 
     # Compare the first pass's markers with the check before the edit
-    set first_pass $build_dir/reports/5_4_eco_drc_pass0.rpt
+    set first_pass $build_dir/reports/${eco_name}_drc_pass0.rpt
     report_markers "first pass" [read_markers $first_pass] $restored_rules $edited [read_markers $start_check]
 
     set violations [count_route_violations $drc_report]
-    check_antennas -report_file $build_dir/reports/5_4_eco_antenna.rpt
+    check_antennas -report_file $build_dir/reports/${eco_name}_antenna.rpt
 }
 
 # Fill as the fill stage does
@@ -354,7 +355,7 @@ check_placement -verbose
 check_supplies
 check_slvt_share
 report_utilization
-write_stage $build_dir/5_4_eco.odb
+write_stage $build_dir/$eco_name.odb
 if {$violations > 0} {
     utl::error FLW 18 "the ECO's detailed routing left $violations violations, see $drc_report"
 }

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/$::env(BLOCK)/setup.tcl
 stage_begin final
 
-load_stage $build_dir/5_4_eco.odb
+load_stage $build_dir/5_5_eco.odb
 
 # Write the database and the DEF before extraction, which drops the router's patches
 write_stage $build_dir/6_final.odb

@@ -142,7 +142,21 @@ reason from a report, a review or a failing test.
   and the top's pick different registers for those budgets, and passes in
   the third with 10 hold buffers (`runs/flat_shift_hold.rst`).
 - **Chain stitching (flow).** The slice's chains are stitched one gated clock
-  at a time.
+  at a time, and regrouped at the tree stage so that the flops behind one
+  leaf gate follow each other (commit `ea02d9e`).
+- **Slice gate tree (flow, commits `1c8a51d` and `ea02d9e`).** The slice's tree
+  is built to the clock gates alone (`flow/gate_tree.tcl`). Each leaf gate
+  drives its registers with no tree below it, copied for each cluster of at
+  most 32 registers within 40 um and placed at the cluster's centre. The
+  root and stream gates sit beside the clock pin, the tree builder builds only
+  the nets above the leaf gates, and the branches are balanced at the pin
+  (`runs/clock_tree_rework.rst`, section "Gate tree").
+- **Flat timing in shift (own check, commit `1c8a51d`).** The shift sessions
+  take their port budgets' registers from the functional session, as
+  sign-off does. OpenSTA passes no rising edge through the kit's clock gates
+  with the test enable held at 1, so the shift sessions had counted only the
+  184 ungated clock pins. The top ECO's scan input margin fell from 25 to 5 ps
+  (`runs/flat_shift_hold.rst`).
 - **Top clock tree (flow).** BUFx4 is the root buffer and delay cell, and
   each slice's clock pin is delayed until the slice pin's late arrival plus
   the slice's register mean meets the top registers' mean late arrival at
