@@ -73,6 +73,11 @@ set core_clock core_clk
 # Clock tree: buffers, lowest drive first, and sink clusters
 set cts_corners {SS FF}
 set sram_gate_master ICGx4_ASAP7_75t_L
+# Gated SRAMs are clocked ahead of the registers, since their typical-only views ask 50 ps of hold at
+# every corner and their inputs have over 300 ps of setup slack. Each such gate is moved up the tree or
+# delayed until its SRAM's clock lies this far before the registers' mean at SS. On the placed top of
+# release 1.1 this took the tree stage's hold buffers from 1,730 to 1,570 (runs/mir_top_hold.rst).
+set sram_clock_early 40.0
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # The tree builder also takes the root buffer for the delay chains that hold the registers back to

@@ -145,9 +145,10 @@ global_connect
 estimate_parasitics -placement
 
 
-# Delay the clock gate of each gated SRAM until the SRAM's clock arrives with the registers at the slow
-# corner. The tree builder leaves such a gate level with the slices' pins, about their insertion delay early.
-set target [mean_clock_arrival $core_clock SS]
+# Delay or lift the clock gate of each gated SRAM until the SRAM's clock arrives sram_clock_early ahead of
+# the registers at the slow corner. The tree builder leaves such a gate level with the register sinks, and
+# the gate and the SRAM pin's load then put the SRAM 54 to 86 ps behind them.
+set target [expr {[mean_clock_arrival $core_clock SS] - $sram_clock_early}]
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 30.0
 set delay_chain_max 20
@@ -170,7 +171,29 @@ foreach iterm $gated_srams {
         estimate_parasitics -placement
         set arrival [clock_pin_arrival $pin SS]
     }
-    puts [format "%s: %d delay buffers, clock at %.1f ps against %.1f ps at the registers" $pin $count $arrival $target]
+    # Hang a late gate higher up the tree, one buffer level at a time, while that brings it nearer
+    set lifted 0
+    while {$arrival > $target + $delay_step / 2.0} {
+        set clock_pin [$gate findITerm CLK]
+        set clock_net [$clock_pin getNet]
+        set upper [$clock_net getFirstOutput]
+        if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} { break }
+        set upper_net [[[$upper getInst] findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper_net
+        estimate_parasitics -placement
+        set lifted_arrival [clock_pin_arrival $pin SS]
+        if {abs($lifted_arrival - $target) >= abs($arrival - $target)} {
+            $clock_pin disconnect
+            $clock_pin connect $clock_net
+            estimate_parasitics -placement
+            break
+        }
+        set arrival $lifted_arrival
+        incr lifted
+    }
+    puts [format "%s: %d delay buffers, %d levels up, clock at %.1f ps against %.1f ps at the registers" $pin $count \
+        $lifted $arrival $target]
 }
 
 # Legalize the tree buffers

@@ -43,6 +43,8 @@ proc time_test_inputs_from_tree {ports} {
 
 # Latest rising arrival of the clock at PIN for CORNER, in ps
 proc clock_pin_arrival {pin corner} {
+    # Bring the arrivals up to date after an edit of the tree, which the path iterator doesn't
+    get_property [get_pins $pin] arrival_max_rise
     set vertex [lindex [[get_pins $pin] vertices] 0]
     set arrival {}
     set paths [$vertex path_iterator rise max]
