@@ -209,27 +209,43 @@ time_test_inputs_from_tree $test_inputs
 estimate_parasitics -placement
 
 # Delay each slice's clock pin until the mean late arrival at its registers, the pin's late arrival plus
-# the slice's own register mean, lies slice_balance_target ps after the top registers' mean late arrival
-# at the slow corner, the terms of the clock report and the plan's balance. The tree builder holds the
+# the slice's own register mean, lies nearest slice_balance_target ps after the top registers' mean late
+# arrival at the worse of the slow and fast corners, the terms of the clock report and the plan's
+# balance. Balanced at SS alone, the slice with the latest pin in the first release 1.2 run read
+# -1.6 ps at SS and -38.2 ps at FF once routed. The tree builder holds the
 # top's registers back to the slices' largest insertion, which left them 80 to 100 ps behind the slices'
 # mean once routed. Release 1.1 balanced the middle of the view's clock tree paths against the mean
 # midway between early and late arrival, and read 37 ps on these terms.
-set slice_mean [slice_register_mean SS]
-set target [expr {[top_register_mean $core_clock SS] + $slice_balance_target}]
-puts [format "Slice register mean %.1f ps from the pin, top registers' mean %.1f ps, target %.1f ps" \
-    $slice_mean [expr {$target - $slice_balance_target}] $target]
+set slice_mean [dict create]
+set target [dict create]
+foreach corner {SS FF} {
+    dict set slice_mean $corner [slice_register_mean $corner]
+    dict set target $corner [expr {[top_register_mean $core_clock $corner] + $slice_balance_target}]
+    puts [format "%s: slice register mean %.1f ps from the pin, top registers' mean %.1f ps" $corner \
+        [dict get $slice_mean $corner] [expr {[dict get $target $corner] - $slice_balance_target}]]
+}
+
+# Worst offset of a slice's registers from the top's over both corners
+proc slice_offset {pin slice_mean target} {
+    sta::worst_slack -scene SS -max
+    set worst 0.0
+    foreach corner {SS FF} {
+        set offset [expr {[clock_pin_arrival $pin $corner] + [dict get $slice_mean $corner] - [dict get $target $corner]}]
+        if {abs($offset) > abs($worst)} { set worst $offset }
+    }
+    return $worst
+}
+
+# Add delay buffers to each slice's pin while that brings the worst corner nearer
 foreach slice [get_cells -filter "ref_name == mir_slice"] {
     set name [get_full_name $slice]
     set pin $name/clk
     set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set base [regsub -all {[^A-Za-z0-9_]} $name _]
-    set arrival [expr {[clock_pin_arrival $pin SS] + $slice_mean}]
+    set offset [slice_offset $pin $slice_mean $target]
     set count 0
-    while {$arrival < $target - $delay_step / 2.0} {
-        if {[incr count] > $delay_chain_max} {
-            utl::error FLW 76 [format "%s still %.1f ps early after %d delay buffers" $pin [expr {$target - $arrival}] $delay_chain_max]
-        }
+    while {$count < $delay_chain_max} {
         set feed [$iterm getNet]
         set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $delay_buffer] \
             ${base}_clock_delay_$count]
@@ -243,13 +259,20 @@ foreach slice [get_cells -filter "ref_name == mir_slice"] {
         $buffer setPlacementStatus PLACED
         global_connect
         estimate_parasitics -placement
-
-        # Update the arrivals, which the path iterator alone does not do after an edit of the database
-        sta::worst_slack -scene SS -max
-        set arrival [expr {[clock_pin_arrival $pin SS] + $slice_mean}]
+        set delayed_offset [slice_offset $pin $slice_mean $target]
+        if {abs($delayed_offset) >= abs($offset)} {
+            # Take the last buffer out again
+            $iterm disconnect
+            $iterm connect $feed
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delayed
+            estimate_parasitics -placement
+            break
+        }
+        set offset $delayed_offset
+        incr count
     }
-
-    puts [format "%s: %d delay buffers, registers at %.1f ps against %.1f ps" $pin $count $arrival $target]
+    puts [format "%s: %d delay buffers, registers %+.1f ps from the top's at the worse of SS and FF" $pin $count $offset]
 }
 
 # Upsize the gates and buffers of slow leaves, then legalize them with the delay buffers
