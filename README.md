@@ -31,6 +31,14 @@ exception. The slice's ECO stage passed sign-off on a real violation; its
 router's markers on its own wires stay listed. `signoff/pending` lists every
 open item with its figure and cause.
 
+**Release 1.2, in progress.** Its first `make signoff` run (commit
+`ea02d9e`, 2 h 26 min) cut the slice's insertion delay to 129.4 to 198.8 ps
+at SS and its utilization to 54.16%, but did not sign off: the slice missed
+hold at FF by 3.79 ps on one shift path and the clock report missed the
+top's balance at FF by 8.2 ps. Commits `47f15c6` and `317ff9f` fix both, as
+tried on that run's databases, and a run of the fixed flow is next
+(`runs/release_1.2.rst`). The table below stays on release 1.1.
+
 Release 1.0 (commit `1ab0993`, `runs/release_1.0.rst`) was not signed off:
 its top failed `clocks`.
 
@@ -135,12 +143,19 @@ reason from a report, a review or a failing test.
   from the register that sign-off picks (commit `a23d2a3`). On a real
   violation it then passed sign-off, where it had left -4.1 ps of setup
   (`runs/mir_slice_eco.rst`). The top's stage routes only what the edits
-  need (`runs/mir_top_eco.rst`), and takes the core scan inputs 25 ps earlier
+  need (`runs/mir_top_eco.rst`), and takes the core scan inputs 5 ps earlier
   for hold than the register that their budgets count from, with up to 8
-  hold buffers an endpoint (commit `fb992d6`): flat timing had missed shift
-  hold by 14.28 ps at SS in the second release 1.1 run, because its session
-  and the top's pick different registers for those budgets, and passes in
-  the third with 10 hold buffers (`runs/flat_shift_hold.rst`).
+  hold buffers an endpoint (`runs/flat_shift_hold.rst`). The margin was 25 ps
+  in release 1.1 (commit `fb992d6`), while flat timing's shift sessions
+  counted their budgets from other registers than sign-off's.
+- **Slice ECO rounds (flow, commit `47f15c6`).** A second round extracts the
+  first round's wires and repairs what is left, and routes only when it
+  edits. The first round times its new clock leaves by estimate.
+- **Top SRAM gates and slice pins (flow, commits `a93c9d6` and `317ff9f`).**
+  Each ring bank's gate is moved up the tree until the bank clocks 40 ps
+  ahead of the registers' mean, and each slice pin's delay buffers are chosen
+  for the worse of SS and FF (`runs/mir_top_hold.rst`,
+  `runs/release_1.2.rst`).
 - **Chain stitching (flow).** The slice's chains are stitched one gated clock
   at a time, and regrouped at the tree stage so that the flops behind one
   leaf gate follow each other (commit `ea02d9e`).
@@ -176,18 +191,20 @@ reason from a report, a review or a failing test.
 The first two stand in `signoff/pending` with their figures and causes;
 the last two are weaknesses that no check fails on.
 
-- The slice's insertion delay (279.7 to 345.9 ps at SS against 250) and
-  final utilization (56.73% against 54%) are left for the next release.
+- The clock report and the slice's utilization. In the release 1.2
+  development run the slice's insertion delay passed (198.8 ps at SS against
+  250), the top's balance at FF missed by 8.2 ps (fixed in commit `317ff9f`,
+  not yet in a full run), and utilization read 54.16% against 54%.
 - The slice ECO stage passed sign-off on a real violation, but its router
   reports markers on wires that it wrote and passed (511 on the routed slice
   of the release run, all on kept nets, the same on the route stage's own
   database), and its repair pass rerouted 54 kept nets on the real violation
   (`runs/mir_slice_eco.rst`; the pending row starts with 'tool:').
-- Why the flat check's session and sign-off's pick different registers for
-  the scan inputs' hold budgets was not traced; the top's ECO leaves 25 ps
-  of margin against that choice.
 - The bench's enable watch runs only in `make sim` and on the routed
   netlists, because sign-off's bench check refuses a `bind` into the design.
+- The top's hold buffers fell only from 1,918 to 1,783 in the release 1.2
+  development run. Most of them meet the flow's 15 ps hold margin on paths
+  that pass without it (`runs/mir_top_hold.rst`).
 
 ## Tools
 
@@ -220,6 +237,7 @@ changes.
 | `make bist-netlist` | The memory BIST on the routed netlists of the whole engine, and `make bist-netlist-bad` with one stuck bit |
 | `make sim-partial-netlist sim-idle-netlist` | The macro enable counts on the routed netlists, and `make enables-netlist-bad` |
 | `make checks` | Four-state run, scan shift at both levels, SLVT share |
+| `make cell-classes` | Each routed level's cells and area by the step that added them (tree, hold, repair, ports, taps) |
 
 Each own check was run once on a bad input and failed as it should
 (`runs/own_checks_bad.txt` for the checks of the routed levels).
