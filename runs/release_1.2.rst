@@ -86,7 +86,12 @@ scratch build, and not yet in a ``make signoff`` run.
   read -3.79 ps once routed. The second round extracts the first round's
   wires, read -3.8 ps on that path, added one hold buffer and routed two nets
   with 0 violations. ``signoff run --only slack,electrical,clocks`` on its
-  final database passed, with hold at +8.48 ps.
+  final database passed, with hold at +8.48 ps. The flow of commit
+  ``d93c561``, run by make from that run's fill database (``5_4_eco``
+  again, then ``5_5_eco`` and the final stage), gave the same: one hold
+  buffer in the second round, two nets routed in 359 s, and the same three
+  checks passed with setup +33.8 ps and hold +8.48 ps. The rest of sign-off
+  was not run on it.
 * **Top SRAM gates (commit ``a93c9d6``).** Each ring bank's gate is moved up the
   tree until the bank clocks 40 ps ahead of the registers' mean. On the
   placed release 1.1 top the tree stage's hold buffers fell from 1,730 to
