@@ -106,3 +106,7 @@ set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_row_pitch 2.7
+
+# Buffers that the placement stage's repair may not use: it sizes each new buffer to the library's
+# target slew, and gave the scan enable 150 BUFx24 (release 1.2 development run)
+set large_enable_buffers {BUFx8_* BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_*}

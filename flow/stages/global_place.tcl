@@ -11,8 +11,16 @@ free_test_inputs $test_inputs $core_clock
 set_layer_parasitics
 set_dont_use $dont_use_cells
 
+# The scan enable reaches every flop. The placer's own repair sizes a buffer to the library's target
+# slew, and gave this net 167 buffers of 70.6 um2, mostly BUFx24, where it carries no timed path in
+# any mode of sign-off. Keep the placer off it and buffer it at the placement stage with
+# small buffers only.
+set scan_enable_net [[sta::sta_to_db_port [get_ports $scan_enable]] getNet]
+set_dont_touch [get_nets [$scan_enable_net getName]]
+
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $place_density
+unset_dont_touch [get_nets [$scan_enable_net getName]]
 
 # Stitch the scan chains along the placed flops
 scan_stitch_chains $scan_chains $scan_in_port $scan_out_port $scan_row_pitch

@@ -11,8 +11,12 @@ set_layer_parasitics
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout. The scan enable comes unbuffered from global placement; no buffer
+# of large_enable_buffers serves it, nor any other net repaired here.
+set large_buffers [get_lib_cells $large_enable_buffers]
+set_dont_use $large_buffers
 repair_design
+unset_dont_use $large_buffers
 global_connect
 
 # Legalize
