@@ -1,19 +1,19 @@
 name,figure,value
 mir_slice,bench_mirror_cycles_per_trigger,40
 mir_slice,bench_trigger_latency_cycles,8
-mir_slice,cell_area_um2,4340.68
+mir_slice,cell_area_um2,4138.1
 mir_slice,core_area_um2,8695.51
 mir_slice,die_area_um2,9111.92
 mir_slice,excepted_endpoints,0
 mir_slice,exceptions,4
-mir_slice,hold_slack_ns,0.007692
+mir_slice,hold_slack_ns,0.006643
 mir_slice,period_ns,1.176
-mir_slice,power_mw,21.209
-mir_slice,setup_slack_ns,0.00646
+mir_slice,power_mw,20.9327
+mir_slice,setup_slack_ns,0.022666
 mir_slice,slice_aspect,1.50694
-mir_slice,synth_cells,27728
-mir_slice,timed_endpoints,21860
-mir_slice,wire_length_um,229607
+mir_slice,synth_cells,27717
+mir_slice,timed_endpoints,22406
+mir_slice,wire_length_um,221788
 mir_top,bench_mirror_cycles_per_trigger,40
 mir_top,bench_trigger_latency_cycles,8
 mir_top,cell_area_um2,2636.78
