@@ -47,25 +47,17 @@ report_corner_slack "Before the ECO"
 if {$eco_step eq "find"} {
     # Swap the driver of each net over the slew limit to its SLVT twin, which has the same footprint and
     # pins, so the routing stands. A scan connection of 91 um from a flop's QN reached 330 ps at SS.
-    proc slew_violators {} {
-        utl::teeStringBegin
-        report_check_types -max_slew -violators
-        set slew_report [utl::teeStringEnd]
-        set pins {}
-        foreach line [split $slew_report "\n"] {
-            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} { lappend pins $pin_name }
-        }
-        return $pins
-    }
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set slew_report [utl::teeStringEnd]
     set swaps [dict create]
-    set split_nets {}
-    foreach pin_name [slew_violators] {
+    foreach line [split $slew_report "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} { continue }
         set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
         set driver [[$net getFirstOutput] getInst]
         set master_name [[$driver getMaster] getName]
         if {![regsub {_ASAP7_75t_L$} $master_name _ASAP7_75t_SL twin_name]} {
-            lappend split_nets [$net getName]
-            continue
+            utl::error FLW 93 "$pin_name is over the slew limit, and its driver [$driver getName] ($master_name) has no faster twin"
         }
         dict set swaps [$driver getName] $twin_name
         puts "ECO: [$driver getName] to be swapped from $master_name to $twin_name for the slew at $pin_name"
@@ -73,48 +65,7 @@ if {$eco_step eq "find"} {
     dict for {name master_name} $swaps {
         [$block findInst $name] swapMaster [[ord::get_db] findMaster $master_name]
     }
-
-    # A net still over the limit with its faster driver is slow in its wire: on the release 1.2 top a
-    # BUFx24 reached 107 scan enable pins within 15 um over a tree of thin low-layer wire, 22 ps at the
-    # driver and 336 ps at the far pins at FF. A copy of the driver, fed from the driver's input, takes
-    # the half of the loads farthest from the driver and stands at their centre, so each tree carries
-    # half the pins over about half the wire.
-    foreach pin_name [slew_violators] {
-        lappend split_nets [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getName]
-    }
-    set splits {}
-    foreach net_name [lsort -unique $split_nets] {
-        set net [$block findNet $net_name]
-        set driver [[$net getFirstOutput] getInst]
-        set master_name [[$driver getMaster] getName]
-        if {![string match BUF* $master_name]} {
-            utl::error FLW 93 "$net_name is over the slew limit, and its driver [$driver getName] ($master_name) is neither a cell\
-                with a faster twin nor a buffer to copy"
-        }
-        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} { continue }
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y \
-                "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-        set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
-        if {[llength $far] == 0} {
-            utl::error FLW 97 "$net_name is over the slew limit with [llength $loads] loads, too few to split"
-        }
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach load $far {
-            set sum_x [expr {$sum_x + [lindex $load 1]}]
-            set sum_y [expr {$sum_y + [lindex $load 2]}]
-        }
-        set location [list [ord::dbu_to_microns [expr {round($sum_x / [llength $far])}]] \
-            [ord::dbu_to_microns [expr {round($sum_y / [llength $far])}]]]
-        lappend splits [list $net_name [$driver getName] $location [lmap load $far {lindex $load 3}]]
-        puts "ECO: $net_name ([llength $loads] loads) to be split: a copy of [$driver getName] ($master_name) at\
-            $location takes the [llength $far] loads farthest from it"
-    }
+    report_check_types -max_slew -violators
 
     # List the hold endpoints under the ECO's margin at either corner
     set misses {}
@@ -131,7 +82,6 @@ if {$eco_step eq "find"} {
     # Write the edits for the session that applies them
     set file [open $edits w]
     puts $file [list set eco_swaps $swaps]
-    puts $file [list set eco_splits $splits]
     puts $file [list set eco_misses $misses]
     close $file
     puts "ECO: wrote $edits"
@@ -146,9 +96,10 @@ dict for {name master_name} $eco_swaps {
     puts "ECO: [$inst getName] swapped from [[$inst getMaster] getName] to $master_name"
     $inst swapMaster [[ord::get_db] findMaster $master_name]
 }
+report_check_types -max_slew -violators
 set misses $eco_misses
 
-if {[llength $misses] > 0 || [llength $eco_splits] > 0} {
+if {[llength $misses] > 0} {
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
@@ -158,47 +109,10 @@ if {[llength $misses] > 0 || [llength $eco_splits] > 0} {
         }
     }
     global_route -start_incremental
-    set touched {}
-
-    # Split each slow net: the copy of its driver is fed from the driver's input and takes the far loads
-    set count 0
-    foreach split $eco_splits {
-        lassign $split net_name driver_name location load_names
-        set net [$block findNet $net_name]
-        set driver [$block findInst $driver_name]
-        set input_net ""
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
-        }
-        if {$input_net eq "" || $input_net eq "NULL"} {
-            utl::error FLW 98 "$driver_name, the driver of $net_name, has no connected input"
-        }
-        set name eco_split_$count
-        set copy [odb::dbInst_create $block [$driver getMaster] $name]
-        set copy_net [odb::dbNet_create $block ${name}_net]
-        lassign $location x y
-        $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-        $copy setPlacementStatus PLACED
-        foreach iterm [$copy getITerms] {
-            if {[$iterm isInputSignal]} { $iterm connect $input_net }
-            if {[$iterm isOutputSignal]} { $iterm connect $copy_net }
-        }
-        foreach load_name $load_names {
-            set iterm [$block findITerm $load_name]
-            if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
-                utl::error FLW 99 "$load_name is no load of $net_name"
-            }
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        lappend touched $net_name [$input_net getName] ${name}_net
-        puts "ECO: $name ([[$driver getMaster] getName]) at $location drives [llength $load_names] loads of $net_name"
-        incr count
-    }
-    report_check_types -max_slew -violators
 
     # Put hold buffers in front of each endpoint until it meets the margin. The new nets have no
     # extracted wires, so each buffer's delay is taken without its wire, which errs on the safe side.
+    set touched {}
     set count 0
     foreach pin_name $misses {
         set pin [get_pins $pin_name]
