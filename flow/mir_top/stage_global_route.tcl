@@ -23,9 +23,11 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 estimate_parasitics -global_routing
 report_corner_slack "Global route"
 
-# Repair what the routed wires broke, and route the changed nets again
+# Repair what the routed wires broke, and route the changed nets again. Aim a fifth under the slew
+# limit, as the slice does: in the release 1.2 run, with a tenth, a scan enable net read up to 336.5 ps
+# once extracted at FF against 320 ps, in a pin cluster too dense for an ECO to split it
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 repair_clock_slew $route_clock_slew -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -37,7 +39,7 @@ estimate_parasitics -global_routing
 
 # Repair the slew that the rerouted nets changed, once more
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_global_route_incremental.rpt
