@@ -281,3 +281,35 @@ clocks and wires estimated from placement.
      - 0
      - 0 (router's checker), deck passed at both levels
      - slice 77.760 x 117.180 um, 56.73%; top 51,972 um2
+   * - Release 1.2 development run, ``make signoff`` from a clean clone of ``ea02d9e`` (``runs/release_1.2.rst``)
+     - both levels to GDS, both sign-off runs (slice failed slack and record, top failed levels), own checks, hand-off and its checks
+     - slice +33.8 ps, top +99.7 ps
+     - 0 / 0 ps
+     - slice -3.79 ps FF, top +5.3 ps FF
+     - 0
+     - 0 (router's checker), deck passed at both levels
+     - slice 77.760 x 117.180 um, 54.16%; top 51,972 um2
+   * - Slice scan enable trial from the development run's floorplan, 3 threads (``runs/slice_scan_enable.rst``)
+     - global route
+     - slice +16.9 ps
+     - 0 / 0 ps
+     - slice +10.2 ps FF (estimate)
+     - 0
+     - not run
+     - slice 53.53% at global route
+   * - Top ECO split of a slow scan enable net, on the routed top of the release 1.2 run's second part (``runs/mir_top_scan_enable_slew.rst``)
+     - ECO route, stopped with 25 violations after 65 min
+     - not run
+     - not run
+     - not run
+     - 0
+     - 25 (router's checker)
+     - top 51,972 um2
+   * - Release 1.2 run, ``make signoff`` of ``84bdc44`` on a fresh clone in two parts, then of ``ffd1546`` in the same build, then ``signoff run --release`` at ``9d87631`` (``runs/release_1.2.rst``)
+     - both levels to GDS, both sign-off runs (SIGNOFF PASS), own checks, hand-off and its checks
+     - slice +22.7 ps, top +91.8 ps; flat +22.67 ps
+     - 0 / 0 ps
+     - slice +6.6 ps FF, top +9.0 ps SS; flat func +6.64 ps FF, shift +8.75 ps SS and +6.64 ps FF
+     - 0
+     - 0 (router's checker), deck passed at both levels
+     - slice 77.760 x 117.180 um, 53.60%; top 51,972 um2

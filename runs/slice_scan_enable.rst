@@ -57,6 +57,9 @@ buffers that the placer's repair added on other nets. It does not touch the
 scan enable, whose setup paths are false, and its buffers differ because the
 placement differs.
 
-The change is judged in full by the next ``make signoff`` run
-(``runs/release_1.2.rst``): the final utilization, and sign-off's
-``electrical`` on the slews of the new tree.
+The release 1.2 run (``runs/release_1.2.rst``) took the change through to
+sign-off, at 12 threads, and gave the same figures at global route as the
+trial. The routed slice ends at 53.60% utilization against 54.16% in the
+development run, with 1,252 slew and capacitance repair cells of 126.7 um2
+(175.9 um2 before), and sign-off's ``electrical`` passed on the new tree's
+slews. Setup at SS is +22.7 ps and hold at FF +6.6 ps at sign-off.
