@@ -2,13 +2,136 @@ Release 1.2: clock tree and area
 ================================
 
 Release 1.2 shortens the clock trees at both levels and takes back the area
-and the hold buffers that they cost. Its changes so far are the slice's tree
-built to the clock gates (``runs/clock_tree_rework.rst``, section "Gate
-tree"), scan chains grouped by leaf gate, flat timing's shift references
-taken from the functional session (``runs/flat_shift_hold.rst``), a second
-ECO round on the slice, and the top's SRAM gates and slice pins balanced at
-both corners (``runs/mir_top_hold.rst``). No run of this release has been
-signed off yet.
+and the hold buffers that they cost. Its changes are the slice's tree built
+to the clock gates (``runs/clock_tree_rework.rst``, section "Gate tree"),
+scan chains grouped by leaf gate, flat timing's shift references taken from
+the functional session (``runs/flat_shift_hold.rst``), a second ECO round on
+the slice, the top's SRAM gates and slice pins balanced at both corners
+(``runs/mir_top_hold.rst``), the slice's scan enable buffered with small
+buffers (``runs/slice_scan_enable.rst``), and the top's global route
+repairing slew a fifth under the limit (``runs/mir_top_scan_enable_slew.rst``).
+
+Release run
+-----------
+
+``make signoff`` ran in one build, ``build/`` on an empty folder under a
+fresh clone, in three parts:
+
+1. Commit ``84bdc44`` from 2026-12-25 08:52:48 UTC. A ``make signoff`` of
+   ``2fe0b49`` shared the machine. At 09:41:46 the kernel's out-of-memory
+   killer stopped this run in the extraction session of the slice's second
+   ECO round (that session reached 30 GB while the other run's ECO held about
+   14 GB). The other run was stopped for good and left no result.
+2. The same commit again from 09:48:14, going on from that stage, to 11:55:09,
+   exit 2. The slice failed ``record`` alone, on the figures that the release
+   moves. The top failed ``electrical`` at FF on one scan enable net (28 pins
+   at up to 336.5 ps against 320 ps, ``runs/mir_top_scan_enable_slew.rst``)
+   and ``levels`` because the slice had failed. Every own check passed.
+3. After commit ``dcfcb43`` (the slice's figures, renewed by ``signoff run
+   signoff/mir_slice.toml --record`` on this build, SIGNOFF PASS) and commit
+   ``ffd1546`` (the top's global route repairs slew a fifth under the limit),
+   ``make signoff SIGNOFF_JOBS=5`` from 12:38:47 to 13:59:16, exit 0. It
+   redid the top from its global route stage on, both sign-off runs and every
+   own check; the slice's databases were those of parts 1 and 2, since none of
+   their inputs had changed.
+
+The verdict lines and own checks of part 3:
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mir_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   UTILIZATION PASS: 53.60% within 50% to 54%
+   CELL SHARE PASS: SLVT at most 25% of cells at every level and in total
+   CLOCK REPORT PASS
+   FLAT TIMING PASS
+   SCAN SHIFT PASS: 8 chains, 128 bits each after exactly the chain's length
+   SCAN SHIFT PASS: 36 chains, 128 bits each after exactly the chain's length
+   FOURSTATE PASS: 699 core and 161 reg_clk cycles checked, 1 copy of 17 beats, no unknown output
+   BIST NETLIST PASS: 11 macros, both banks of slices 0 to 3 and the top's FIFO and ring banks
+   POWER RATIO idle/full 7.2% limit 15% PASS
+   POWER RATIO partial/full 37.4% limit 40% PASS
+   M6 RESERVATION PASS
+   IR MAPS PASS
+   READ BACK PASS
+   VIEW CHECK PASS: mir_slice model at most 5 ps optimistic on every port, modes func shift, corners SS TT FF
+   VIEW CHECK PASS: mir_top model at most 5 ps optimistic on every port, modes func shift, corners SS TT FF
+   HANDOFF TIMING PASS: the views are at most 5 ps optimistic on every boundary path
+   ENABLES NETLIST PASS: idle, 0 macro enables in the counted window (idle_macro_enables)
+   ENABLES NETLIST PASS: partial, 0 macro enables in the counted window (partial_idle_slice_enables)
+
+The enable counts on the RTL (``make sim-partial sim-idle``) and the resets'
+bench runs passed too, and every own check rejected its bad input
+(``runs/own_checks_bad.txt``).
+
+``signoff run --release`` beside the lock, on this build at commit
+``9d87631`` (the pending rows of this run; no design, constraint or flow
+change after ``ffd1546``), gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mir_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=================================== ==================== ====================== ======================
+Figure                              Release 1.1          Development run        Release run
+                                    (``1cf399d``)        (``ea02d9e``)          (``ffd1546``)
+=================================== ==================== ====================== ======================
+Slice insertion at SS, min to max   279.7 to 345.9 ps    129.4 to 198.8 ps      129.3 to 202.7 ps
+Slice insertion at FF               166.5 to 209.7 ps    84.2 to 133.3 ps       83.0 to 136.7 ps
+Slice skew at SS and FF             66.2 and 43.2 ps     69.4 and 49.1 ps       73.4 and 53.7 ps
+Slice tree cells (area)             1,101 (243.2 um2)    336 (105.4 um2)        336 (105.6 um2)
+Slice hold buffers (area)           1,496 (152.7 um2)    498 (50.8 um2)         486 (49.6 um2)
+Slice slew and capacitance repair   1,236 (172.1 um2)    1,261 (175.9 um2)      1,252 (126.7 um2)
+Slice placed cells                  29,110               27,376                 27,358
+Slice utilization                   56.73%               54.16%                 53.60%
+Slice setup at SS, hold at FF       +24.1 ps, +8.6 ps    +33.8 ps, -3.79 ps     +22.7 ps, +6.6 ps
+Top insertion at SS, min to max     484.3 to 562.8 ps    350.3 to 441.3 ps      336.2 to 440.9 ps
+Top insertion at FF                 277.2 to 328.5 ps    200.0 to 260.5 ps      198.2 to 260.5 ps
+Top skew at SS and FF               78.5 and 51.3 ps     91.0 and 60.5 ps       104.7 and 62.2 ps
+Top less slice register mean        -24.0 to +9.1 ps at  -38.2 ps at FF for     -10.1 to +17.9 ps at SS,
+                                    SS, -28.9 to -8.0    slice 3 (8.2 over the  -28.2 to -12.4 ps at FF
+                                    at FF                plan's 30 ps)
+Top hold buffers (area)             1,918 (139.9 um2)    1,783 (130.0 um2)      1,657 (120.8 um2)
+Top slew and capacitance repair     920 (121.4 um2)      935 (121.4 um2)        934 (122.9 um2)
+Top placed cells                    16,366               16,209                 16,079
+Top setup at SS, hold               +77.1 ps, +2.9 ps    +99.7 ps, +5.3 ps      +91.8 ps, +9.0 ps
+Flat, func setup SS / hold FF       +31.15 / +2.93 ps    (failed on the slice)  +22.67 / +6.64 ps
+Engine placed cells (SLVT share)    132,806 (2.17%)      125,713 (3.70%)        125,511 (3.72%)
+Full power, idle and partial        40.497 mW, 8.2%,     40.073 mW, 7.3%,       40.094 mW, 7.2%,
+                                    38.1%                37.5%                  37.4%
+IR drop at 1.25 x full, VDD / VSS   1.174% / 1.139%      1.112% / 1.179%        1.115% / 1.180%
+=================================== ==================== ====================== ======================
+
+Timing is sign-off's, at SS, TT and FF with 5% OCV; the top's worst hold is
+at SS in the release run (+9.7 ps at FF), at FF in the others. Flat timing is
+``make flat-timing``'s. Insertion, skew and the register means are ``make
+clock-report``'s, with the slice's clock pin at the views' slew
+(``runs/clock_report_1.2.txt``). Cells are from ``make cell-classes``
+(``runs/cell_classes.txt``) and ``make cell-share``; placed cells leave out
+taps, end caps and fill. Power is from ``make power-ratios``, IR drop from
+``make ir-maps``.
+
+The slice's slew and capacitance repair lost 49 um2 to the scan enable
+change, which made room for the utilization target; the slice's setup slack
+fell from +33.8 to +22.7 ps with the new placement, and hold at FF is +6.6
+ps. The worst hold-skew register pairs of the slice (capture less launch,
+among the worst 1,000 hold paths) are +18.0 ps at SS, from
+``u_enq_pipe.present[11]`` to ``u_enq_pipe.history_record[20]`` with 34.2 ps
+of slack, and +31.8 ps at FF, from ``u_snapshot.shadow[574]`` to
+``u_depth_file.g_queue[34].value[17]`` with 16.6 ps of slack. The top's 20%
+slew margin at global route added 10 buffers in 8 nets; the top's hold
+buffers fell from 1,918 in release 1.1 to 1,657.
+
+The reports are copied in ``runs/clock_report_1.2.txt``,
+``runs/flat_timing_1.2.txt`` and ``runs/cell_classes.txt``. The pictures
+below are the routed slice and top of this run, drawn by the picture stage
+(``flow/stages/image.tcl``, ``flow/image.py``); the top's failing scan enable
+cluster lies in the stream logic just above the trigger FIFO.
+
+.. image:: mir_slice_units_1.2.png
+
+.. image:: mir_top_units_1.2.png
 
 Development run
 ---------------
@@ -72,8 +195,6 @@ dequeue port register, and +33.4 ps at FF from a shadow word
 to a depth word, with 15.8 ps of slack. The failing shift path has +13.6 ps
 of skew at FF.
 
-.. image:: mir_slice_units_1.2.png
-
 Fixes after the run
 -------------------
 
@@ -107,11 +228,14 @@ scratch build, and not yet in a ``make signoff`` run.
 Open
 ----
 
-* The slice's utilization, 54.16% against 54%. The last 14 um2 were not found
-  without breaking the clock slew target (``runs/clock_tree_rework.rst``).
-* The top's hold buffers fell by 7% only. Most of them meet the flow's 15 ps
-  hold margin on paths that pass without it (``runs/mir_top_hold.rst``), and
-  the margin was left as it is.
-* The top's trunk to the slice pins was not shortened (200 to 240 ps at SS).
-* A ``make signoff`` run of the fixed flow, and ``signoff run --release``
-  beside the lock, remain to be done.
+* The top's hold buffers fell by 14% (1,918 to 1,657). Most of them meet the
+  flow's 15 ps hold margin on paths that pass without it
+  (``runs/mir_top_hold.rst``), and the margin was left as it is.
+* The top's trunk to the slice pins was not shortened (197 to 226 ps at SS).
+* The slice ECO's router markers on kept nets (``signoff/pending``, a
+  'tool:' row): 394 before the edit in the release run, on a route that
+  ended with 0 violations.
+* ``make signoff`` did not run in one piece: the out-of-memory stop, and the
+  two failures that commits ``dcfcb43`` and ``ffd1546`` mend, split it into
+  three parts in one build. A run in one piece of ``9d87631`` on an empty
+  build has not been made.

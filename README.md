@@ -8,75 +8,74 @@ is built in ASAP7 at 850 MHz as four hardened `mir_slice` partitions around a
 `mir_top` spine that holds the trigger FIFO, the snapshot ring and the stream
 logic.
 
-![Routed top](runs/mir_top_units.png)
+![Routed top](runs/mir_top_units_1.2.png)
 
-The picture is the routed top of release 1.1 (`build/mir_top/6_final.odb`
-of the third release run, `make signoff` of commit `1cf399d`), drawn with
-the picture stage (`flow/stages/image.tcl`, `flow/image.py`). The
-spine's standard cells are shaded by unit, the slices and SRAMs are outlined
-macros, and the pin groups are ticks at the die edge.
-`runs/mir_slice_units.png` shows the routed slice of the same run.
+The picture is the routed top of release 1.2 (`build/mir_top/6_final.odb`
+of the release run, `make signoff` of commit `ffd1546`), drawn with the
+picture stage (`flow/stages/image.tcl`, `flow/image.py`). The spine's
+standard cells are shaded by unit, the slices and SRAMs are outlined macros,
+and the pin groups are ticks at the die edge. `runs/mir_slice_units_1.2.png`
+shows the routed slice of the same run.
 
-**Release 1.1, commit `f0125ea`. SIGNOFF PASS at both levels.** Its design,
-constraints and flow are those of commit `1cf399d`, from which `make
-signoff` ran in one piece on a fresh clone with `build/` on an empty folder
-(3 h 39 min), ending with the hand-off and its checks. `signoff run
---release` at `f0125ea`, with the lock compared, gave SIGNOFF PASS on the
-slice (29 checks) and on the top (30 checks) (`runs/release_1.1.rst`, third
-run). Every own check passes but the two plan criteria left for the next
-release (the slice's insertion delay and utilization). Flat timing, which
-missed shift-mode hold at two scan inputs in the second run of this release
-(commit `a23d2a3`), passes at every corner in both modes with no hold
-exception. The slice's ECO stage passed sign-off on a real violation; its
-router's markers on its own wires stay listed. `signoff/pending` lists every
-open item with its figure and cause.
+**Release 1.2, commit `9d87631`. SIGNOFF PASS at both levels.** Its design,
+constraints and flow are those of commit `ffd1546`. `make signoff` ran in
+one build on a fresh clone with `build/` on an empty folder, in three parts
+(`runs/release_1.2.rst`): the out-of-memory killer stopped the first part
+while a second run shared the machine, the second part missed the slice's
+`record` (figures that the release moves) and the top's `electrical` (one
+scan enable net at FF), and the third part, after the renewed record
+(`dcfcb43`) and the top's larger slew margin at global route (`ffd1546`),
+redid the top from global route on, both sign-off runs, every own check and
+the hand-off. `signoff run --release` at `9d87631`, beside the lock, gave
+SIGNOFF PASS on the slice (29 checks) and on the top (30 checks). Every own
+check passes, the plan's clock and area criteria among them: the slice's
+insertion delay is 129.3 to 202.7 ps at SS against 250 ps, its utilization
+53.60% against 50% to 54%, and every slice's register mean lies within
+28.2 ps of the top's. `signoff/pending` lists what is open.
 
-**Release 1.2, in progress.** Its first `make signoff` run (commit
-`ea02d9e`, 2 h 26 min) cut the slice's insertion delay to 129.4 to 198.8 ps
-at SS and its utilization to 54.16%, but did not sign off: the slice missed
-hold at FF by 3.79 ps on one shift path and the clock report missed the
-top's balance at FF by 8.2 ps. Commits `47f15c6` and `317ff9f` fix both, as
-tried on that run's databases, and a run of the fixed flow is next
-(`runs/release_1.2.rst`). The table below stays on release 1.1.
+Release 1.1 (commit `f0125ea`, `runs/release_1.1.rst`) is the release
+before it, signed off at both levels, with the slice's insertion delay
+(279.7 to 345.9 ps) and utilization (56.73%) left open.
 
 Release 1.0 (commit `1ab0993`, `runs/release_1.0.rst`) was not signed off:
 its top failed `clocks`.
 
 ## Targets and results
 
-The figures come from the third release 1.1 run, `make signoff` of commit
-`1cf399d` (`runs/release_1.1.rst`), unless the last column names another
-run. Timing is
-at SS (0.63 V, 100 C) and FF with 5% OCV and the SDC's uncertainty. The SRAM
-views are typical only, so every figure that rests on them is an estimate.
+The figures come from the release 1.2 run, the third part of `make signoff`
+in one build (design of commit `ffd1546`, `runs/release_1.2.rst`); the
+slice's databases are those of its second part, at `84bdc44`, whose slice
+inputs `ffd1546` leaves unchanged. Timing is at SS (0.63 V, 100 C), TT and FF
+with 5% OCV and the SDC's uncertainty. The SRAM views are typical only, so
+every figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells, slice | about 27,900 (plan) | 27,717 synthesized, 29,110 placed | slice sign-off |
-| Cells, top | about 13,000 (plan) | 12,950 synthesized, 16,366 placed | top sign-off |
-| Cells, engine | about 110,000 placed (specification) | 132,806 placed | `make cell-share` |
+| Cells, slice | about 27,900 (plan) | 27,717 synthesized, 27,358 placed | slice sign-off |
+| Cells, top | about 13,000 (plan) | 12,950 synthesized, 16,079 placed | top sign-off |
+| Cells, engine | about 110,000 placed (specification) | 125,511 placed | `make cell-share` |
 | Macros | 11 | 11 (2 per slice, 3 at the top) | sign-off `macros` |
 | Outline | slice at most 9,300 um2, height 1.47 to 1.53 times the width; top at most 53,000 um2 | slice 77.760 x 117.180 um (9,112 um2, 1.507), top 210.600 x 246.780 um (51,972 um2) | sign-off `goals` |
-| Setup and hold, slice | met in both modes | +24.1 ps SS, +8.6 ps FF | slice sign-off |
-| Setup and hold, top | met in both modes | +77.1 ps SS, +2.9 ps FF | top sign-off |
-| Flat timing across the hierarchy | met at SS, TT and FF in both modes | func: setup +31.15 ps (SS), hold +2.93 ps (FF); shift: hold +26.07 ps (SS), +2.93 ps (FF); no hold exception | `make flat-timing` (`runs/flat_timing.txt`) |
-| Views against flat timing | at most 5 ps optimistic on every boundary path (hand-off rule) | at most 2.33 ps | `make handoff-timing` (`runs/handoff_timing.txt`) |
-| Timing models against their netlists | at most 5 ps optimistic on any port (hand-off rule) | slice at most 0.13 ps, top at most 0.34 ps (setup) and 0.02 ps (hold) | `make view-check` (`runs/view_check_slice.txt`, `runs/view_check_top.txt`) |
-| Slew and capacitance | Liberty limits | pass at both levels | sign-off `electrical` |
-| Clock slew | 60 ps at TT | slice 45.4 ps, top 38.1 ps | sign-off `clocks` |
-| SLVT share | at most 25% of cells | engine 2.17% | `make cell-share` |
-| Slice insertion delay | at most 250 ps at SS (plan) | **279.7 to 345.9 ps** with the clock pin at the views' slew (open, next release) | `make clock-report` |
-| Slice register mean against the top's | within 30 ps at SS and FF (plan) | +9.1, +0.2, +7.6 and -24.0 ps at SS; within 28.9 ps at FF | `make clock-report` (`runs/clock_report.txt`) |
-| Slice utilization, final | 50% to 54% (plan) | **56.73%** (open, next release) | `make utilization` |
-| M6 over the slices | a third of the tracks for the top | pass, top wires only in the free bands | `make m6-reservation` |
+| Setup and hold, slice | met in both modes | +22.7 ps SS, +6.6 ps FF | slice sign-off |
+| Setup and hold, top | met in both modes | +91.8 ps SS, +9.0 ps SS (+9.7 ps FF) | top sign-off |
+| Flat timing across the hierarchy | met at SS, TT and FF in both modes | func: setup +22.67 ps (SS), hold +6.64 ps (FF); shift: hold +8.75 ps (SS), +6.64 ps (FF); no hold exception | `make flat-timing` (`runs/flat_timing_1.2.txt`) |
+| Views against flat timing | at most 5 ps optimistic on every boundary path (hand-off rule) | at most 2.58 ps | `make handoff-timing` (`runs/handoff_timing_1.2.txt`) |
+| Timing models against their netlists | at most 5 ps optimistic on any port (hand-off rule) | slice at most 0.12 ps (setup) and 0.03 ps (hold), top at most 0.39 ps (setup) and 0.03 ps (hold) | `make view-check` (`runs/view_check_1.2.txt`) |
+| Slew and capacitance | Liberty limits | pass at both levels (the top's worst pin at FF 279.8 ps against 320 ps) | sign-off `electrical` |
+| Clock slew | 60 ps at TT | slice 47.2 ps, top 43.9 ps | sign-off `clocks` |
+| SLVT share | at most 25% of cells | engine 3.72% | `make cell-share` |
+| Slice insertion delay | at most 250 ps at SS (plan) | 129.3 to 202.7 ps with the clock pin at the views' slew (279.7 to 345.9 ps in release 1.1) | `make clock-report` (`runs/clock_report_1.2.txt`) |
+| Slice register mean against the top's | within 30 ps at SS and FF (plan) | top less slice +17.9, -10.1, +16.4 and +2.2 ps at SS; -12.4, -28.2, -13.8 and -25.9 ps at FF | `make clock-report` (`runs/clock_report_1.2.txt`) |
+| Slice utilization, final | 50% to 54% (plan) | 53.60% (56.73% in release 1.1) | `make utilization` |
+| M6 over the slices | a third of the tracks for the top | pass, top wires only in the free bands (69 of 2,520 band tracks used) | `make m6-reservation` |
 | Trigger rate | one per 40 cycles | 40 cycles per copy | bench run `full` |
 | Trigger latency | 9 cycles | 8 cycles | bench run `full` |
 | Memory enables | none in an idle slice; none at idle but register reads and BIST | 0 in slices 1 to 3 (partial), 0 in all 11 macros (idle), on the RTL and on the routed netlists | `make sim-partial sim-idle sim-partial-netlist sim-idle-netlist` |
 | Memory BIST on the final netlists | passes | passes on all 11 macros of the routed engine; a stuck bit fails it | `make bist-netlist bist-netlist-bad` |
-| Static IR drop | slice 0.6%, top 1.8% at full load | passes at both levels (slice 0.37%, top 1.14%) | sign-off `ir` |
-| IR drop at 1.25 x full load | 3% per rail, both levels; top share 1.8% | VDD 1.174% (slice 0.464 + top 0.710), VSS 1.139% (0.357 + 0.781) | `make ir-maps` (`runs/ir_maps.txt`) |
-| Idle power | at most 15% of full | 8.2% (3.337 of 40.497 mW) | `make power-ratios` (`runs/power_ratios.txt`) |
-| Partial power | at most 40% of full | 38.1% (15.421 mW) | `make power-ratios` |
+| Static IR drop | slice 0.6%, top 1.8% at full load | passes at both levels (slice 0.32%, top 1.15%) | sign-off `ir` |
+| IR drop at 1.25 x full load | 3% per rail, both levels; top share 1.8% | VDD 1.115% (slice 0.400 + top 0.715), VSS 1.180% (0.393 + 0.787) | `make ir-maps` (`runs/ir_maps_1.2.txt`) |
+| Idle power | at most 15% of full | 7.2% (2.903 of 40.094 mW) | `make power-ratios` (`runs/power_ratios_1.2.txt`) |
+| Partial power | at most 40% of full | 37.4% (15.012 mW) | `make power-ratios` |
 | Hand-off read-back | every GDS, SPEF and SDC reads back | pass | `make handoff` |
 | Mutants and coverage | bars of both levels | pass at both levels | sign-off `mutants`, `coverage` |
 
@@ -148,6 +147,15 @@ reason from a report, a review or a failing test.
   hold buffers an endpoint (`runs/flat_shift_hold.rst`). The margin was 25 ps
   in release 1.1 (commit `fb992d6`), while flat timing's shift sessions
   counted their budgets from other registers than sign-off's.
+- **Slice scan enable (flow, commit `84bdc44`).** Global placement leaves
+  the scan enable alone, and the placement stage buffers it with buffers up
+  to BUFx6f: the placer's repair had given it 167 buffers of 70.6 um2, mostly
+  BUFx24, and the slice's utilization fell from 54.16% to 53.60%
+  (`runs/slice_scan_enable.rst`).
+- **Top slew margin (flow, commit `ffd1546`).** The top's global route
+  repairs slew a fifth under the limit, as the slice does, since one scan
+  enable net missed the limit at FF once extracted with a tenth
+  (`runs/mir_top_scan_enable_slew.rst`).
 - **Slice ECO rounds (flow, commit `47f15c6`).** A second round extracts the
   first round's wires and repairs what is left, and routes only when it
   edits. The first round times its new clock leaves by estimate.
@@ -188,23 +196,20 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-The first two stand in `signoff/pending` with their figures and causes;
-the last two are weaknesses that no check fails on.
+The first stands in `signoff/pending` with its figures and cause; the last
+two are weaknesses that no check fails on.
 
-- The clock report and the slice's utilization. In the release 1.2
-  development run the slice's insertion delay passed (198.8 ps at SS against
-  250), the top's balance at FF missed by 8.2 ps (fixed in commit `317ff9f`,
-  not yet in a full run), and utilization read 54.16% against 54%.
 - The slice ECO stage passed sign-off on a real violation, but its router
-  reports markers on wires that it wrote and passed (511 on the routed slice
-  of the release run, all on kept nets, the same on the route stage's own
-  database), and its repair pass rerouted 54 kept nets on the real violation
-  (`runs/mir_slice_eco.rst`; the pending row starts with 'tool:').
+  reports markers on wires that it wrote and passed (394 on the routed slice
+  of the release 1.2 run, all on kept nets, on a route that ended with 0
+  violations) (`runs/mir_slice_eco.rst`; the pending row starts with
+  'tool:').
 - The bench's enable watch runs only in `make sim` and on the routed
   netlists, because sign-off's bench check refuses a `bind` into the design.
-- The top's hold buffers fell only from 1,918 to 1,783 in the release 1.2
-  development run. Most of them meet the flow's 15 ps hold margin on paths
-  that pass without it (`runs/mir_top_hold.rst`).
+- The top's hold buffers fell from 1,918 to 1,657 in release 1.2. Most of
+  them meet the flow's 15 ps hold margin on paths that pass without it
+  (`runs/mir_top_hold.rst`), and the trunk to the slice pins (197 to 226 ps
+  at SS) was not shortened.
 
 ## Tools
 
