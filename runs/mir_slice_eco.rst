@@ -211,3 +211,42 @@ M3; 455 of the 511 name one net only. Sign-off's DRC check passed on the GDS
 of the same slice in that release run. A check in the routing session right
 after ``detailed_route`` was not run, since it costs a full route of the
 slice (72 minutes). The row ``slice_eco`` keeps 'tool:' with this evidence.
+
+Check in the routing session
+----------------------------
+
+``scripts/route_probe/route_probe.sh`` routes one global-route database with
+``detailed_route``, runs ``drt::check_drc`` in the same session right after
+it, writes the database and runs the check again on it read back. It then
+compares the three lists: the router's own final list, and the two checks'.
+
+On the slice's global-route database of the release 1.2 run in one piece
+(commit ``7641737``), at the flow's 12 threads, the route went through the
+same violation counts after each pass as the flow's route stage and ended
+with 0. The check in the routing session then reported 394 markers, the
+same list by type, nets, box and layer as the ECO stage's check before the
+edit in that run, and the check read back the same 394
+(``runs/route_probe_slice.txt``)::
+
+   PROBE route: 0 violations in 1106 s
+   PROBE check in the routing session: 394 markers in 56 s
+   PROBE check read back: 394 markers in 56 s
+   Markers: router final list 0, check in session 394, check read back 394
+
+The same happens on the flow's own small example, ``gcd`` in ASAP7,
+global-routed by the flow's make in a scratch folder: the route ends with 0
+violations, and the check in the session and read back both report the same
+5 markers, 3 ``Lef58EolKeepOut`` and 1 metal spacing on one M3 net and 1
+corner spacing on M2 (``runs/route_probe_gcd.txt``). The kit's KLayout deck
+(``make drc`` of that example) reports no M2 or M3 spacing error there; its
+41 markers are of other rules (``GATE.S.1``, ``LIG.S.4-5``, ``V1.S.4`` and
+via enclosures inside the cells' and vias' own layouts).
+
+So the markers come from the router's checker on the route exactly as the
+router finished it. Nothing in the flow's stages, in writing the database or
+in reading it back adds them. The router's final count and its checker
+disagree on the same wires, and the ECO's repair passes act on the
+checker's view. Sign-off's DRC check passed on the slice's GDS in both
+release 1.2 runs. The row ``slice_eco`` keeps 'tool:' with this evidence.
+The probe was seen to fail on a placed database without global routes and
+on a file that is no database (exit 1).
