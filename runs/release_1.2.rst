@@ -14,7 +14,63 @@ repairing slew a fifth under the limit (``runs/mir_top_scan_enable_slew.rst``).
 Release run
 -----------
 
-``make signoff`` ran in one build, ``build/`` on an empty folder under a
+``make signoff SIGNOFF_JOBS=5`` ran in one piece on a fresh clone of commit
+``7641737``, with ``build/`` on an empty folder, from 2026-12-25 14:31:33 to
+16:43:34 UTC (2 h 12 min), exit 0, with no other run on the machine. Its
+design, constraints and flow are those of commit ``ffd1546``. The verdict
+lines and own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mir_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   UTILIZATION PASS: 53.60% within 50% to 54%
+   CELL SHARE PASS: SLVT at most 25% of cells at every level and in total
+   CLOCK REPORT PASS
+   FLAT TIMING PASS
+   SCAN SHIFT PASS: 8 chains, 128 bits each after exactly the chain's length
+   SCAN SHIFT PASS: 36 chains, 128 bits each after exactly the chain's length
+   FOURSTATE PASS: 699 core and 161 reg_clk cycles checked, 1 copy of 17 beats, no unknown output
+   BIST NETLIST PASS: 11 macros, both banks of slices 0 to 3 and the top's FIFO and ring banks
+   POWER RATIO idle/full 7.2% limit 15% PASS
+   POWER RATIO partial/full 37.4% limit 40% PASS
+   M6 RESERVATION PASS
+   IR MAPS PASS
+   READ BACK PASS
+   VIEW CHECK PASS: mir_slice model at most 5 ps optimistic on every port, modes func shift, corners SS TT FF
+   VIEW CHECK PASS: mir_top model at most 5 ps optimistic on every port, modes func shift, corners SS TT FF
+   HANDOFF TIMING PASS: the views are at most 5 ps optimistic on every boundary path
+   ENABLES NETLIST PASS: idle, 0 macro enables in the counted window (idle_macro_enables)
+   ENABLES NETLIST PASS: partial, 0 macro enables in the counted window (partial_idle_slice_enables)
+
+The enable counts on the RTL and the resets' bench runs passed, and every
+own check rejected its bad input (``runs/own_checks_bad.txt``).
+
+``signoff run --release`` on both levels, beside the lock, on this build at
+the same commit (16:43 to 16:56 and 16:59 UTC, side by side), gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mir_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The run repeats the first release run below. Its final DEF files of the
+slice and the top are the same byte for byte, and its GDS and SPEF files
+differ only in their date records. The hand-off's views, netlists and LEF
+files have the same checksums in its manifest, and the reports of ``make
+clock-report``, ``make flat-timing``, ``make view-check``, ``make
+ir-maps``, ``make power-ratios``, ``make cell-classes`` and ``make
+handoff-timing`` are the same once the build path and dates are set aside.
+Every flow stage runs at a fixed count of 12 threads. The slice's ECO stage
+made the same 29 edits in its first round and 2 in its second, and found the
+same 394 router markers before them. The figures in the table below and the
+report copies in ``runs/`` therefore stand for this run too, and the
+pictures are redrawn from its databases.
+
+First release run, in three parts
+---------------------------------
+
+``make signoff`` first ran in one build, ``build/`` on an empty folder under a
 fresh clone, in three parts:
 
 1. Commit ``84bdc44`` from 2026-12-25 08:52:48 UTC. A ``make signoff`` of
@@ -75,7 +131,7 @@ change after ``ffd1546``), gave:
 
 =================================== ==================== ====================== ======================
 Figure                              Release 1.1          Development run        Release run
-                                    (``1cf399d``)        (``ea02d9e``)          (``ffd1546``)
+                                    (``1cf399d``)        (``ea02d9e``)          (``7641737``)
 =================================== ==================== ====================== ======================
 Slice insertion at SS, min to max   279.7 to 345.9 ps    129.4 to 198.8 ps      129.3 to 202.7 ps
 Slice insertion at FF               166.5 to 209.7 ps    84.2 to 133.3 ps       83.0 to 136.7 ps
@@ -125,7 +181,7 @@ buffers fell from 1,918 in release 1.1 to 1,657.
 
 The reports are copied in ``runs/clock_report_1.2.txt``,
 ``runs/flat_timing_1.2.txt`` and ``runs/cell_classes.txt``. The pictures
-below are the routed slice and top of this run, drawn by the picture stage
+below are the routed slice and top of the run in one piece, drawn by the picture stage
 (``flow/stages/image.tcl``, ``flow/image.py``); the top's failing scan enable
 cluster lies in the stream logic just above the trigger FIFO.
 
@@ -234,8 +290,7 @@ Open
 * The top's trunk to the slice pins was not shortened (197 to 226 ps at SS).
 * The slice ECO's router markers on kept nets (``signoff/pending``, a
   'tool:' row): 394 before the edit in the release run, on a route that
-  ended with 0 violations.
-* ``make signoff`` did not run in one piece: the out-of-memory stop, and the
-  two failures that commits ``dcfcb43`` and ``ffd1546`` mend, split it into
-  three parts in one build. A run in one piece of ``9d87631`` on an empty
-  build has not been made.
+  ended with 0 violations. The router's checker reports the same 394 in the
+  routing session right after the route (``runs/mir_slice_eco.rst``).
+* Two ``make signoff`` runs can't share this machine: the slice's ECO
+  extraction holds about 30 GB.

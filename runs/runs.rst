@@ -313,3 +313,19 @@ clocks and wires estimated from placement.
      - 0
      - 0 (router's checker), deck passed at both levels
      - slice 77.760 x 117.180 um, 53.60%; top 51,972 um2
+   * - Release 1.2 run in one piece, ``make signoff`` of ``7641737`` on a fresh clone with an empty build (2 h 12 min, exit 0), then ``signoff run --release`` on both levels (``runs/release_1.2.rst``)
+     - both levels to GDS, both sign-off runs (SIGNOFF PASS), own checks, hand-off and its checks; the same DEF files as the three-part run
+     - slice +22.7 ps, top +91.8 ps; flat +22.67 ps
+     - 0 / 0 ps
+     - slice +6.6 ps FF, top +9.0 ps SS; flat func +6.64 ps FF, shift +8.75 ps SS and +6.64 ps FF
+     - 0
+     - 0 (router's checker), deck passed at both levels
+     - slice 77.760 x 117.180 um, 53.60%; top 51,972 um2
+   * - Router check probe on the slice's global-route database of the one-piece release 1.2 run, ``scripts/route_probe/route_probe.sh`` at 12 threads (``runs/mir_slice_eco.rst``)
+     - detailed route, the router's check in the session and read back
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router's final list); 394 (router's checker, in the session and read back, the same list)
+     - slice 77.760 x 117.180 um

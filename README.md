@@ -11,27 +11,24 @@ logic.
 ![Routed top](runs/mir_top_units_1.2.png)
 
 The picture is the routed top of release 1.2 (`build/mir_top/6_final.odb`
-of the release run, `make signoff` of commit `ffd1546`), drawn with the
+of the release run, `make signoff` of commit `7641737`), drawn with the
 picture stage (`flow/stages/image.tcl`, `flow/image.py`). The spine's
 standard cells are shaded by unit, the slices and SRAMs are outlined macros,
 and the pin groups are ticks at the die edge. `runs/mir_slice_units_1.2.png`
 shows the routed slice of the same run.
 
-**Release 1.2, commit `9d87631`. SIGNOFF PASS at both levels.** Its design,
+**Release 1.2, commit `7641737`. SIGNOFF PASS at both levels.** Its design,
 constraints and flow are those of commit `ffd1546`. `make signoff` ran in
-one build on a fresh clone with `build/` on an empty folder, in three parts
-(`runs/release_1.2.rst`): the out-of-memory killer stopped the first part
-while a second run shared the machine, the second part missed the slice's
-`record` (figures that the release moves) and the top's `electrical` (one
-scan enable net at FF), and the third part, after the renewed record
-(`dcfcb43`) and the top's larger slew margin at global route (`ffd1546`),
-redid the top from global route on, both sign-off runs, every own check and
-the hand-off. `signoff run --release` at `9d87631`, beside the lock, gave
-SIGNOFF PASS on the slice (29 checks) and on the top (30 checks). Every own
-check passes, the plan's clock and area criteria among them: the slice's
-insertion delay is 129.3 to 202.7 ps at SS against 250 ps, its utilization
-53.60% against 50% to 54%, and every slice's register mean lies within
-28.2 ps of the top's. `signoff/pending` lists what is open.
+one piece on a fresh clone with `build/` on an empty folder, in 2 h 12 min
+with exit 0, and `signoff run --release` on the same build, beside the lock,
+gave SIGNOFF PASS on the slice (29 checks) and on the top (30 checks)
+(`runs/release_1.2.rst`). Every own check passes, the plan's clock and area
+criteria among them: the slice's insertion delay is 129.3 to 202.7 ps at SS
+against 250 ps, its utilization 53.60% against 50% to 54%, and every slice's
+register mean lies within 28.2 ps of the top's. An earlier release run in
+one build but three parts (the design of `ffd1546`, signed at `9d87631`)
+gave the same databases: the same DEF files, and GDS and SPEF files that
+differ only in their dates. `signoff/pending` lists what is open.
 
 Release 1.1 (commit `f0125ea`, `runs/release_1.1.rst`) is the release
 before it, signed off at both levels, with the slice's insertion delay
@@ -42,10 +39,10 @@ its top failed `clocks`.
 
 ## Targets and results
 
-The figures come from the release 1.2 run, the third part of `make signoff`
-in one build (design of commit `ffd1546`, `runs/release_1.2.rst`); the
-slice's databases are those of its second part, at `84bdc44`, whose slice
-inputs `ffd1546` leaves unchanged. Timing is at SS (0.63 V, 100 C), TT and FF
+The figures come from the release 1.2 run, `make signoff` of commit
+`7641737` in one piece (`runs/release_1.2.rst`). The report copies in `runs/`
+were taken from the earlier three-part run, whose reports are the same once
+build paths and dates are set aside. Timing is at SS (0.63 V, 100 C), TT and FF
 with 5% OCV and the SDC's uncertainty. The SRAM views are typical only, so
 every figure that rests on them is an estimate.
 
@@ -199,11 +196,13 @@ reason from a report, a review or a failing test.
 The first stands in `signoff/pending` with its figures and cause; the last
 two are weaknesses that no check fails on.
 
-- The slice ECO stage passed sign-off on a real violation, but its router
-  reports markers on wires that it wrote and passed (394 on the routed slice
-  of the release 1.2 run, all on kept nets, on a route that ended with 0
-  violations) (`runs/mir_slice_eco.rst`; the pending row starts with
-  'tool:').
+- The slice ECO stage passed sign-off on a real violation, but the router's
+  checker reports markers on wires that the router wrote and passed: 394 on
+  the routed slice of the release 1.2 run, all on kept nets, on a route that
+  ended with 0 violations. The same 394 appear when the check runs in the
+  routing session right after the route, so no stage, write or read-back
+  adds them (`runs/mir_slice_eco.rst`, `scripts/route_probe/`; the pending
+  row starts with 'tool:').
 - The bench's enable watch runs only in `make sim` and on the routed
   netlists, because sign-off's bench check refuses a `bind` into the design.
 - The top's hold buffers fell from 1,918 to 1,657 in release 1.2. Most of
