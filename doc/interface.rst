@@ -86,7 +86,7 @@ zero after a core reset.
   ``depth + Le - Ld``, where Le and Ld are the lengths of that queue's
   enqueue and dequeue at that event time (0 where there is none). A result
   below zero is stored as zero, and the slice's saturation count grows by
-  one. A result above 2\ :sup:`24` - 1 wraps.
+  one, up to 0xFFFF. A result above 2\ :sup:`24` - 1 wraps.
 
 Thresholds
 ~~~~~~~~~~
@@ -130,7 +130,8 @@ Each slice queues up to four triggers in the order they are raised. When the
 enqueue and the dequeue pipeline raise a trigger at the same event time, the
 depth trigger goes first. A trigger that finds the queue full is dropped. The
 trigger count of its queue still advances, and the slice's drop count grows
-by one.
+by one, up to 0xFFFF. Both triggers of one event time can be dropped, so the
+count can grow by two in one cycle, and two drops at 0xFFFE give 0xFFFF.
 
 Trigger message
 ~~~~~~~~~~~~~~~
@@ -147,6 +148,9 @@ Bits     Field
 61:56    Drop count of the slice when this trigger was queued, bits 5:0
 63:62    Slice number
 ======== ==================================================================
+
+The drop field follows the count, so it starts again from 0 after a write to
+DROP_COUNT, and it reads 0x3F while the count holds at 0xFFFF.
 
 Mirror copies
 -------------
@@ -241,8 +245,10 @@ Offset         Name            Type Function
 0x000          STATUS          RO   0 record read pending, 1 BIST running,
                                     2 BIST done, 3 enqueue bank failed,
                                     4 dequeue bank failed, 9:8 slice number
-0x001          DROP_COUNT      RO   15:0 triggers dropped, modulo
-0x002          SATURATION      RO   15:0 depth saturations at zero, modulo
+0x001          DROP_COUNT      RW   15:0 triggers dropped, held at 0xFFFF.
+                                    A write of any value clears it.
+0x002          SATURATION      RW   15:0 depth saturations at zero, held at
+                                    0xFFFF. A write of any value clears it.
 0x003          RECORD_SELECT   RW   5:0 queue, 8 side (0 enqueue, 1 dequeue).
                                     A write posts a record read.
 0x004          RECORD_LO       RO   Captured record bits 31:0
@@ -259,6 +265,9 @@ Offset         Name            Type Function
 
 Unlisted offsets, and profiles at or above ``NUM_PROFILES``, read 0 and ignore
 writes. Unused bits read 0.
+
+DROP_COUNT and SATURATION became writable, and hold at 0xFFFF, in release 1.3
+(ECO 1). In release 1.2 both are read-only and count modulo 2\ :sup:`16`.
 
 Records
 ~~~~~~~
@@ -306,6 +315,13 @@ Snapshot and depth updates         Exact at the capture timestamp, as
 DEPTH read and depth updates       The order is free for events sampled
                                    between the ``reg_req`` and ``reg_ack``
                                    rises.
+Write to DROP_COUNT or SATURATION  The drops and saturations of events
+and events                         sampled before the ``reg_req`` rise of the
+                                   write are cleared, and those of events
+                                   sampled after its ``reg_ack`` rise are
+                                   counted. In between, the order is free.
+                                   No other drop or saturation is lost or
+                                   counted twice.
 Two triggers in one slice cycle    Depth trigger first.
 Triggers of several slices         Round robin, in slice order from the one
                                    after the last granted.
@@ -388,8 +404,9 @@ Core reset
 ~~~~~~~~~~
 
 A core reset clears the depths, the records (by their valid bits), the
-thresholds and selects (to their reset values), the trigger queues, the FIFO,
-the ring, the sequence number and the timebase. While the core domain is in
+thresholds and selects (to their reset values), the trigger queues, the drop
+and saturation counts, the FIFO, the ring, the sequence number and the
+timebase. While the core domain is in
 reset, no event is taken, ``mir_valid`` is low and no register request is
 acknowledged. The first events taken after it are those at event time 0. The
 buffer manager is not reset, so a queue may hold bytes that the engine never
@@ -413,7 +430,10 @@ Register reset
 ~~~~~~~~~~~~~~
 
 A register reset clears only the register clock side of the handshake.
-Traffic, triggers and copies go on.
+Traffic, triggers and copies go on, and the drop and saturation counts are
+kept. A write to DROP_COUNT or SATURATION that the reset abandons clears the
+count at most once, as any abandoned write. A read after it finds the count
+either cleared and counted on from zero, or never cleared.
 
 Register access across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
