@@ -1,0 +1,1 @@
+a SATURATION clear met the dequeue branch gate closed

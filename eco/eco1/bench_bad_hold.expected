@@ -1,0 +1,1 @@
+DROP_COUNT reads 0, expected 65535

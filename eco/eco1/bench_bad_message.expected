@@ -1,0 +1,1 @@
+trigger message .* drops\[5:0\] of
