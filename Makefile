@@ -16,9 +16,12 @@ include $(wildcard scripts/checks.mk)
 include $(wildcard scripts/handoff.mk)
 include $(wildcard scripts/bist_netlist.mk)
 include $(wildcard scripts/view_check.mk)
+include $(wildcard eco/eco1.mk)
+include $(wildcard scripts/eco1_checks.mk)
 
-# Rebuild both levels to GDS, then run sign-off and the own checks. Each level is a make of its own,
-# because the top reads the slice's views only where they exist when make starts.
+# Rebuild both levels of release 1.2 to GDS, then run sign-off and the own checks, then the same for
+# ECO 1 on release 1.2's routed slice. Each level is a make of its own, because the top reads the
+# slice's views only where they exist when make starts.
 OWN_CHECKS := sim-partial sim-idle utilization fourstate scan-shift scan-shift-top cell-share flat-timing power-ratios ir-maps clock-report m6-reservation \
 	bist-netlist
 OWN_CHECKS_BAD := enables-bad utilization-bad fourstate-bad scan-shift-bad cell-share-bad flat-timing-bad power-ratios-bad ir-maps-bad \
@@ -31,9 +34,10 @@ signoff:
 	$(MAKE) -k -j$(SIGNOFF_JOBS) top-layout signoff-slice $(SIGNOFF_RTL) || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-top power-activity $(SIGNOFF_FIRST) || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(SIGNOFF_SECOND) || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-1.2 || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(SIGNOFF_HANDOFF) || status=1; \
 	$(MAKE) handoff-timing-bad || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 # The top is laid out while the slice is signed off and the RTL checks run. The top's sign-off run and

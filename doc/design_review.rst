@@ -11,7 +11,10 @@ fixed there. Rows DR18 and DR19 came from working the slice's new gate tree
 (the trigger queue and record read moved off the root clock after the power
 measurement of run ``mir_top_lanes``) through the same cases. Row DR20 came
 from working the stream gate, which took the snapshot off the root clock after
-the power measurement of run ``clean_signoff``, through the same cases.
+the power measurement of run ``clean_signoff``, through the same cases. Rows
+DR21 to DR23 came from working the plan of ECO 1 (release 1.3, counters that
+clear on a write and hold at 0xFFFF) through the same cases. Their runs are
+those of ``make eco1-sim`` on the patched copy of the source tree.
 
 A serious fault gives wrong results or a hang in ordinary operation. A
 moderate one does so only after a reset, under back-pressure or contention, or
@@ -313,3 +316,37 @@ RTL. Where a row's case is not reached or its check fails, the row says so.
        when a shadow copy or a busy snapshot meets a closed stream gate.
      - ``full``, ``partial`` and ``idle`` runs, every copy checked against
        the model, with the assertions compiled in (``make sim``)
+   * - DR21
+     - ``saturation_count`` is clocked by the dequeue branch and
+       ``drop_count`` by the trigger queue branch, while the register decode
+       sits on the configuration branch. A clear of SATURATION in a slice
+       with only enqueues, or of either count in an idle slice, finds its
+       counter's gate shut and is lost, and the read after the acknowledge
+       returns the old count.
+     - Serious
+     - The clear, decoded from the port registers, also opens its counter's
+       branch gate in the cycle of the write. The root's enable keeps its
+       terms, since every configuration request already opens it. No flop
+       is added.
+     - ``clear_gated`` run (SATURATION cleared under enqueue-only traffic)
+       and ``clear_idle`` run (both counts cleared in an idle slice), each
+       read back 0; assertions in the slice that a clear never meets its
+       branch closed; the root and branch enable paths in the ECO stage's
+       timing reports (``runs/eco1.rst``)
+   * - DR22
+     - A register reset just after the register side takes a clear abandons
+       the access, yet the count is already 0.
+     - Moderate
+     - The interface states that a register reset keeps both counts and
+       that a clear in an abandoned access is performed at most once, so a
+       read after it finds either outcome.
+     - ``clear_reg_reset`` run: a register reset during a clear, with either
+       outcome accepted at the read back, and a register reset alone under
+       traffic, with both counts kept
+   * - DR23
+     - The ECO removes the cells of the old modulo adders, which the frozen
+       placement check counts, as the clock tree check counts an added flop.
+     - Moderate
+     - Every removed cell is listed under the frozen table's ``except`` with
+       its reason. No flop is added.
+     - Sign-off ``frozen`` of ``mir_slice_eco1``

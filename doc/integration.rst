@@ -26,11 +26,15 @@ only, so every timing, power and IR figure that rests on them is an estimate.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of a finished build into
-``build/handoff/mir_slice/`` and ``build/handoff/mir_top/``, with the power
-reports under ``power/`` and the IR maps under ``ir_maps/``, and writes the
-top's abstract and Liberty views itself. It lists every file with its size and
-sha256 in ``build/handoff/manifest.tsv``, then reads every file back. Each
+``make handoff`` collects the views of the current release, release 1.3 with
+the slice of ECO 1, into ``build/handoff/release_1.3/mir_slice/`` and
+``build/handoff/release_1.3/mir_top/``, with the power reports under
+``power/``, the IR maps under ``ir_maps/`` and the patched RTL under
+``rtl/``, and writes the top's abstract and Liberty views itself. ``make
+handoff-1.2`` collects release 1.2's levels into
+``build/handoff/release_1.2/`` in the same way. Each hand-off lists every file
+with its size and sha256 in its ``manifest.tsv``, then reads every view back.
+The RTL is listed but not read back. Each
 LEF, Liberty and netlist is read and linked with OpenROAD and OpenSTA. Each
 GDS must have one top cell named after its level, only the kit's layers, and
 a box equal to the LEF outline. Each SPEF must annotate every net of its
@@ -446,6 +450,42 @@ with ``test_mode`` and ``scan_en`` at 1, both resets low and every other input
 at 0, and ended with ``SCAN SHIFT PASS: 36 chains``. Shift timing comes from
 sign-off's ``shift`` mode, with worst hold +7.0 ps (top) and +8.6 ps (slice)
 at FF. No capture patterns were run.
+
+
+Release 1.3 register changes
+----------------------------
+
+Release 1.3 changes the slice by ECO 1 and nothing else. Every port, every
+other register and every timing budget stay as in release 1.2, and the top's
+layout is release 1.2's with the new slice merged into its GDS. Software sees
+the following changes in each of the four slices (Okapi-MIR interface, section
+Slice registers).
+
+=================================== ================== ===================
+Item                                Release 1.2        Release 1.3
+=================================== ================== ===================
+DROP_COUNT (``0x4001 + 0x1000 s``)  RO                 RW
+SATURATION (``0x4002 + 0x1000 s``)  RO                 RW
+A write to either register          Ignored            Clears that count
+Count at 0xFFFF                     Wraps to 0         Holds at 0xFFFF
+Drop field (trigger bits 61:56)     Wraps with count   0x3F at 0xFFFF
+=================================== ================== ===================
+
+A write of any value clears the count. Reads return the count as before. The
+drop count can grow by two in one cycle, and two drops at 0xFFFE give 0xFFFF.
+The drop field of a trigger message, and the drop counts in a copy's header,
+carry bits 5:0 of the count when the trigger was queued, so they start again
+from 0 after a clear and read 0x3F while the count holds. Drops and
+saturations of events sampled before the clearing write's ``reg_req`` rise
+are cleared, and those of events sampled after its ``reg_ack`` rise are
+counted. In between, the order is free. A core reset clears both counts. A
+register reset keeps them, and a clear that it abandons is performed at most
+once.
+
+A read followed by a clearing write loses the drops and saturations counted
+between the two accesses, since the write clears them too. Software written
+for release 1.2, which never writes these registers, sees no change until a
+count reaches 0xFFFF.
 
 
 Memory BIST

@@ -32,13 +32,16 @@ define expect_failure
 endef
 
 # Four-state simulation of the RTL after reset
+FOURSTATE_SOURCE ?= .
+FOURSTATE_TREE ?= rtl macros
+
 fourstate:
-	bash scripts/fourstate/run.sh . $(CHECKS)/fourstate
+	bash scripts/fourstate/run.sh $(FOURSTATE_SOURCE) $(CHECKS)/fourstate
 
 fourstate-bad:
 	@rm -rf $(CHECKS)/fourstate_bad
 	@mkdir -p $(CHECKS)/fourstate_bad/source
-	cp -r rtl macros $(CHECKS)/fourstate_bad/source/
+	cp -r $(FOURSTATE_TREE) $(CHECKS)/fourstate_bad/source/
 	patch -d $(CHECKS)/fourstate_bad/source -p1 --no-backup-if-mismatch < tests/cases/fourstate_bad.patch
 	$(call expect_failure,fourstate,$(CHECKS)/fourstate_bad/run.log,\
 		bash scripts/fourstate/run.sh $(CHECKS)/fourstate_bad/source $(CHECKS)/fourstate_bad,\
@@ -51,11 +54,14 @@ scan-shift:
 scan-shift-top:
 	bash scripts/scan_shift/run.sh $(CHECKS)/scan_shift/mir_top mir_top "clk reg_clk" $(SCAN_TOP_DB) $(SCAN_SLICE_DB)
 
-# Damage a copy of the slice netlist that scan-shift wrote, and traced
+# Damage a copy of the slice netlist that scan-shift wrote, and traced. The netlist is named after the
+# database's folder and stage.
+SCAN_SLICE_WRITTEN = $(CHECKS)/scan_shift/mir_slice/$(notdir $(patsubst %/,%,$(dir $(SCAN_SLICE_DB))))_$(basename $(notdir $(SCAN_SLICE_DB))).v
+
 scan-shift-bad: scan-shift
 	@rm -rf $(CHECKS)/scan_shift_bad
 	@mkdir -p $(CHECKS)/scan_shift_bad
-	python3 tests/cases/scan_shift_bad.py $(CHECKS)/scan_shift/mir_slice/mir_slice_$(basename $(notdir $(SCAN_SLICE_DB))).v \
+	python3 tests/cases/scan_shift_bad.py $(SCAN_SLICE_WRITTEN) \
 		$(CHECKS)/scan_shift/mir_slice/chains.txt $(CHECKS)/scan_shift_bad/mir_slice_bad.v
 	$(call expect_failure,scan-shift,$(CHECKS)/scan_shift_bad/run.log,\
 		bash scripts/scan_shift/run.sh $(CHECKS)/scan_shift_bad mir_slice clk $(CHECKS)/scan_shift_bad/mir_slice_bad.v,\
@@ -91,8 +97,10 @@ include $(wildcard scripts/flat_timing.mk scripts/power.mk scripts/ir_maps.mk sc
 # Final slice utilization against the plan's window of 50% to 54%
 .PHONY: utilization utilization-bad
 
+UTILIZATION_DB ?= $(BUILD)/mir_slice/6_final.odb
+
 utilization:
-	$(OPENROAD_PYTHON) scripts/utilization/check.py --db $(BUILD)/mir_slice/6_final.odb
+	$(OPENROAD_PYTHON) scripts/utilization/check.py --db $(UTILIZATION_DB)
 
 # The top's final database, at about 81%, must fail the slice's window
 utilization-bad:

@@ -15,6 +15,9 @@ FLAT_SDC_FUNC ?= constraints/mir_top_func.sdc
 FLAT_SDC_SHIFT ?= constraints/mir_top_shift.sdc
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS TT FF
+# Lowest worst slack in ps that passes, where a target asks for more than 0
+FLAT_MIN_SETUP ?=
+FLAT_MIN_HOLD ?=
 
 flat_timing_run = bash scripts/flat_timing/run.sh --slice $(FLAT_SLICE) --slice-spef $(FLAT_SLICE_SPEF) \
 	--top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) --views $(FLAT_TOP_VIEWS) \
@@ -24,7 +27,7 @@ flat_timing_run = bash scripts/flat_timing/run.sh --slice $(FLAT_SLICE) --slice-
 
 flat-timing:
 	$(flat_timing_run) --out $(FLAT_TIMING_DIR) --sdc-func $(FLAT_SDC_FUNC) \
-		--modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)"
+		--modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)"$(if $(FLAT_MIN_SETUP), --min-setup $(FLAT_MIN_SETUP))$(if $(FLAT_MIN_HOLD), --min-hold $(FLAT_MIN_HOLD))
 
 # Cut the core period and widen the hold uncertainty in a copy of the functional constraints, so that
 # setup and hold both fail, and time that copy alone at the slow corner

@@ -1,6 +1,9 @@
 # Hand-off views of both levels
 
-HANDOFF := $(BUILD)/handoff
+# A folder for each release. The targets below default to release 1.2's levels, and make handoff
+# delivers the current release (scripts/eco1_checks.mk).
+HANDOFF_ROOT := $(BUILD)/handoff
+HANDOFF ?= $(HANDOFF_ROOT)/release_1.2
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LINK_CORNER := TT
 HANDOFF_THREADS ?= 3
@@ -16,7 +19,8 @@ HANDOFF_SLICE_FILES = mir_slice/mir_slice.gds=$(SLICE_FINAL)/6_final.gds \
 	$(foreach view,mir_slice.lef mir_slice.v mir_slice.spef $(foreach corner,$(HANDOFF_CORNERS),mir_slice_$(corner).lib), \
 		mir_slice/$(view)=$(HANDOFF_SLICE_VIEWS)/$(view)) \
 	$(foreach mode,func shift,mir_slice/mir_slice_$(mode).sdc=constraints/mir_slice_$(mode).sdc)
-HANDOFF_TOP_FILES = mir_top/mir_top.gds=$(TOP_FINAL)/6_final.gds mir_top/mir_top.v=$(TOP_FINAL)/6_final.v \
+HANDOFF_TOP_GDS ?= $(TOP_FINAL)/6_final.gds
+HANDOFF_TOP_FILES = mir_top/mir_top.gds=$(HANDOFF_TOP_GDS) mir_top/mir_top.v=$(TOP_FINAL)/6_final.v \
 	mir_top/mir_top.spef=$(TOP_FINAL)/6_final.spef \
 	$(foreach mode,func shift,mir_top/mir_top_$(mode).sdc=constraints/mir_top_$(mode).sdc)
 HANDOFF_REPORT_FILES = power/report.txt=$(HANDOFF_POWER)/report.txt power/windows.txt=$(HANDOFF_POWER)/windows.txt \
@@ -27,14 +31,19 @@ HANDOFF_REPORT_FILES = power/report.txt=$(HANDOFF_POWER)/report.txt power/window
 	$(foreach rail,VDD VSS,ir_maps/mir_top/$(rail).csv=$(HANDOFF_IR_MAPS)/mir_top/$(rail)_top.csv \
 		$(foreach level,mir_slice mir_top,ir_maps/$(level)_$(rail).png=$(HANDOFF_IR_MAPS)/$(level)_$(rail).png) \
 		$(foreach copy,0 1 2 3,ir_maps/mir_slice/$(rail)_u_slice$(copy).csv=$(HANDOFF_IR_MAPS)/mir_slice/$(rail)_u_slice$(copy).csv))
-HANDOFF_FILES = $(HANDOFF_SLICE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_REPORT_FILES)
+# Source files delivered with the views, each as rtl/PATH=SOURCE
+HANDOFF_RTL_FILES ?=
+HANDOFF_FILES = $(HANDOFF_SLICE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_REPORT_FILES) $(HANDOFF_RTL_FILES)
 HANDOFF_WRITTEN := mir_top/mir_top.lef $(foreach corner,$(HANDOFF_CORNERS),mir_top/mir_top_$(corner).lib)
 
-.PHONY: handoff handoff-read-back handoff-bad handoff-timing handoff-timing-bad
+.PHONY: handoff-views handoff-1.2 handoff-read-back handoff-bad handoff-timing handoff-timing-bad
+
+handoff-1.2: handoff-views
 
 # Every run starts from an empty hand-off, so that no file of an earlier run is left in it
-handoff:
-	@rm -rf $(HANDOFF)/mir_slice $(HANDOFF)/mir_top $(HANDOFF)/power $(HANDOFF)/ir_maps $(HANDOFF)/logs $(HANDOFF)/manifest.tsv
+handoff-views:
+	@rm -rf $(HANDOFF)/mir_slice $(HANDOFF)/mir_top $(HANDOFF)/power $(HANDOFF)/ir_maps $(HANDOFF)/rtl $(HANDOFF)/logs \
+		$(HANDOFF)/manifest.tsv
 	@mkdir -p $(HANDOFF)/logs
 	@echo "handoff: collecting the views and reports of $(BUILD)"
 	@python3 scripts/handoff/files.py collect --out $(HANDOFF) \
@@ -66,7 +75,7 @@ handoff-read-back:
 # left out, a renamed top cell, a layer outside the kit, a net missing from the extracted wires and a
 # constraint on a port that does not exist
 handoff-bad:
-	@test -f $(HANDOFF)/manifest.tsv || { echo "no $(HANDOFF)/manifest.tsv, run make handoff first"; exit 1; }
+	@test -f $(HANDOFF)/manifest.tsv || { echo "no $(HANDOFF)/manifest.tsv, collect the hand-off first"; exit 1; }
 	bash tests/cases/handoff_bad.sh $(HANDOFF) $(HANDOFF)/bad
 	$(call expect_failure,handoff read-back,$(HANDOFF)/bad/run.log,\
 		bash scripts/handoff/read_back.sh $(HANDOFF)/bad "$(HANDOFF_CORNERS)" $(HANDOFF_LINK_CORNER),\

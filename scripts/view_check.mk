@@ -11,7 +11,7 @@ VIEW_CHECK_SLICE_SPEF ?= $(SLICE_FINAL)/6_final.spef
 VIEW_CHECK_SLICE_MODELS ?= $(SLICE_FINAL)/views
 VIEW_CHECK_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 VIEW_CHECK_TOP_SPEF ?= $(TOP_FINAL)/6_final.spef
-VIEW_CHECK_TOP_MODELS ?= $(BUILD)/handoff/mir_top
+VIEW_CHECK_TOP_MODELS ?= $(HANDOFF)/mir_top
 # The slice views that the top was built on
 VIEW_CHECK_TOP_SLICE_MODELS ?= $(TOP_FINAL)/views
 VIEW_CHECK_MODES ?= func shift

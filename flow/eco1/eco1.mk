@@ -119,13 +119,24 @@ $(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/6_final_gds.sum
 		--allow-empty 'fakeram_.*|fakeregfile_.*' --out $(ECO1_TOP)/6_final.partial.gds 2>&1 | tee $(ECO1_TOP)/logs/6_final_gds.log
 	@mv $(ECO1_TOP)/6_final.partial.gds $@
 
+# The top's database read again from release 1.2's DEF on the ECO'd slice abstract, for sign-off's macro
+# check, which holds a block's abstract to the one in the top's database
+$(ECO1_TOP)/6_final.sum: $(ECO1_VIEWS)/mir_slice.lef $(call eco1_missing,$(ECO1_RELEASE_TOP_DEF)) flow-inputs
+	@mkdir -p $(ECO1_TOP)/logs
+	$(call eco1_checksum,$(ECO1_RELEASE_TOP_DEF) $(ECO1_VIEWS)/mir_slice.lef flow/common.tcl flow/mir_top/setup.tcl \
+		flow/eco1/top_database.tcl)
+
+$(ECO1_TOP)/6_final.odb: $(ECO1_TOP)/6_final.sum
+	set -o pipefail; ECO1_SLICE_LEF=$(ECO1_VIEWS)/mir_slice.lef ECO1_TOP_DEF=$(ECO1_RELEASE_TOP_DEF) ECO1_TOP_DB=$@ \
+		$(OPENROAD) -threads 4 flow/eco1/top_database.tcl 2>&1 | tee $(ECO1_TOP)/logs/6_final.log
+
 eco1-slice: $(ECO1_SLICE)/6_final.odb $(ECO1_SLICE)/6_final.gds
 eco1-reports: $(ECO1_SLICE)/reports/6_final_func.rpt $(ECO1_SLICE)/reports/6_final_shift.rpt \
 		$(ECO1_SLICE)/reports/eco1_gates_SS_setup.rpt
 	@grep -h "^Timing, mode\|^Slack \|^tns" $(filter %_func.rpt %_shift.rpt,$^) || true
 	@grep -h "^ECO: Cells\|^ECO: Nets" $(ECO1_SLICE)/logs/5_eco1.log || true
 eco1-views: $(ECO1_VIEWS)/mir_slice.lef
-eco1-top-gds: $(ECO1_TOP)/6_final.gds
+eco1-top-gds: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/6_final.odb
 eco1-layout: eco1-slice eco1-reports eco1-views eco1-top-gds
 
 # The cells that the stage removes, with the registers whose old next-state logic they were, for the

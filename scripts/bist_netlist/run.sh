@@ -11,6 +11,8 @@ shift 3
 macro_models=("$@")
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+# The bench and its model come from the checkout, or from the patched tree in BENCH_SOURCE
+bench=$(realpath -m "${BENCH_SOURCE:-$root}")
 jobs=${BIST_NETLIST_JOBS:-4}
 build_limit=${BIST_NETLIST_BUILD_LIMIT:-1800}
 run_limit=${BIST_NETLIST_RUN_LIMIT:-600}
@@ -68,6 +70,7 @@ for netlist in "$top_netlist" "$slice_netlist"; do
     mapped_netlists+=("$mapped")
 done
 echo "bist netlist: macro models ${macro_models[*]}"
+echo "bist netlist: bench and model from $bench"
 
 # Build the bench around the netlists
 # Every state element starts from a random value, so that only the resets make the run pass.
@@ -75,8 +78,8 @@ echo "bist netlist: building with $jobs jobs, log in $out/build.log"
 build_start=$(date +%s)
 timeout "$build_limit" verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --timescale 1ns/1ps --top-module mir_tb \
-    -I"$root/tb" -I"$root/model" -Mdir "$out/obj" \
-    "${mapped_netlists[@]}" "${kit_files[@]}" "${macro_models[@]}" "$root"/tb/*.sv \
+    -I"$bench/tb" -I"$bench/model" -Mdir "$out/obj" \
+    "${mapped_netlists[@]}" "${kit_files[@]}" "${macro_models[@]}" "$bench"/tb/*.sv \
     > "$out/build.log" 2>&1
 status=$?
 build_time=$(($(date +%s) - build_start))

@@ -12,6 +12,8 @@ shift 4
 macro_models=("$@")
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+# The bench and its model come from the checkout, or from the patched tree in BENCH_SOURCE
+bench=$(realpath -m "${BENCH_SOURCE:-$root}")
 jobs=${ENABLES_NETLIST_JOBS:-2}
 build_limit=${ENABLES_NETLIST_BUILD_LIMIT:-1800}
 run_limit=${ENABLES_NETLIST_RUN_LIMIT:-900}
@@ -42,10 +44,11 @@ for file in "${kit_files[@]}"; do
 done
 grep -q "^module mir_top\b" "$top_netlist" || fail "$top_netlist has no module mir_top"
 grep -q "^module mir_slice\b" "$slice_netlist" || fail "$slice_netlist has no module mir_slice"
-bench_files=("$root"/tb/watch/*.sv "$root"/tb/*.sv)
+bench_files=("$bench"/tb/watch/*.sv "$bench"/tb/*.sv)
 mkdir -p "$out"
 echo "enables netlist: top $top_netlist ($(date -r "$top_netlist" '+%F %T'))"
 echo "enables netlist: slice $slice_netlist ($(date -r "$slice_netlist" '+%F %T'))"
+echo "enables netlist: bench and model from $bench"
 
 # Build the bench once for both runs
 # The lock keeps the partial and idle runs of a parallel make from building into one folder together.
@@ -53,7 +56,7 @@ echo "enables netlist: slice $slice_netlist ($(date -r "$slice_netlist" '+%F %T'
 exec 9>"$out/build.lock"
 flock 9
 inputs=$(stat -c '%n %s %Y' "$top_netlist" "$slice_netlist" "${macro_models[@]}" "${kit_files[@]}" \
-    "${bench_files[@]}" "$root"/tb/*.svh "$root"/model/*.sv)
+    "${bench_files[@]}" "$bench"/tb/*.svh "$bench"/model/*.sv)
 if [ -x "$out/obj/Vmir_tb" ] && [ "$(cat "$out/inputs.txt" 2>/dev/null)" = "$inputs" ]; then
     echo "enables netlist: bench of $(date -r "$out/obj/Vmir_tb" '+%F %T') is up to date"
 else
@@ -80,7 +83,7 @@ else
     build_start=$(date +%s)
     timeout "$build_limit" verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
         --x-initial unique --x-assign unique --timescale 1ns/1ps --top-module mir_tb -DMIR_ENABLE_WATCH \
-        -I"$root/tb" -I"$root/model" -Mdir "$out/obj" \
+        -I"$bench/tb" -I"$bench/model" -Mdir "$out/obj" \
         "${mapped_netlists[@]}" "${kit_files[@]}" "${macro_models[@]}" "${bench_files[@]}" \
         > "$out/build.log" 2>&1
     status=$?

@@ -42,6 +42,8 @@ def main():
     parser.add_argument("--modes", required=True)
     parser.add_argument("--corners", required=True)
     parser.add_argument("--inputs", nargs="+", default=[])
+    parser.add_argument("--min-setup", type=float, help="lowest setup WNS in ps that passes, 0 if not given")
+    parser.add_argument("--min-hold", type=float, help="lowest hold WNS in ps that passes, 0 if not given")
     arguments = parser.parse_args()
 
     lines = ["Flat timing of mir_top with its four mir_slice copies", ""]
@@ -81,6 +83,10 @@ def main():
                 faults.append(f"{session}: setup fails at {int(flat['setup_failing'])} endpoints, WNS {flat['setup_wns']:.2f} ps")
             if flat["hold_failing"] > 0 or flat["hold_wns"] < 0:
                 faults.append(f"{session}: hold fails at {int(flat['hold_failing'])} endpoints, WNS {flat['hold_wns']:.2f} ps")
+            if arguments.min_setup is not None and flat["setup_wns"] < arguments.min_setup:
+                faults.append(f"{session}: setup WNS {flat['setup_wns']:.2f} ps is below {arguments.min_setup:g} ps")
+            if arguments.min_hold is not None and flat["hold_wns"] < arguments.min_hold:
+                faults.append(f"{session}: hold WNS {flat['hold_wns']:.2f} ps is below {arguments.min_hold:g} ps")
             if flat["unconstrained"] > 0 or flat["constraint_faults"] > 0:
                 faults.append(f"{session}: check_setup found {int(flat['unconstrained'])} unconstrained endpoints or other faults")
 
@@ -95,6 +101,9 @@ def main():
     lines += table(["mode", "corner", "check", "direction", "flat", "views", "flat-views",
                     "start", "boundary", "end"], boundary_rows)
     lines.append("")
+    if arguments.min_setup is not None or arguments.min_hold is not None:
+        lines.append(f"Lowest WNS that passes: setup {arguments.min_setup or 0:g} ps, hold {arguments.min_hold or 0:g} ps")
+        lines.append("")
     if faults:
         lines += ["Faults:"] + [f"  {fault}" for fault in faults]
         lines.append("FLAT TIMING FAIL")

@@ -3,9 +3,11 @@
 set -uo pipefail
 
 usage="usage: run.sh --out DIR --slice ODB_OR_NETLIST --slice-spef SPEF --top-netlist NETLIST --top-spef SPEF
-              --views DIR --sdc-func SDC --sdc-shift SDC [--modes \"func shift\"] [--corners \"SS FF\"]"
+              --views DIR --sdc-func SDC --sdc-shift SDC [--modes \"func shift\"] [--corners \"SS FF\"]
+              [--min-setup PS] [--min-hold PS]"
 modes="func shift"
 corners="SS FF"
+floors=()
 while [ $# -gt 0 ]; do
     case "$1" in
         --out) out=$2 ;;
@@ -18,6 +20,7 @@ while [ $# -gt 0 ]; do
         --sdc-shift) sdc_shift=$2 ;;
         --modes) modes=$2 ;;
         --corners) corners=$2 ;;
+        --min-setup | --min-hold) floors+=("$1" "$2") ;;
         *) echo "$usage"; exit 1 ;;
     esac
     shift 2 || { echo "$usage"; exit 1; }
@@ -142,7 +145,7 @@ run_view flat || fail "a flat session did not finish, see above"
 run_view abstract || fail "a session of the top with slice views did not finish, see above"
 
 # Summarize
-python3 "$here/report.py" --out "$out" --modes "$modes" --corners "$corners" \
+python3 "$here/report.py" --out "$out" --modes "$modes" --corners "$corners" "${floors[@]}" \
     --inputs "$slice" "$slice_spef" "$top_netlist" "$top_spef" "$views" "$sdc_func" "$sdc_shift"
 status=$?
 echo "flat timing: done in $(( $(date +%s) - start_time )) s"

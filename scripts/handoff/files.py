@@ -30,6 +30,8 @@ def pairs(entries):
 def kind_of(name):
     if name.startswith("power/"):
         return "power"
+    if name.startswith("rtl/"):
+        return "rtl"
     extension = os.path.splitext(name)[1]
     if name.startswith("ir_maps/"):
         return "ir_map" if extension in (".png", ".csv") else "ir_report"

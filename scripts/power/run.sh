@@ -6,6 +6,8 @@ usage="usage: run.sh simulate OUT SLICE_DB_OR_NETLIST TOP_NETLIST
        run.sh analyse OUT ACTIVITY_DIR SLICE_DB_OR_NETLIST SLICE_SPEF TOP_NETLIST TOP_SPEF"
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+# The bench and its model come from the checkout, or from the patched tree in BENCH_SOURCE
+bench=$(realpath -m "${BENCH_SOURCE:-$root}")
 step=${1:?$usage}
 out=${2:?$usage}
 shift 2
@@ -150,12 +152,12 @@ simulate() {
         echo "power: netlist model built in $((SECONDS - start)) s"
     fi
     if [ ! -x "$sim/bench/power_bench" ] || [ "$sim/dut.stamp" -nt "$sim/bench/power_bench" ] \
-            || [ -n "$(find tb model "$here"/power_{dut.sv,window.sv,main.cpp} -newer "$sim/bench/power_bench" 2>/dev/null)" ]; then
-        echo "power: building the bench, log in $sim/bench.log"
+            || [ -n "$(find "$bench/tb" "$bench/model" "$here"/power_{dut.sv,window.sv,main.cpp} -newer "$sim/bench/power_bench" 2>/dev/null)" ]; then
+        echo "power: building the bench from $bench, log in $sim/bench.log"
         rm -rf "$sim/bench"
         verilator --cc --exe --build --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
-            --timescale 1ns/1ps --prefix Vpower_bench -Itb -Imodel -Mdir "$sim/bench" -o power_bench \
-            tb/mir_tb.sv "$here/power_dut.sv" "$here/power_window.sv" "$here/power_main.cpp" \
+            --timescale 1ns/1ps --prefix Vpower_bench -I"$bench/tb" -I"$bench/model" -Mdir "$sim/bench" -o power_bench \
+            "$bench/tb/mir_tb.sv" "$here/power_dut.sv" "$here/power_window.sv" "$here/power_main.cpp" \
             "$verilator_include/verilated_saif_c.cpp" -CFLAGS "-I$sim/dut" \
             -LDFLAGS "$sim/dut/Vpower_dut__ALL.a" >"$sim/bench.log" 2>&1 \
             || { tail -n 30 "$sim/bench.log"; fail "the bench did not build"; }
