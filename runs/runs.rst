@@ -329,3 +329,11 @@ clocks and wires estimated from placement.
      - 0
      - 0 (router's final list); 394 (router's checker, in the session and read back, the same list)
      - slice 77.760 x 117.180 um
+   * - ECO 1 development run, ``make eco1-layout`` and the ECO's own checks on a copy of the one-piece release 1.2 run's build, at ``978e578``, then ``signoff run --record`` and ``--release`` on both ECO levels (``runs/eco1.rst``)
+     - ECO stage on the routed slice to GDS and views, top database and GDS, both ECO sign-off runs, own checks
+     - slice +21.8 ps, top +91.8 ps; flat +21.78 ps
+     - 0 / 0 ps
+     - slice +6.9 ps FF, top +9.0 ps SS; flat func +6.93 ps FF, shift +8.75 ps SS
+     - 0
+     - 0 (router's final list), deck passed at both levels
+     - slice 77.760 x 117.180 um, 53.64%; top 51,972 um2

@@ -30,6 +30,21 @@ one build but three parts (the design of `ffd1546`, signed at `9d87631`)
 gave the same databases: the same DEF files, and GDS and SPEF files that
 differ only in their dates. `signoff/pending` lists what is open.
 
+**Release 1.3 is ECO 1 on release 1.2, and is not yet recorded.** ECO 1
+makes DROP_COUNT and SATURATION of each slice clear on a write and hold at
+0xFFFF (Okapi-MIR interface, Slice registers). It is made by the ECO
+procedure: release 1.2 (commit `7641737`) is the frozen base, whose RTL
+and flow scripts stay unchanged so that `make` still rebuilds its databases,
+and the change is a
+script stage on its routed slice (`make eco1-layout`), with the RTL, model
+and bench changes as patches in `eco/` that make applies to a copy. On a
+copy of the one-piece release 1.2 run's build, at commit `978e578`,
+`signoff run --release` gave SIGNOFF PASS on `mir_slice_eco1` (30 checks)
+and `mir_top_eco1` (31 checks), and every own check passed on the edited levels
+(`runs/eco1.rst`, section "ECO 1 (release 1.3)" below). The release run
+itself, `make signoff` in one piece on a fresh clone, which now builds
+release 1.2 and then the ECO, has not run yet.
+
 Release 1.1 (commit `f0125ea`, `runs/release_1.1.rst`) is the release
 before it, signed off at both levels, with the slice's insertion delay
 (279.7 to 345.9 ps) and utilization (56.73%) left open.
@@ -75,6 +90,50 @@ every figure that rests on them is an estimate.
 | Partial power | at most 40% of full | 37.4% (15.012 mW) | `make power-ratios` |
 | Hand-off read-back | every GDS, SPEF and SDC reads back | pass | `make handoff` |
 | Mutants and coverage | bars of both levels | pass at both levels | sign-off `mutants`, `coverage` |
+
+## ECO 1 (release 1.3)
+
+The figures come from the ECO 1 development run: `make eco1-layout` and the
+ECO's own checks of `make eco1-signoff` on a copy of the one-piece release
+1.2 run's build at commit `978e578`, then `signoff run --record` and
+`signoff run --release` on both ECO levels (`runs/eco1.rst`). The top keeps
+release 1.2's layout, read again on the edited slice's abstract, and its GDS
+is merged anew with the edited slice.
+
+| Target | Specification | Release 1.2 | ECO 1 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | slice 29, top 30 checks | `mir_slice_eco1` 30, `mir_top_eco1` 31 checks (`--release`, with `frozen`) |
+| Setup and hold, slice | met in both modes | +22.7 ps SS, +6.6 ps FF | +21.8 ps SS, +6.9 ps FF |
+| Setup and hold, top | met in both modes | +91.8 ps SS, +9.0 ps SS | +91.8 ps SS, +9.0 ps SS (+9.7 ps FF) |
+| Flat timing | met at SS, TT and FF in both modes | func setup +22.67 ps, hold +6.64 ps; shift hold +8.75 ps SS | func setup +21.78 ps, hold +6.93 ps; shift hold +8.75 ps SS (`runs/flat_timing_eco1.txt`) |
+| Slice insertion delay | at most 250 ps at SS | 129.3 to 202.7 ps | 129.2 to 203.0 ps (`runs/clock_report_eco1.txt`) |
+| Slice register mean against the top's | within 30 ps | at most 28.2 ps | at most 27.7 ps |
+| Slice utilization | 50% to 54% | 53.60% | 53.64% |
+| Idle and partial power | at most 15% and 40% of full | 7.2%, 37.4% of 40.094 mW | 7.2%, 37.4% of 40.109 mW (`runs/power_ratios_eco1.txt`) |
+| IR drop at 1.25 x full load | 3% per rail, top share 1.8% | VDD 1.115%, VSS 1.180% | VDD 1.116%, VSS 1.180% (`runs/ir_maps_eco1.txt`) |
+| SLVT share | at most 25% | 3.72% | 3.76% |
+| Views against flat timing | at most 5 ps optimistic | at most 2.58 ps | at most 2.65 ps |
+| Memory enables, BIST, scan shift, four-state, M6, read-back, view check | pass | pass | pass on the patched RTL and the edited netlists (`runs/own_checks_eco1.txt`) |
+
+The ECO's own targets, held by goals in `signoff/mir_slice_eco1.toml` and
+`signoff/mir_top_eco1.toml`. The frozen figures leave fill and tap cells
+out.
+
+| ECO target | Bound | Slice | Top |
+|---|---|---|---|
+| Cells added, removed and resized | at most 2% of 27,358 (547) | 127 + 90 + 0 = 217 | 0 |
+| Start cells moved | 0 | 0 | 0 |
+| Nets rerouted | at most 3% of the slice's nets (830) | 360 | 0 |
+| Setup slack | at most 5 ps below release 1.2 | +21.8 ps (at least +17.7) | +91.8 ps (at least +86.8) |
+| Hold slack | at most 5 ps below release 1.2 | +6.9 ps (at least +1.6) | +9.0 ps (at least +4.0) |
+| Flat setup and hold | at most 5 ps below release 1.2 | +21.78 and +6.93 ps (at least +17.67 and +1.64) | |
+
+Sign-off takes at most twelve bench runs, and the design's list holds
+release 1.2's twelve. The seven runs of ECO 1 therefore stand in the ECO
+configurations as an extra bench, which counts for coverage and mutants
+outside a release. `make eco1-sim` runs all 21 runs on the patched copy, and
+the final netlist is proved equal to the patched RTL by sign-off `rtl`; the
+new runs are not simulated on the netlists.
 
 ## RTL freeze
 
@@ -193,8 +252,10 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-The first stands in `signoff/pending` with its figures and cause; the last
-two are weaknesses that no check fails on.
+The release run of release 1.3, `make signoff` in one piece on a fresh clone,
+has not run, so release 1.3 is not recorded. Of the rest, the first stands in
+`signoff/pending` with its figures and cause, and the others are weaknesses
+that no check fails on.
 
 - The slice ECO stage passed sign-off on a real violation, but the router's
   checker reports markers on wires that the router wrote and passed: 394 on
@@ -209,6 +270,15 @@ two are weaknesses that no check fails on.
   them meet the flow's 15 ps hold margin on paths that pass without it
   (`runs/mir_top_hold.rst`), and the trunk to the slice pins (197 to 226 ps
   at SS) was not shortened.
+- The seven bench runs of ECO 1 are an extra bench of the ECO configurations,
+  because sign-off takes twelve runs, so at `--release` its coverage and
+  mutants rest on release 1.2's twelve runs, which reach none of the clear
+  and hold branches. The new runs are not simulated on the netlists.
+- The patched model takes a clear as one cut in the order of a slice's
+  triggers, depth trigger first. Where both triggers of one event time are
+  dropped beside a clear, it accepts the depth trigger's drop cleared and the
+  latency trigger's counted, but flags the reverse split, which the
+  interface's ordering rule also allows.
 
 ## Tools
 
@@ -228,15 +298,19 @@ changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench at both levels with coverage and mutants, macro enable counts, slice through global placement, early sign-off of both levels, floorplan check |
-| `make signoff` | Both levels from synthesis to GDS, both sign-off runs, the own checks with their bad inputs, and the hand-off with its checks |
+| `make ci` | The test command: bench at both levels with coverage and mutants, for release 1.2 and for ECO 1 on the patched copy, every bench run of ECO 1, macro enable counts, slice through global placement, early sign-off of both levels, floorplan check |
+| `make signoff` | Both levels of release 1.2 from synthesis to GDS, both sign-off runs, the own checks with their bad inputs and the hand-off of release 1.2 (`make handoff-1.2`), then `make eco1-signoff` |
+| `make eco1-signoff` | ECO 1: the patched copy, its synthesis and the layout stage, sign-off of `mir_slice_eco1` and `mir_top_eco1`, every own check on the edited levels with its bad input, and the hand-off of release 1.3 |
+| `make eco1-source eco1-synth` | The patched copy of `rtl`, `macros`, `model` and `tb` in `build/eco1/source`, and its slice synthesis |
+| `make eco1-layout` | The ECO stage on release 1.2's routed slice, its views and GDS, and the top's database and GDS on the edited slice |
+| `make eco1-sim` | All 21 bench runs on the patched copy; `make eco1-sim-bad` runs the patched bench on the frozen RTL and expects five checks to fail |
 | `make sim` | The testbench runs on the RTL with Verilator |
 | `make model` | The Murphi models of the handshake and the depth pipelines |
 | `make synth-slice synth-top` | Synthesis of both levels |
 | `make slice-final slice-views` | Slice floorplan to GDS, and its views for the top (LEF, Liberty per corner, netlist, SPEF) |
 | `make top-final` | Top floorplan to GDS on the slice's views |
 | `make flat-timing power-ratios ir-maps clock-report m6-reservation utilization` | The own checks of the routed levels |
-| `make handoff` | The hand-off views of both levels under `build/handoff/`, with a manifest, each file read back; `make handoff-timing` times the top on them against flat timing and fails beyond 5 ps of optimism |
+| `make handoff` | The hand-off views of release 1.3 (the edited slice, the top and the patched RTL) under `build/handoff/release_1.3/`, with a manifest, each file read back; `make handoff-1.2` writes release 1.2's under `build/handoff/release_1.2/`; `make handoff-timing` times the top on them against flat timing and fails beyond 5 ps of optimism |
 | `make view-check` | Each level's timing model against its own routed netlist, port by port in a harness (the top's reads `build/handoff/`) |
 | `make bist-netlist` | The memory BIST on the routed netlists of the whole engine, and `make bist-netlist-bad` with one stuck bit |
 | `make sim-partial-netlist sim-idle-netlist` | The macro enable counts on the routed netlists, and `make enables-netlist-bad` |
@@ -254,7 +328,8 @@ Each own check was run once on a bad input and failed as it should
 | `macros/` | Behavioural models of the three SRAM macros |
 | `tb/`, `model/` | Testbench, reference model and Murphi models |
 | `constraints/` | SDC per level and mode |
-| `flow/` | Synthesis and the OpenROAD flow of both levels |
+| `flow/` | Synthesis and the OpenROAD flow of both levels, and the ECO 1 stage (`flow/eco1/`) |
+| `eco/` | ECO 1's patches on the frozen RTL, model and bench, and the make rules that apply them to a copy |
 | `signoff/` | Sign-off configurations, locked limits and open items |
 | `scripts/` | The project's own checks |
 | `doc/` | Plan, interface, design review, model checking, integration notes |
