@@ -80,6 +80,21 @@ tested by the new runs on the RTL, and the final netlist is proved equal to
 the patched RTL register by register by sign-off ``rtl``. The new runs are
 not simulated on the netlists.
 
+With the extra bench, sign-off's coverage of the patched RTL is 98.7% of its
+lines and 98.9% of its branches; the twelve design runs alone reach 96.8% and
+97.1%, and leave the changed branches of ``mir_depth_file.v`` and
+``mir_trigger_queue.v`` unreached. The default draw of mutants caught 27 of 30
+and 19 of 20 in control logic, with the same four survivors as release 1.2,
+all in unchanged code. The default draw holds no mutant in the changed
+logic, so draws with seeds 1 to 9 were run as well. Two of their mutants
+survived at first: ``drop_clear`` with address bit 1 stuck at 0, and
+``reset`` inverted in ``trigger_enable``. ``clear_gated`` then got writes to
+other registers and ``clear_core_reset`` an idle core reset, and both are now
+caught. The rest of the changed logic that no draw catches only opens clock
+gates (``root_enable``, ``depth_request`` or ``trigger_request`` stuck at 1),
+which no functional test sees. The draw of seed 3 caught only 24 of 30, below
+the bar of 26, with every survivor in code that release 1.2 already had.
+
 Edit
 ----
 
@@ -237,7 +252,17 @@ What failed or was not run
   orders them. ``make eco1-signoff`` itself has not run end to end.
 - ``make signoff`` in one piece on a fresh clone, the release run of release
   1.3, has not run.
-- The seven new runs are not simulated on the netlists (see Source).
+- The seven new runs are not simulated on the netlists (see Source). A probe
+  ran them on the routed netlists in the bench binary of
+  ``make eco1-enables-netlist`` (``scripts/enables_netlist``, flops from
+  random values, seed 1), and every one failed with a trigger message of
+  random fields. The release's ``full`` run fails the same way in that
+  binary, and in the one built on release 1.2's netlists with the frozen
+  bench (``trigger message slice 1 queue 10 latency, depth 7204637, latency
+  484194, ...`` at event time 3482; slice 3 with seed 7), while the patched
+  RTL passes ``full`` from random starts and sign-off's ``gatesim`` passes
+  every design run on both netlists. So it is no fault of the ECO, but its
+  cause is not found, and it is listed as open in the README.
 - The router's own check of the edited slice was not run. The stage's route
   ended with 0 violations, and sign-off ``drc`` and ``routing`` passed.
 - The model flags one legal outcome: with both triggers of one event time

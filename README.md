@@ -274,6 +274,16 @@ that no check fails on.
   because sign-off takes twelve runs, so at `--release` its coverage and
   mutants rest on release 1.2's twelve runs, which reach none of the clear
   and hold branches. The new runs are not simulated on the netlists.
+- A probe ran the bench's `full` run on the routed netlists through the
+  harness of `make sim-partial-netlist` (`scripts/enables_netlist`), whose
+  flops start at random values. It fails there on release 1.2's netlists as
+  on the ECO's, at event time 3482, with a trigger message of random fields
+  (`trigger message slice 1 queue 10 latency, depth 7204637, ...`; slice 3
+  with another seed). The RTL passes the same run from random starts, and
+  sign-off's `gatesim` passes every run on both netlists from three random
+  starts and from all ones. The cause, in the harness or in the netlists, is
+  not found yet, and the harness serves only the `partial` and `idle` counts
+  (`runs/eco1.rst`).
 - The patched model takes a clear as one cut in the order of a slice's
   triggers, depth trigger first. Where both triggers of one event time are
   dropped beside a clear, it accepts the depth trigger's drop cleared and the
