@@ -249,7 +249,14 @@ What failed or was not run
   file that its bad-input target was writing at the same time, and
   ``handoff-timing-bad`` started before ``handoff-timing`` had written its
   tables. Both passed when run again in order, as ``make eco1-signoff``
-  orders them. ``make eco1-signoff`` itself has not run end to end.
+  orders them.
+- ``make eco1-signoff SIGNOFF_JOBS=3`` then ran end to end on a fresh clone
+  of ``978e578`` (with the record rows of ``runs/signoff.csv`` copied in), on
+  another copy of the release 1.2 build with every ECO product deleted. It
+  exited 0 after 5,158 s. The ECO stage wrote the same ``5_eco1.odb`` and
+  ``6_final.def`` byte for byte, both sign-off runs gave SIGNOFF PASS
+  (``mir_slice_eco1`` 30 checks, ``mir_top_eco1`` 31), every own check
+  passed, and every bad input was rejected.
 - ``make signoff`` in one piece on a fresh clone, the release run of release
   1.3, has not run.
 - The seven new runs are not simulated on the netlists (see Source). A probe

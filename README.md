@@ -41,7 +41,10 @@ and bench changes as patches in `eco/` that make applies to a copy. On a
 copy of the one-piece release 1.2 run's build, at commit `978e578`,
 `signoff run --release` gave SIGNOFF PASS on `mir_slice_eco1` (30 checks)
 and `mir_top_eco1` (31 checks), and every own check passed on the edited levels
-(`runs/eco1.rst`, section "ECO 1 (release 1.3)" below). The release run
+(`runs/eco1.rst`, section "ECO 1 (release 1.3)" below). `make
+eco1-signoff`, the ECO's part of `make signoff`, then ran end to end on a
+fresh clone with the ECO's products deleted, in 86 min with exit 0, and its
+stage wrote the same database byte for byte. The release run
 itself, `make signoff` in one piece on a fresh clone, which now builds
 release 1.2 and then the ECO, has not run yet.
 
