@@ -258,7 +258,8 @@ What failed or was not run
   (``mir_slice_eco1`` 30 checks, ``mir_top_eco1`` 31), every own check
   passed, and every bad input was rejected.
 - ``make signoff`` in one piece on a fresh clone, the release run of release
-  1.3, has not run.
+  1.3, ran later at commit ``654b600``, exit 0, and its ECO stage wrote the
+  same database and DEF byte for byte (``runs/release_1.3.rst``).
 - The seven new runs are not simulated on the netlists (see Source). A probe
   ran them on the routed netlists in the bench binary of
   ``make eco1-enables-netlist`` (``scripts/enables_netlist``, flops from

@@ -337,3 +337,11 @@ clocks and wires estimated from placement.
      - 0
      - 0 (router's final list), deck passed at both levels
      - slice 77.760 x 117.180 um, 53.64%; top 51,972 um2
+   * - Release 1.3 run in one piece, ``make signoff`` of ``654b600`` on a fresh clone with an empty build (3 h 02 min, exit 0), then ``signoff run --release`` on all four levels (``runs/release_1.3.rst``)
+     - release 1.2 to GDS and ECO 1 on its routed slice, four sign-off runs (SIGNOFF PASS), own checks of both releases, both hand-offs; the same DEF files as release 1.2's run and the ECO's development run
+     - slice +21.8 ps, top +91.8 ps; flat +21.78 ps
+     - 0 / 0 ps
+     - slice +6.9 ps FF, top +9.0 ps SS; flat func +6.93 ps FF, shift +8.75 ps SS
+     - 0
+     - 0 (router's final list), deck passed at all four levels
+     - slice 77.760 x 117.180 um, 53.64%; top 51,972 um2

@@ -17,36 +17,32 @@ standard cells are shaded by unit, the slices and SRAMs are outlined macros,
 and the pin groups are ticks at the die edge. `runs/mir_slice_units_1.2.png`
 shows the routed slice of the same run.
 
-**Release 1.2, commit `7641737`. SIGNOFF PASS at both levels.** Its design,
-constraints and flow are those of commit `ffd1546`. `make signoff` ran in
-one piece on a fresh clone with `build/` on an empty folder, in 2 h 12 min
-with exit 0, and `signoff run --release` on the same build, beside the lock,
-gave SIGNOFF PASS on the slice (29 checks) and on the top (30 checks)
-(`runs/release_1.2.rst`). Every own check passes, the plan's clock and area
-criteria among them: the slice's insertion delay is 129.3 to 202.7 ps at SS
-against 250 ps, its utilization 53.60% against 50% to 54%, and every slice's
-register mean lies within 28.2 ps of the top's. An earlier release run in
-one build but three parts (the design of `ffd1546`, signed at `9d87631`)
-gave the same databases: the same DEF files, and GDS and SPEF files that
-differ only in their dates. `signoff/pending` lists what is open.
+**Release 1.3, commit `654b600`. SIGNOFF PASS on `mir_slice_eco1` and
+`mir_top_eco1`, and still on `mir_slice` and `mir_top`.** Release 1.3 is ECO
+1 on release 1.2: DROP_COUNT and SATURATION of each slice clear on a write and
+hold at 0xFFFF (Okapi-MIR interface, Slice registers). `make signoff` ran in
+one piece on a fresh clone of `654b600` with `build/` on an empty folder, in 3
+h 02 min with exit 0. It rebuilt release 1.2 and signed it off, then made the
+ECO on release 1.2's routed slice and signed off both ECO levels, and every own
+check passed on both releases. `signoff run --release` on the same build
+gave SIGNOFF PASS on `mir_slice_eco1` (30 checks), `mir_top_eco1` (31),
+`mir_slice` (29) and `mir_top` (30) (`runs/release_1.3.rst`). The ECO's own
+targets are met: 217 cells changed against 547 allowed, no start cell moved,
+360 nets rerouted against 830, and slack within 5 ps of release 1.2's at both
+levels (section "ECO 1 (release 1.3)" below). `signoff/pending` lists what is
+open.
 
-**Release 1.3 is ECO 1 on release 1.2, and is not yet recorded.** ECO 1
-makes DROP_COUNT and SATURATION of each slice clear on a write and hold at
-0xFFFF (Okapi-MIR interface, Slice registers). It is made by the ECO
-procedure: release 1.2 (commit `7641737`) is the frozen base, whose RTL
-and flow scripts stay unchanged so that `make` still rebuilds its databases,
-and the change is a
-script stage on its routed slice (`make eco1-layout`), with the RTL, model
-and bench changes as patches in `eco/` that make applies to a copy. On a
-copy of the one-piece release 1.2 run's build, at commit `978e578`,
-`signoff run --release` gave SIGNOFF PASS on `mir_slice_eco1` (30 checks)
-and `mir_top_eco1` (31 checks), and every own check passed on the edited levels
-(`runs/eco1.rst`, section "ECO 1 (release 1.3)" below). `make
-eco1-signoff`, the ECO's part of `make signoff`, then ran end to end on a
-fresh clone with the ECO's products deleted, in 86 min with exit 0, and its
-stage wrote the same database byte for byte. The release run
-itself, `make signoff` in one piece on a fresh clone, which now builds
-release 1.2 and then the ECO, has not run yet.
+The ECO follows the ECO procedure. Release 1.2 (commit `7641737`) is the
+frozen base, whose RTL and flow scripts stay unchanged so that `make` still
+rebuilds its databases: the release run's release 1.2 DEF files are the same
+byte for byte as release 1.2's. The change is a script stage on its routed
+slice (`make eco1-layout`), with the RTL, model and bench changes as patches
+in `eco/` that make applies to a copy, and `make handoff` delivers release
+1.3 (`make handoff-1.2` release 1.2).
+
+Release 1.2 (commit `7641737`, `runs/release_1.2.rst`) is signed off at both
+levels, with every own check passing. Its `make signoff` ran in one piece in
+2 h 12 min, and its figures are in the next section.
 
 Release 1.1 (commit `f0125ea`, `runs/release_1.1.rst`) is the release
 before it, signed off at both levels, with the slice's insertion delay
@@ -96,12 +92,13 @@ every figure that rests on them is an estimate.
 
 ## ECO 1 (release 1.3)
 
-The figures come from the ECO 1 development run: `make eco1-layout` and the
-ECO's own checks of `make eco1-signoff` on a copy of the one-piece release
-1.2 run's build at commit `978e578`, then `signoff run --record` and
-`signoff run --release` on both ECO levels (`runs/eco1.rst`). The top keeps
-release 1.2's layout, read again on the edited slice's abstract, and its GDS
-is merged anew with the edited slice.
+The figures come from the release 1.3 run, `make signoff` of commit
+`654b600` in one piece, and `signoff run --release` on its build
+(`runs/release_1.3.rst`). Its ECO stage wrote the same database and DEF byte
+for byte as the ECO 1 development run at commit `978e578`, whose report
+copies are in `runs/` (`runs/eco1.rst`). The top keeps release 1.2's layout,
+read again on the edited slice's abstract, and its GDS is merged anew with
+the edited slice.
 
 | Target | Specification | Release 1.2 | ECO 1 |
 |---|---|---|---|
@@ -255,15 +252,13 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-The release run of release 1.3, `make signoff` in one piece on a fresh clone,
-has not run, so release 1.3 is not recorded. Of the rest, the first stands in
-`signoff/pending` with its figures and cause, and the others are weaknesses
-that no check fails on.
+The first item stands in `signoff/pending` with its figures and cause, and
+the others are weaknesses that no check fails on.
 
 - The slice ECO stage passed sign-off on a real violation, but the router's
   checker reports markers on wires that the router wrote and passed: 394 on
   the routed slice of the release 1.2 run, all on kept nets, on a route that
-  ended with 0 violations. The same 394 appear when the check runs in the
+  ended with 0 violations, and the same 394 in the release 1.3 run. The same 394 appear when the check runs in the
   routing session right after the route, so no stage, write or read-back
   adds them (`runs/mir_slice_eco.rst`, `scripts/route_probe/`; the pending
   row starts with 'tool:').
