@@ -47,7 +47,7 @@ SIGNOFF_JOBS ?= 3
 SIGNOFF_RTL := sim-partial sim-idle enables-bad fourstate fourstate-bad sim-core_reset_copy sim-reg_reset_access reg-reset-bad
 SIGNOFF_SECOND := power-analysis power-ratios-bad ir-maps ir-maps-bad cell-classes
 # The hand-off collects the power and IR reports, so it comes last; the checks of its views follow it
-SIGNOFF_HANDOFF := handoff-bad handoff-timing view-check view-check-bad sim-partial-netlist sim-idle-netlist \
+SIGNOFF_HANDOFF := handoff-bad handoff-timing view-check view-check-bad sim-netlist sim-netlist-bad \
 	enables-netlist-bad
 SIGNOFF_FIRST := $(filter-out power-ratios $(SIGNOFF_RTL) $(SIGNOFF_SECOND),$(OWN_CHECKS) $(OWN_CHECKS_BAD))
 

@@ -269,8 +269,11 @@ What failed or was not run
   bench (``trigger message slice 1 queue 10 latency, depth 7204637, latency
   484194, ...`` at event time 3482; slice 3 with seed 7), while the patched
   RTL passes ``full`` from random starts and sign-off's ``gatesim`` passes
-  every design run on both netlists. So it is no fault of the ECO, but its
-  cause is not found, and it is listed as open in the README.
+  every design run on both netlists. The cause was found later in the
+  harness, whose kit flop models Verilator updated at once, so that the
+  trigger FIFO read one slot early. With the harness's own flop and clock
+  gate models all 21 runs pass on the ECO's netlists (``make
+  eco1-sim-netlist``, ``runs/netlist_bench.rst``).
 - The router's own check of the edited slice was not run. The stage's route
   ended with 0 violations, and sign-off ``drc`` and ``routing`` passed.
 - The model flags one legal outcome: with both triggers of one event time

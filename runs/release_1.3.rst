@@ -135,9 +135,12 @@ Not checked or open
   1.2's twelve runs.
 * At this commit the routed-netlist harness of the enable counts and of the
   BIST ran the kit's Verilog flop models, under which a macro can read its
-  address flops' new value in the same clock edge. The partial and idle
-  counts and the BIST do not depend on it; the bench's ``full`` run fails
-  there, and the seven new runs were not simulated on the netlists.
+  address flops' new value in the same clock edge, and the bench's ``full``
+  run failed there. The harness got its own flop models after this run, and
+  ``make sim-netlist`` and ``make eco1-sim-netlist`` joined ``make signoff``.
+  On this run's build every bench run then passed on both releases'
+  netlists, and the BIST and enable counts passed again
+  (``runs/netlist_bench.rst``). This run did not include them.
 * The model flags one legal outcome of a clear beside two dropped triggers,
   and the mutant draw of seed 3 caught 24 of 30 (``runs/eco1.rst``).
 * The weaknesses of release 1.2 stay listed in the README.

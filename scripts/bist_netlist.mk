@@ -29,17 +29,33 @@ bist-netlist-bad:
 		$(BIST_NETLIST_BAD_DIR)/macros/*.v,\
 		tests/cases/bist_netlist_bad.expected)
 
-# Macro enable counts of the partial and idle runs on the routed engine, which share one bench build
+# Bench runs on the routed engine, which share one bench build. The partial and idle runs count the
+# macro enables too.
 ENABLES_NETLIST_DIR = $(BUILD)/checks/enables_netlist
 ENABLES_NETLIST_BAD_DIR = $(BUILD)/checks/enables_netlist_bad
 ENABLES_NETLIST_JOBS ?= 2
+SIM_NETLIST_BAD_DIR = $(BUILD)/checks/sim_netlist_bad
 
 enables_netlist_run = ENABLES_NETLIST_JOBS=$(ENABLES_NETLIST_JOBS) bash scripts/enables_netlist/run.sh
 
-.PHONY: sim-partial-netlist sim-idle-netlist enables-netlist-bad
+.PHONY: sim-netlist sim-netlist-bad enables-netlist-bad $(addprefix sim-,$(addsuffix -netlist,$(TB_RUNS)))
 
-sim-partial-netlist sim-idle-netlist: sim-%-netlist:
+sim-netlist: $(addprefix sim-,$(addsuffix -netlist,$(TB_RUNS)))
+
+$(addprefix sim-,$(addsuffix -netlist,$(TB_RUNS))): sim-%-netlist:
 	$(enables_netlist_run) $(ENABLES_NETLIST_DIR) $* $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) macros/*.v
+
+# Hold bit 0 of the trigger FIFO's read address low in a copy of the top's netlist, so that the FIFO
+# returns the wrong word, and expect the full run to fail
+sim-netlist-bad:
+	@rm -rf $(SIM_NETLIST_BAD_DIR)
+	@mkdir -p $(SIM_NETLIST_BAD_DIR)
+	sed -f tests/cases/sim_netlist_bad.sed $(BIST_TOP_NETLIST) > $(SIM_NETLIST_BAD_DIR)/mir_top.v
+	@if cmp -s $(BIST_TOP_NETLIST) $(SIM_NETLIST_BAD_DIR)/mir_top.v; then \
+		echo "tests/cases/sim_netlist_bad.sed changed nothing in $(BIST_TOP_NETLIST)"; exit 1; fi
+	$(call expect_failure,the netlist bench,$(SIM_NETLIST_BAD_DIR)/full.run.log,\
+		$(enables_netlist_run) $(SIM_NETLIST_BAD_DIR)/sim full $(SIM_NETLIST_BAD_DIR)/mir_top.v \
+		$(BIST_SLICE_NETLIST) macros/*.v,tests/cases/sim_netlist_bad.expected)
 
 # Read the slice's dequeue bank at every edge in a copy of its netlist, and expect both runs to fail.
 # The copy ties the bank's read enable high and clocks its read port from the slice's clock port,

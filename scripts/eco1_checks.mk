@@ -52,7 +52,7 @@ ECO1_CHECK_NAMES := utilization utilization-bad fourstate fourstate-bad scan-shi
 ECO1_RUN = $(MAKE) --no-print-directory $(ECO1_VARS)
 
 .PHONY: handoff eco1-signoff eco1-signoff-slice eco1-signoff-top eco1-checks eco1-checks-bad eco1-enables-bad \
-	eco1-reg-reset-bad eco1-enables-netlist eco1-flat-timing-floor-bad \
+	eco1-reg-reset-bad eco1-enables-netlist eco1-sim-netlist eco1-sim-netlist-bad eco1-flat-timing-floor-bad \
 	$(addprefix eco1-,$(ECO1_CHECK_NAMES))
 
 $(addprefix eco1-,$(ECO1_CHECK_NAMES)): eco1-%: eco1-source
@@ -61,6 +61,24 @@ $(addprefix eco1-,$(ECO1_CHECK_NAMES)): eco1-%: eco1-source
 # Macro enables of the partial and idle runs on the ECO'd netlists
 eco1-enables-netlist: eco1-source
 	$(ECO1_RUN) sim-partial-netlist sim-idle-netlist enables-netlist-bad
+
+# Every run of the patched bench on the ECO'd netlists
+eco1-sim-netlist: eco1-source
+	@runs="$$(sed -nE 's/^TB_RUNS [:+]= //p' $(ECO1_SOURCE)/tb/tb.mk | tr '\n' ' ')"; \
+	[ -n "$$runs" ] || { echo "no TB_RUNS in $(ECO1_SOURCE)/tb/tb.mk"; exit 1; }; \
+	echo "netlist bench runs: $$runs"; \
+	$(ECO1_RUN) -k TB_RUNS="$$runs" sim-netlist
+
+# Run the patched bench's idle clears on release 1.2's netlists, whose counts do not clear, and expect
+# the run to fail
+ECO1_SIM_NETLIST_BAD := $(ECO1_CHECKS)/sim_netlist_bad
+
+eco1-sim-netlist-bad: eco1-source
+	@rm -rf $(ECO1_SIM_NETLIST_BAD)
+	@mkdir -p $(ECO1_SIM_NETLIST_BAD)
+	$(call expect_failure,the netlist bench,$(ECO1_SIM_NETLIST_BAD)/clear_idle.run.log,\
+		BENCH_SOURCE=$(ECO1_SOURCE) $(enables_netlist_run) $(ECO1_SIM_NETLIST_BAD)/sim clear_idle \
+		$(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) macros/*.v,eco/eco1/netlist_bad.expected)
 
 # The release's damaged copies of the RTL, made from the patched tree. The bench and model come from
 # that tree too.
@@ -116,20 +134,20 @@ ECO1_SIGNOFF_FIRST := utilization utilization-bad scan-shift scan-shift-top scan
 	flat-timing flat-timing-bad clock-report clock-report-bad m6-reservation m6-reservation-bad bist-netlist \
 	bist-netlist-bad power-activity
 ECO1_SIGNOFF_SECOND := power-analysis power-ratios-bad ir-maps ir-maps-bad
-ECO1_SIGNOFF_HANDOFF := handoff-bad handoff-timing view-check view-check-bad sim-partial-netlist sim-idle-netlist \
-	enables-netlist-bad
+ECO1_SIGNOFF_HANDOFF := handoff-bad handoff-timing view-check view-check-bad enables-netlist-bad
 
 eco1-checks: eco1-source
 	$(MAKE) --no-print-directory eco1-sim
 	$(ECO1_RUN) -k $(filter-out %-bad,$(ECO1_SIGNOFF_RTL) $(ECO1_SIGNOFF_FIRST) $(ECO1_SIGNOFF_SECOND)) handoff-views \
 		$(filter-out %-bad,$(ECO1_SIGNOFF_HANDOFF))
+	$(MAKE) --no-print-directory eco1-sim-netlist
 
 eco1-checks-bad: eco1-source
 	status=0; \
 	$(ECO1_RUN) -k $(filter %-bad,$(ECO1_SIGNOFF_RTL) $(ECO1_SIGNOFF_FIRST) $(ECO1_SIGNOFF_SECOND) \
 		$(ECO1_SIGNOFF_HANDOFF)) handoff-timing-bad || status=1; \
 	$(MAKE) --no-print-directory -k eco1-sim-bad eco1-enables-bad eco1-reg-reset-bad eco1-flat-timing-floor-bad \
-		|| status=1; \
+		eco1-sim-netlist-bad || status=1; \
 	exit $$status
 
 # The current release's hand-off: the ECO'd levels with the patched RTL
@@ -148,5 +166,6 @@ eco1-signoff:
 	$(ECO1_RUN) -k -j$(SIGNOFF_JOBS) $(ECO1_SIGNOFF_SECOND) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(ECO1_RUN) -k -j$(SIGNOFF_JOBS) $(ECO1_SIGNOFF_HANDOFF) || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) eco1-sim-netlist eco1-sim-netlist-bad || status=1; \
 	$(ECO1_RUN) handoff-timing-bad eco1-flat-timing-floor-bad || status=1; \
 	exit $$status

@@ -32,9 +32,11 @@ kit_models=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 for input in "$top_netlist" "$slice_netlist" "${macro_models[@]}"; do
     [ -f "$input" ] || fail "$input does not exist"
 done
-kit_files=("$kit_models"/asap7sc7p5t_*_RVT_*.v "$kit_models/empty.v")
+# Take the flops and clock gates from scripts/netlist_cells.v, since Verilator gives the kit's flops
+# blocking updates (scripts/enables_netlist/run.sh)
+kit_files=("$kit_models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_*.v "$kit_models/empty.v" "$root/scripts/netlist_cells.v")
 for file in "${kit_files[@]}"; do
-    [ -f "$file" ] || fail "no cell models in $kit_models"
+    [ -f "$file" ] || fail "no cell model file $file"
 done
 grep -q "^module mir_top\b" "$top_netlist" || fail "$top_netlist has no module mir_top"
 grep -q "^module mir_slice\b" "$slice_netlist" || fail "$slice_netlist has no module mir_slice"

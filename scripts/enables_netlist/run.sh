@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Macro enable counts on the routed engine
+# Bench runs and macro enable counts on the routed engine
 set -uo pipefail
 
 usage="usage: run.sh OUT_DIR TEST TOP_NETLIST SLICE_NETLIST MACRO_MODEL..."
@@ -20,17 +20,21 @@ run_limit=${ENABLES_NETLIST_RUN_LIMIT:-900}
 period=${ENABLES_NETLIST_PERIOD:-1.176}
 seed=${ENABLES_NETLIST_SEED:-1}
 
+# Count the enables in the partial and idle runs, and judge the others by the bench alone
+case $test_name in
+    partial) figure=partial_idle_slice_enables ;;
+    idle) figure=idle_macro_enables ;;
+    *) figure="" ;;
+esac
+verdict=${figure:+ENABLES NETLIST}
+verdict=${verdict:-NETLIST RUN}
+
 fail() {
-    echo "ENABLES NETLIST FAIL: $test_name: $1"
+    echo "$verdict FAIL: $test_name: $1"
     exit 1
 }
 
 # Check the tools and inputs
-case $test_name in
-    partial) figure=partial_idle_slice_enables ;;
-    idle) figure=idle_macro_enables ;;
-    *) fail "no enable count in the run $test_name, only in partial and idle" ;;
-esac
 for tool in verilator sed timeout flock; do
     command -v $tool >/dev/null || fail "$tool is not installed"
 done
@@ -38,9 +42,12 @@ kit_models=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 for input in "$top_netlist" "$slice_netlist" "${macro_models[@]}"; do
     [ -f "$input" ] || fail "$input does not exist"
 done
-kit_files=("$kit_models"/asap7sc7p5t_*_RVT_*.v "$kit_models/empty.v")
+# Take the gates from the kit and the flops and clock gates from scripts/netlist_cells.v. Verilator
+# turns the kit's table-based flops into blocking assignments, so a macro that reads later in the same
+# edge sees its address flops' new value (the trigger FIFO read one word ahead in the full run).
+kit_files=("$kit_models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_*.v "$kit_models/empty.v" "$root/scripts/netlist_cells.v")
 for file in "${kit_files[@]}"; do
-    [ -f "$file" ] || fail "no cell models in $kit_models"
+    [ -f "$file" ] || fail "no cell model file $file"
 done
 grep -q "^module mir_top\b" "$top_netlist" || fail "$top_netlist has no module mir_top"
 grep -q "^module mir_slice\b" "$slice_netlist" || fail "$slice_netlist has no module mir_slice"
@@ -110,6 +117,14 @@ grep -E "^(FIGURE|BENCH|ENABLES?) " "$log"
 [ "$status" -ne 124 ] || fail "no verdict within $run_limit s"
 
 # Judge the run
+last=$(sed '/^- .*Verilog \$finish/,$d' "$log" | tail -n 1)
+if [ -z "$figure" ]; then
+    [ "$last" = "BENCH PASS" ] || fail "the bench did not end with BENCH PASS"
+    [ "$status" -eq 0 ] || fail "the bench exited with status $status"
+    echo "NETLIST RUN PASS: $test_name"
+    exit 0
+fi
+
 # The bench counts the enables itself and fails on any. A count is taken only from its own lines, so a
 # build without the watches or a run that ends early can't pass.
 grep -q "^ENABLES not counted" "$log" && fail "the bench bound no enable watch"
@@ -117,7 +132,6 @@ grep -q "^ENABLES window: " "$log" || fail "no ENABLES window line"
 count=$(sed -nE "s/^FIGURE $figure ([0-9]+)$/\1/p" "$log")
 [ -n "$count" ] || fail "no FIGURE $figure line"
 grep -q "^ENABLES FAIL" "$log" && fail "the bench printed ENABLES FAIL"
-last=$(sed '/^- .*Verilog \$finish/,$d' "$log" | tail -n 1)
 [ "$last" = "BENCH PASS" ] || fail "the bench did not end with BENCH PASS"
 [ "$status" -eq 0 ] || fail "the bench exited with status $status"
 [ "$count" -eq 0 ] || fail "$count macro enables counted"

@@ -82,6 +82,7 @@ every figure that rests on them is an estimate.
 | Trigger rate | one per 40 cycles | 40 cycles per copy | bench run `full` |
 | Trigger latency | 9 cycles | 8 cycles | bench run `full` |
 | Memory enables | none in an idle slice; none at idle but register reads and BIST | 0 in slices 1 to 3 (partial), 0 in all 11 macros (idle), on the RTL and on the routed netlists | `make sim-partial sim-idle sim-partial-netlist sim-idle-netlist` |
+| Bench on the routed netlists | every run passes | 14 of 14 runs on release 1.2's netlists, 21 of 21 on the ECO's (`runs/netlist_bench.rst`) | `make sim-netlist eco1-sim-netlist` |
 | Memory BIST on the final netlists | passes | passes on all 11 macros of the routed engine; a stuck bit fails it | `make bist-netlist bist-netlist-bad` |
 | Static IR drop | slice 0.6%, top 1.8% at full load | passes at both levels (slice 0.32%, top 1.15%) | sign-off `ir` |
 | IR drop at 1.25 x full load | 3% per rail, both levels; top share 1.8% | VDD 1.115% (slice 0.400 + top 0.715), VSS 1.180% (0.393 + 0.787) | `make ir-maps` (`runs/ir_maps_1.2.txt`) |
@@ -132,8 +133,8 @@ Sign-off takes at most twelve bench runs, and the design's list holds
 release 1.2's twelve. The seven runs of ECO 1 therefore stand in the ECO
 configurations as an extra bench, which counts for coverage and mutants
 outside a release. `make eco1-sim` runs all 21 runs on the patched copy, and
-the final netlist is proved equal to the patched RTL by sign-off `rtl`; the
-new runs are not simulated on the netlists.
+the final netlist is proved equal to the patched RTL by sign-off `rtl`.
+`make eco1-sim-netlist` runs all 21 on the ECO's netlists too.
 
 ## RTL freeze
 
@@ -271,17 +272,14 @@ the others are weaknesses that no check fails on.
 - The seven bench runs of ECO 1 are an extra bench of the ECO configurations,
   because sign-off takes twelve runs, so at `--release` its coverage and
   mutants rest on release 1.2's twelve runs, which reach none of the clear
-  and hold branches. The new runs are not simulated on the netlists.
-- A probe ran the bench's `full` run on the routed netlists through the
-  harness of `make sim-partial-netlist` (`scripts/enables_netlist`), whose
-  flops start at random values. It fails there on release 1.2's netlists as
-  on the ECO's, at event time 3482, with a trigger message of random fields
-  (`trigger message slice 1 queue 10 latency, depth 7204637, ...`; slice 3
-  with another seed). The RTL passes the same run from random starts, and
-  sign-off's `gatesim` passes every run on both netlists from three random
-  starts and from all ones. The cause, in the harness or in the netlists, is
-  not found yet, and the harness serves only the `partial` and `idle` counts
-  (`runs/eco1.rst`).
+  and hold branches. All 21 runs pass on the ECO's netlists
+  (`make eco1-sim-netlist`), judged there by the model alone, since the
+  clear watch reads the RTL's internal signals.
+- The netlist bench was added after the release 1.3 run, so that run did not
+  include it. Its runs on that run's build are in `runs/netlist_bench.rst`.
+  Up to then the harness used the kit's flop models, which Verilator updates
+  at once, so the bench's `full` run failed on the routed netlists with a
+  trigger FIFO word read one slot early. The design was not at fault.
 - The patched model takes a clear as one cut in the order of a slice's
   triggers, depth trigger first. Where both triggers of one event time are
   dropped beside a clear, it accepts the depth trigger's drop cleared and the
@@ -321,7 +319,8 @@ changes.
 | `make handoff` | The hand-off views of release 1.3 (the edited slice, the top and the patched RTL) under `build/handoff/release_1.3/`, with a manifest, each file read back; `make handoff-1.2` writes release 1.2's under `build/handoff/release_1.2/`; `make handoff-timing` times the top on them against flat timing and fails beyond 5 ps of optimism |
 | `make view-check` | Each level's timing model against its own routed netlist, port by port in a harness (the top's reads `build/handoff/`) |
 | `make bist-netlist` | The memory BIST on the routed netlists of the whole engine, and `make bist-netlist-bad` with one stuck bit |
-| `make sim-partial-netlist sim-idle-netlist` | The macro enable counts on the routed netlists, and `make enables-netlist-bad` |
+| `make sim-netlist` | Every bench run on the routed netlists of the whole engine, with the macro enable counts in the partial and idle runs (`make sim-partial-netlist sim-idle-netlist`); `make sim-netlist-bad` and `make enables-netlist-bad` |
+| `make eco1-sim-netlist` | Every run of the patched bench on the ECO's netlists; `make eco1-sim-netlist-bad` runs it on release 1.2's and expects a clear run to fail |
 | `make checks` | Four-state run, scan shift at both levels, SLVT share |
 | `make cell-classes` | Each routed level's cells and area by the step that added them (tree, hold, repair, ports, taps) |
 
