@@ -259,9 +259,9 @@ the others are weaknesses that no check fails on.
 - The slice ECO stage passed sign-off on a real violation, but the router's
   checker reports markers on wires that the router wrote and passed: 394 on
   the routed slice of the release 1.2 run, all on kept nets, on a route that
-  ended with 0 violations, and the same 394 in the release 1.3 run. The same 394 appear when the check runs in the
-  routing session right after the route, so no stage, write or read-back
-  adds them (`runs/mir_slice_eco.rst`, `scripts/route_probe/`; the pending
+  ended with 0 violations, and the same 394 in the release 1.3 run. The same
+  394 appear when the check runs in the routing session right after the
+  route, so no stage, write or read-back adds them (`runs/mir_slice_eco.rst`, `scripts/route_probe/`; the pending
   row starts with 'tool:').
 - The bench's enable watch runs only in `make sim` and on the routed
   netlists, because sign-off's bench check refuses a `bind` into the design.
@@ -285,6 +285,9 @@ the others are weaknesses that no check fails on.
   dropped beside a clear, it accepts the depth trigger's drop cleared and the
   latency trigger's counted, but flags the reverse split, which the
   interface's ordering rule also allows.
+- Sign-off's default draw of mutants on the patched RTL passes, but the draw
+  of seed 3 caught 24 of 30, below the bar of 26, with every survivor in code
+  that release 1.2 already had (`runs/eco1.rst`).
 
 ## Tools
 
