@@ -367,7 +367,7 @@ Reset          Clears                                          Leaves running
 ============== =============================================== =======================
 ``rst_n``      Depths, record valid bits, thresholds and       Register handshake
                selects, trigger queues, FIFO, ring, sequence
-               number, timebase
+               number, timebase, BIST runs and status bits
 ``reg_rst_n``  ``reg_clk`` side of the register handshake      Traffic, triggers,
                                                                copies
 ============== =============================================== =======================
@@ -383,10 +383,12 @@ During a reset you must do the following:
 #. Hold ``test_mode`` and ``scan_en`` low.
 #. Hold ``rst_n`` low for at least four rising edges of ``clk``. A shorter
    pulse still resets the engine, but event time 0 then comes later.
-#. Hold ``reg_rst_n`` low for at least one rising edge of ``reg_clk``, and
+#. Hold ``reg_rst_n`` low for at least two rising edges of ``reg_clk``, and
    release it with ``reg_req`` low, or raise ``reg_req`` together with it.
    The access is then performed once, after the register side leaves its
-   reset (bench run ``reg_reset_access``).
+   reset (bench run ``reg_reset_access``). When you apply both resets
+   together, as at power-up or after scan shift, keep ``rst_n`` low until
+   ``reg_clk`` has had four rising edges since ``reg_rst_n`` fell.
 
 The fifth rising edge of ``clk`` after ``rst_n`` rises has event time 0, and
 events sampled earlier are ignored. A threshold stays disabled until you load

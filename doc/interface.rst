@@ -40,6 +40,7 @@ Port                     Dir   Clock     Function
 ======================== ===== ========= ============================================
 
 Bus widths are written as ``name[N]`` for an N-bit bus ``name[N-1:0]``.
+Each output changes only after a rising edge of its clock.
 Slice s (0 to 3) owns bits ``64s+63`` to ``64s`` of each event bus and bit s
 of each valid bus, and holds the global queues ``64s`` to ``64s+63``.
 
@@ -58,8 +59,8 @@ Bits     Field
 63:40    Ignored (enqueue events also ignore 39:20)
 ======== ============================================================
 
-The global queue number is ``64s + queue``. A length of zero is legal and
-changes no count.
+The global queue number is ``64s + queue``. A length of zero changes no byte
+count and no depth. The trigger rules still apply.
 
 The top forces a lane's fields to zero in every cycle in which its valid bit is
 low, so the event fields at a slice's pins change only with an event.
@@ -116,10 +117,10 @@ are armed after reset.
   on, a latency trigger is raised and the state becomes fired.
 
 A trigger advances the queue's trigger count of its kind (16 bits, modulo).
-An on level of all ones disables that trigger and leaves the state as it is,
+An on level of all ones raises no trigger, and the re-arm step still applies,
 so a profile that you load after traffic has started still sees the first
-crossing. A profile select at or above ``NUM_PROFILES`` acts as a profile with
-the reset levels, so it raises no trigger. "Depth before" and "depth after"
+crossing. The same holds for a profile select at or above ``NUM_PROFILES``,
+which acts as a profile with the reset levels. "Depth before" and "depth after"
 are the values before and after the queue's update at that event time, so a
 dequeue at the same event time is already included in "depth after".
 
@@ -175,7 +176,7 @@ Bits       Field
 111:64     Capture timestamp (event time at which the trigger was taken)
 127:112    Sequence number, 0 for the first copy after reset, modulo 2\ :sup:`16`
 133:128    Drop count of slice 0, from the newest trigger message of slice 0
-           taken so far (0 before any)
+           taken up to and including this copy's trigger (0 before any)
 141:136    Drop count of slice 1, as above
 149:144    Drop count of slice 2, as above
 157:152    Drop count of slice 3, as above
@@ -208,6 +209,8 @@ then lower ``reg_req``, and the engine lowers ``reg_ack``. You can start the
 next request once ``reg_ack`` is low. A write is performed exactly once.
 Addresses are word addresses. Keep ``reg_clk`` below 283 MHz, because the
 crossing assumes that three core cycles fit in one ``reg_clk`` period.
+``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are low and
+``reg_rst_n`` is high.
 
 ============== ==============================================================
 Address        Space
@@ -226,7 +229,8 @@ Offset  Name          Type Function
 0x000   ID            RO   0x4D495201
 0x001   STATUS        RO   0 FIFO empty, 1 FIFO full, 2 ring empty, 3 ring
                            full, 15:8 FIFO entries, 20:16 ring copies held
-0x002   SEQUENCE      RO   15:0 copies sent since reset
+0x002   SEQUENCE      RO   15:0 copies whose last beat has been
+                           transferred since reset
 0x003   TIME_LO       RO   Timebase bits 31:0. The read also latches 47:32
 0x004   TIME_HI       RO   15:0 timebase bits 47:32 latched by TIME_LO
 0x008   BIST_CONTROL  WO   Writing 1 to bit 0 starts the top's memory BIST
@@ -234,7 +238,7 @@ Offset  Name          Type Function
                            failed, 4 ring 1 failed
 ======= ============= ==== ===================================================
 
-Unlisted offsets read 0.
+Unlisted offsets, WO registers and unused bits read 0.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -264,7 +268,7 @@ Offset         Name            Type Function
 ============== =============== ==== ==========================================
 
 Unlisted offsets, and profiles at or above ``NUM_PROFILES``, read 0 and ignore
-writes. Unused bits read 0.
+writes. WO registers and unused bits read 0.
 
 DROP_COUNT and SATURATION became writable, and hold at 0xFFFF, in release 1.3
 (ECO 1). In release 1.2 both are read-only and count modulo 2\ :sup:`16`.
@@ -290,7 +294,8 @@ includes every event of that queue on that side sampled before the capture,
 and in the second case the capturing event too, and no later one. A register
 access never waits for a record read, so under full load on that side a
 record of a queue with no events stays pending. A new write to RECORD_SELECT
-replaces a pending read.
+replaces a pending read. RECORD_LO and RECORD_HI both read 0 after a core
+reset until the first capture.
 
 Ordering
 --------
@@ -315,6 +320,9 @@ Snapshot and depth updates         Exact at the capture timestamp, as
 DEPTH read and depth updates       The order is free for events sampled
                                    between the ``reg_req`` and ``reg_ack``
                                    rises.
+DROP_COUNT or SATURATION read and  The order is free for events sampled
+events                             between the ``reg_req`` and ``reg_ack``
+                                   rises.
 Write to DROP_COUNT or SATURATION  The drops and saturations of events
 and events                         sampled before the ``reg_req`` rise of the
                                    write are cleared, and those of events
@@ -324,7 +332,8 @@ and events                         sampled before the ``reg_req`` rise of the
                                    counted twice.
 Two triggers in one slice cycle    Depth trigger first.
 Triggers of several slices         Round robin, in slice order from the one
-                                   after the last granted.
+                                   after the last granted. After a core
+                                   reset, slice 0 comes first.
 ================================== ===========================================
 
 A register access that meets a core or register reset is given under Resets.
@@ -398,7 +407,9 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active low and independent.
 Both resets together act as each does alone, and the order in which they end
-is free.
+is free. When you apply both resets together, as at power-up or after scan
+shift, keep ``rst_n`` low until ``reg_clk`` has had four rising edges since
+``reg_rst_n`` fell.
 
 Core reset
 ~~~~~~~~~~
@@ -406,9 +417,10 @@ Core reset
 A core reset clears the depths, the records (by their valid bits), the
 thresholds and selects (to their reset values), the trigger queues, the drop
 and saturation counts, the FIFO, the ring, the sequence number and the
-timebase. While the core domain is in
-reset, no event is taken, ``mir_valid`` is low and no register request is
-acknowledged. The first events taken after it are those at event time 0. The
+timebase. A core reset also stops a BIST run and clears the BIST status bits.
+While the core domain is in reset, no event is taken, ``mir_valid`` is low and
+no register request is acknowledged, except one performed before the reset
+(see Register access across a reset). The first events taken after it are those at event time 0. The
 buffer manager is not reset, so a queue may hold bytes that the engine never
 saw. Its depth then saturates at zero on dequeues and is exact again once the
 queue has drained.
@@ -448,9 +460,14 @@ Register access and core reset     A request made during a core reset waits
                                    performed again after the reset, on the
                                    reset registers. A core reset never cuts a
                                    handshake. A raised ``reg_ack`` stays until
-                                   ``reg_req`` falls.
-Register access and register reset Hold ``reg_rst_n`` low for at least one
-                                   rising edge of ``reg_clk``. ``reg_ack`` is
+                                   ``reg_req`` falls. An access whose
+                                   ``reg_ack`` rises within three ``clk``
+                                   cycles plus three ``reg_clk`` cycles after
+                                   ``rst_n`` falls may have been performed
+                                   before the reset instead, and a write in it
+                                   is then undone by the reset.
+Register access and register reset Hold ``reg_rst_n`` low for at least two
+                                   rising edges of ``reg_clk``. ``reg_ack`` is
                                    low from the edge after the first edge
                                    that samples ``reg_rst_n`` low, and stays
                                    low until the reset ends. An access in
@@ -471,10 +488,13 @@ Memory BIST
 
 BIST runs March C- on every word of each macro of its level and reports
 through the BIST status bits. Start the slice's BIST only while the slice has
-no events, and the top's only while the FIFO and the ring are empty. A slice
-takes no events while its BIST runs, and when it ends every record reads as
-zero. The top grants no trigger while its BIST runs. A start while BIST runs
-is ignored.
+no events. The start's ``reg_req`` may rise in any cycle after the edge that
+samples the slice's last event. A slice takes no events while its BIST runs,
+and when it ends every record reads as zero. It keeps the depths, the profiles
+and selects, and the drop and saturation counts.
+
+Start the top's BIST only while the FIFO and the ring are empty. The top
+grants no trigger while its BIST runs. A start while BIST runs is ignored.
 
 Scan chains
 -----------
