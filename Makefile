@@ -18,9 +18,11 @@ include $(wildcard scripts/bist_netlist.mk)
 include $(wildcard scripts/view_check.mk)
 include $(wildcard eco/eco1.mk)
 include $(wildcard scripts/eco1_checks.mk)
+include $(wildcard eco/eco2.mk)
+include $(wildcard scripts/eco2_checks.mk)
 
 # Rebuild both levels of release 1.2 to GDS, then run sign-off and the own checks, then the same for
-# ECO 1 on release 1.2's routed slice. Each level is a make of its own, because the top reads the
+# ECO 1 on release 1.2's routed slice and ECO 2 on release 1.3's routed top. Each level is a make of its own, because the top reads the
 # slice's views only where they exist when make starts.
 OWN_CHECKS := sim-partial sim-idle utilization fourstate scan-shift scan-shift-top cell-share flat-timing power-ratios ir-maps clock-report m6-reservation \
 	bist-netlist
@@ -38,6 +40,7 @@ signoff:
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(SIGNOFF_HANDOFF) || status=1; \
 	$(MAKE) handoff-timing-bad || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
 
 # The top is laid out while the slice is signed off and the RTL checks run. The top's sign-off run and

@@ -500,7 +500,7 @@ the register port (Okapi-MIR interface, section Memory BIST).
 Action                  Address            Bits
 ======================= ================== ===================================
 Start the top's BIST    0x0008             Write 1 to bit 0
-Read the top's result   0x0009             0 running, 1 done, 2 FIFO failed,
+Read the top's result   0x0009             0 started, 1 done, 2 FIFO failed,
                                            3 ring 0 failed, 4 ring 1 failed
 Start slice s's BIST    0x4006 + 0x1000 s  Write 1 to bit 0
 Read slice s's result   0x4000 + 0x1000 s  1 running, 2 done, 3 enqueue bank
@@ -509,10 +509,11 @@ Read slice s's result   0x4000 + 0x1000 s  1 running, 2 done, 3 enqueue bank
 
 Start a slice's BIST only while the slice has no events, because the slice
 drops every event that arrives during the run, and afterwards its records read
-as zero. Start the top's BIST only while the FIFO and the ring are empty
-(STATUS at 0x0001, bits 0 and 2). No trigger is granted while it runs, and a
-start during a run is ignored. Poll the done bit, because the run time was
-not measured.
+as zero. You can start the top's BIST at any time. It stops trigger grants
+at once, lets every trigger already taken be captured and sent, and starts
+the march only when the FIFO and the ring are empty, so keep ``mir_ready``
+high until it ends. A start while bit 0 of the result is set is ignored. Poll
+the done bit, because the run time was not measured.
 
 ``make bist-netlist`` runs the BIST of every macro on the routed netlists of
 the whole engine (the top and four copies of the slice, without delays). On

@@ -234,8 +234,8 @@ Offset  Name          Type Function
 0x003   TIME_LO       RO   Timebase bits 31:0. The read also latches 47:32
 0x004   TIME_HI       RO   15:0 timebase bits 47:32 latched by TIME_LO
 0x008   BIST_CONTROL  WO   Writing 1 to bit 0 starts the top's memory BIST
-0x009   BIST_STATUS   RO   0 running, 1 done, 2 FIFO failed, 3 ring 0
-                           failed, 4 ring 1 failed
+0x009   BIST_STATUS   RO   0 started and not yet done, 1 done, 2 FIFO
+                           failed, 3 ring 0 failed, 4 ring 1 failed
 ======= ============= ==== ===================================================
 
 Unlisted offsets, WO registers and unused bits read 0.
@@ -493,8 +493,17 @@ samples the slice's last event. A slice takes no events while its BIST runs,
 and when it ends every record reads as zero. It keeps the depths, the profiles
 and selects, and the drop and saturation counts.
 
-Start the top's BIST only while the FIFO and the ring are empty. The top
-grants no trigger while its BIST runs. A start while BIST runs is ignored.
+A start of the top's BIST never overwrites a trigger or a copy. The write
+clears BIST_STATUS bits 1 to 4, sets bit 0 and stops trigger grants in the
+same cycle. The run then waits until the FIFO is empty, no copy is captured or
+held in the ring, and no granted trigger is on its way to the FIFO. Triggers
+taken before the start are captured and sent as usual, so the wait lasts as
+long as ``mir_ready`` holds them back. No trigger is granted from the start
+until the run ends, when bit 0 falls and bit 1 rises in the same cycle.
+Triggers raised meanwhile wait in the slices and in the top's two places per
+slice, or are counted in DROP_COUNT.
+
+A start while the level's BIST runs or waits is ignored.
 
 Scan chains
 -----------

@@ -904,8 +904,11 @@ read-zero and write-one upward, read-one and write-zero upward, the same two
 downward, and a final read of zeros. That is ten operations a word. There is
 one controller per level. The slice controller tests both banks together in
 about 640 cycles, and the top controller tests the FIFO and both ring banks
-together in about 2,560 cycles, limited by the 256-word banks. Status and start
-are in the registers of the Okapi-MIR interface (section Memory BIST).
+together in about 2,560 cycles, limited by the 256-word banks. A start of the
+top's controller first stops the trigger grants and waits until the FIFO, the
+capture and the ring are empty, because the march overwrites every word that
+a trigger or a copy could hold. Status and start are in the registers of the
+Okapi-MIR interface (section Memory BIST).
 
 
 Verification

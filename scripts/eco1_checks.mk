@@ -51,7 +51,7 @@ ECO1_CHECK_NAMES := utilization utilization-bad fourstate fourstate-bad scan-shi
 	view-check-top view-check-bad
 ECO1_RUN = $(MAKE) --no-print-directory $(ECO1_VARS)
 
-.PHONY: handoff eco1-signoff eco1-signoff-slice eco1-signoff-top eco1-checks eco1-checks-bad eco1-enables-bad \
+.PHONY: handoff-1.3 eco1-signoff eco1-signoff-slice eco1-signoff-top eco1-checks eco1-checks-bad eco1-enables-bad \
 	eco1-reg-reset-bad eco1-enables-netlist eco1-sim-netlist eco1-sim-netlist-bad eco1-flat-timing-floor-bad \
 	$(addprefix eco1-,$(ECO1_CHECK_NAMES))
 
@@ -150,8 +150,8 @@ eco1-checks-bad: eco1-source
 		eco1-sim-netlist-bad || status=1; \
 	exit $$status
 
-# The current release's hand-off: the ECO'd levels with the patched RTL
-handoff: eco1-source
+# Release 1.3's hand-off: the ECO'd levels with the patched RTL
+handoff-1.3: eco1-source
 	$(ECO1_RUN) handoff-views
 
 # The ECO from release 1.2's routed slice, then sign-off and the own checks as the release runs them.
@@ -164,7 +164,7 @@ eco1-signoff:
 		$(ECO1_SIGNOFF_RTL) || status=1; \
 	$(ECO1_RUN) -k -j$(SIGNOFF_JOBS) eco1-signoff-top $(ECO1_SIGNOFF_FIRST) || status=1; \
 	$(ECO1_RUN) -k -j$(SIGNOFF_JOBS) $(ECO1_SIGNOFF_SECOND) || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-1.3 || status=1; \
 	$(ECO1_RUN) -k -j$(SIGNOFF_JOBS) $(ECO1_SIGNOFF_HANDOFF) || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) eco1-sim-netlist eco1-sim-netlist-bad || status=1; \
 	$(ECO1_RUN) handoff-timing-bad eco1-flat-timing-floor-bad || status=1; \
