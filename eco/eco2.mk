@@ -40,7 +40,7 @@ $(ECO2_TOP_SYNTH)/mir_top.v: $(ECO2_SOURCE)/applied $(SYNTH_SCRIPTS)/synth.tcl
 	SYNTH_DELAY_PS=$(SYNTH_DELAY_PS) \
 	SYNTH_OUT=$(@D) \
 	yosys -q -l $(@D)/synth.log -c $(SYNTH_SCRIPTS)/synth.tcl
--include flow/eco2/eco2.mk
+include flow/top_eco2.mk
 
 # Bench on the patched copy, built into build/eco2/tb. eco2-sim-NAME runs one test and eco2-sim runs
 # them all.
@@ -85,3 +85,21 @@ eco2-sim-bad: eco2-source
 		$(call eco2_bench_bad,model,TB_FLAGS=-DMIR_NO_BIST_WATCH) sim-bist_held_copy,eco/eco2/bench_bad_held_copy.expected)
 	$(call expect_failure,the status of a full FIFO,$(ECO2_BENCH_BAD)/fifo.log,\
 		$(call eco2_bench_bad,model,TB_FLAGS=-DMIR_NO_BIST_WATCH) sim-bist_fifo,eco/eco2/bench_bad_fifo.expected)
+
+# Run the fault run on a copy of the patched RTL whose march makes no macro access, and expect the
+# missing failure bits to stop it
+ECO2_FAULT_BAD := $(ECO2_BENCH)/fault_bad
+
+.PHONY: eco2-sim-fault-bad
+
+eco2-sim-fault-bad: eco2-source
+	@rm -rf $(ECO2_FAULT_BAD)
+	@mkdir -p $(ECO2_FAULT_BAD)/source
+	cp -r $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/macros $(ECO2_FAULT_BAD)/source/
+	sed -i 's/^    wire access = running \&\& !draining;$$/    wire access = 1'"'"'b0;/' $(ECO2_FAULT_BAD)/source/rtl/top/mir_top_bist.v
+	@if cmp -s $(ECO2_SOURCE)/rtl/top/mir_top_bist.v $(ECO2_FAULT_BAD)/source/rtl/top/mir_top_bist.v; then \
+		echo "the access line of mir_top_bist.v was not found"; exit 1; fi
+	$(ECO2_BENCH_MAKE) TB_RTL=$(ECO2_FAULT_BAD)/source/ TB_BUILD=$(ECO2_FAULT_BAD)/tb tb-build
+	$(call expect_failure,the fault run on a march without access,$(ECO2_FAULT_BAD)/bist_fault.log,\
+		$(ECO2_BENCH_MAKE) TB_RTL=$(ECO2_FAULT_BAD)/source/ TB_BUILD=$(ECO2_FAULT_BAD)/tb sim-bist_fault,\
+		eco/eco2/bench_bad_fault.expected)

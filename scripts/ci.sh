@@ -51,7 +51,7 @@ step eco1_rtl make TB_JOBS=8 eco1-sim eco1-fourstate
 step eco2_source make eco2-source
 step signoff_top_eco2 signoff run signoff/mir_top_eco2.toml --only lock,design,bench,coverage,mutants -j 8 \
     --out "$out/signoff_top_eco2"
-step eco2_rtl make TB_JOBS=8 eco2-sim eco2-sim-bad eco2-fourstate
+step eco2_rtl make TB_JOBS=8 eco2-sim eco2-sim-bad eco2-sim-fault-bad eco2-fourstate
 
 # Count the macro enables of the idle slices and of the idle engine, and show the count failing
 step memory_enables make TB_JOBS=8 sim-partial sim-idle enables-bad

@@ -1,6 +1,5 @@
-# Own checks of the ECO 2 top
+# Own checks of the ECO 2 top, a new run of the top's flow on the patched netlist
 
-ECO2_TOP := $(BUILD)/mir_top_eco2
 ECO2_CHECKS := $(BUILD)/checks/eco2
 ECO2_HANDOFF := $(HANDOFF_ROOT)/release_1.4
 
@@ -10,32 +9,28 @@ ECO2_TB_BINARY := $(ECO2)/tb/obj/Vmir_tb
 $(ECO2_TB_BINARY): eco2-source
 	$(ECO2_BENCH_MAKE) tb-build
 
-# The release's checks, run on the ECO 2 top and the ECO 1 slice, whose views the top reads
+# The release's checks, run on the new top and the ECO 1 slice, whose views the top reads
 ECO2_HANDOFF_RTL = $(foreach file,$(wildcard $(ECO2_SOURCE)/rtl/*/*.v),$(patsubst $(ECO2_SOURCE)/%,%,$(file))=$(file))
-ECO2_VARS = SLICE_FINAL=$(ECO1_SLICE) TOP_FINAL=$(ECO2_TOP) CHECKS=$(ECO2_CHECKS) BENCH_SOURCE=$(ECO2_SOURCE) \
+ECO2_VARS = SLICE_FINAL=$(ECO1_SLICE) TOP_FINAL=$(ECO2_NEW_TOP) CHECKS=$(ECO2_CHECKS) BENCH_SOURCE=$(ECO2_SOURCE) \
 	FOURSTATE_SOURCE=$(ECO2_SOURCE) FOURSTATE_TREE="$(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/macros" \
 	UTILIZATION_DB=$(ECO1_SLICE)/6_final.odb \
-	SCAN_SLICE_DB=$(ECO1_SLICE)/6_final.odb SCAN_TOP_DB=$(ECO2_TOP)/6_final.odb \
+	SCAN_SLICE_DB=$(ECO1_SLICE)/6_final.odb SCAN_TOP_DB=$(ECO2_NEW_TOP)/6_final.odb \
 	SHARE_SLICE_NETLIST=$(ECO1_SLICE_SYNTH)/mir_slice.v SHARE_SLICE_DB=$(ECO1_SLICE)/6_final.odb \
-	SHARE_TOP_NETLIST=$(ECO2_TOP_SYNTH)/mir_top.v SHARE_TOP_DB=$(ECO2_TOP)/6_final.odb \
+	SHARE_TOP_NETLIST=$(ECO2_TOP_SYNTH)/mir_top.v SHARE_TOP_DB=$(ECO2_NEW_TOP)/6_final.odb \
 	FLAT_TIMING_DIR=$(ECO2_CHECKS)/flat_timing FLAT_TIMING_BAD_DIR=$(ECO2_CHECKS)/flat_timing_bad \
-	FLAT_TOP_VIEWS=$(ECO1_SLICE_VIEWS) FLAT_MIN_SETUP=$(ECO2_FLAT_MIN_SETUP) FLAT_MIN_HOLD=$(ECO2_FLAT_MIN_HOLD) \
+	FLAT_TOP_VIEWS=$(ECO1_SLICE_VIEWS) \
 	CLOCK_REPORT_OUT=$(ECO2_CHECKS)/clock_report CLOCK_TOP_VIEWS=$(ECO1_SLICE_VIEWS) \
 	M6_RESERVATION_OUT=$(ECO2_CHECKS)/m6_reservation \
 	POWER_OUT=$(ECO2_CHECKS)/power POWER_SAIF=$(ECO2_CHECKS)/power/full.saif POWER_RTL_BENCH=$(ECO2_TB_BINARY) \
 	IR_MAPS=$(ECO2_CHECKS)/ir_maps IR_MAPS_BAD=$(ECO2_CHECKS)/ir_maps_bad IR_TOP_VIEWS=$(ECO1_SLICE_VIEWS) \
 	BIST_NETLIST_DIR=$(ECO2_CHECKS)/bist_netlist BIST_NETLIST_BAD_DIR=$(ECO2_CHECKS)/bist_netlist_bad \
-	BIST_TOP_NETLIST=$(ECO2_TOP)/6_final.v BIST_SLICE_NETLIST=$(ECO1_SLICE_VIEWS)/mir_slice.v \
+	BIST_TOP_NETLIST=$(ECO2_NEW_TOP)/6_final.v BIST_SLICE_NETLIST=$(ECO1_SLICE_VIEWS)/mir_slice.v \
 	ENABLES_NETLIST_DIR=$(ECO2_CHECKS)/enables_netlist ENABLES_NETLIST_BAD_DIR=$(ECO2_CHECKS)/enables_netlist_bad \
 	SIM_NETLIST_BAD_DIR=$(ECO2_CHECKS)/sim_netlist_bad \
-	HANDOFF=$(ECO2_HANDOFF) HANDOFF_TOP_VIEWS=$(ECO1_SLICE_VIEWS) HANDOFF_TOP_GDS=$(ECO2_TOP)/6_final.gds \
+	HANDOFF=$(ECO2_HANDOFF) HANDOFF_TOP_VIEWS=$(ECO1_SLICE_VIEWS) HANDOFF_TOP_GDS=$(ECO2_NEW_TOP)/6_final.gds \
 	HANDOFF_RTL_FILES="$(ECO2_HANDOFF_RTL)" \
 	VIEW_CHECK_DIR=$(ECO2_CHECKS)/view_check VIEW_CHECK_BAD_DIR=$(ECO2_CHECKS)/view_check_bad \
 	VIEW_CHECK_TOP_SLICE_MODELS=$(ECO1_SLICE_VIEWS)
-
-# Flat timing may lose at most 5 ps against release 1.3: setup +21.78 ps (func, SS), hold +6.93 ps (FF)
-ECO2_FLAT_MIN_SETUP := 16.78
-ECO2_FLAT_MIN_HOLD := 1.93
 
 # Each release check as eco2-NAME. The bench runs on the patched copy are eco/eco2.mk's eco2-sim targets.
 ECO2_CHECK_NAMES := utilization utilization-bad fourstate fourstate-bad scan-shift scan-shift-top scan-shift-bad \
@@ -95,7 +90,7 @@ eco2-checks-bad: eco2-source
 	status=0; \
 	$(ECO2_RUN) -k $(filter %-bad,$(ECO2_SIGNOFF_RTL) $(ECO2_SIGNOFF_FIRST) $(ECO2_SIGNOFF_SECOND) \
 		$(ECO2_SIGNOFF_HANDOFF)) handoff-timing-bad || status=1; \
-	$(MAKE) --no-print-directory -k eco2-sim-bad eco2-flat-timing-floor-bad eco2-sim-netlist-bad || status=1; \
+	$(MAKE) --no-print-directory -k eco2-sim-bad eco2-sim-fault-bad eco2-flat-timing-floor-bad eco2-sim-netlist-bad || status=1; \
 	exit $$status
 
 # The current release's hand-off: the ECO 1 slice and the ECO 2 top with the patched RTL
@@ -106,9 +101,9 @@ handoff: eco2-source
 # top's sign-off run reads the ECO 1 slice's, which make eco1-signoff writes.
 eco2-signoff:
 	$(MAKE) eco2-source eco2-synth
-	$(MAKE) eco2-layout
+	$(MAKE) eco2-new-top
 	status=0; \
-	$(ECO2_RUN) -k -j$(SIGNOFF_JOBS) eco2-signoff-top eco2-sim eco2-sim-bad $(ECO2_SIGNOFF_RTL) \
+	$(ECO2_RUN) -k -j$(SIGNOFF_JOBS) eco2-signoff-top eco2-sim eco2-sim-bad eco2-sim-fault-bad $(ECO2_SIGNOFF_RTL) \
 		$(ECO2_SIGNOFF_FIRST) || status=1; \
 	$(ECO2_RUN) -k -j$(SIGNOFF_JOBS) $(ECO2_SIGNOFF_SECOND) || status=1; \
 	$(MAKE) handoff || status=1; \

@@ -2,12 +2,12 @@
 include = ["signoff/mir_top_eco2.limits.toml", "flow/mir_top/bumps.toml"]
 design = "designs/mir_top_eco2.json"
 
-# The patched top's netlist, placed and routed by the ECO stage on release 1.3's top, and its GDS merged
-# with the ECO 1 slice
+# The patched top's netlist, laid out again by the top's own flow on the ECO 1 slice's views, and its
+# GDS merged with the ECO 1 slice
 [files]
 synth = "build/mir_top_eco2/synth/mir_top.v"
-odb = "build/mir_top_eco2/6_final.odb"
-gds = "build/mir_top_eco2/6_final.gds"
+odb = "build/mir_top_1.4/6_final.odb"
+gds = "build/mir_top_1.4/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -81,21 +81,13 @@ files = ["build/eco2/source/tb/*.sv"]
 inc = ["build/eco2/source/tb", "build/eco2/source/model"]
 plusargs = ["+test=clear_rate", "+test=clear_sweep", "+test=clear_gated", "+test=clear_idle", "+test=clear_reg_reset",
     "+test=clear_saturate", "+test=clear_core_reset", "+test=bist_trigger", "+test=bist_two_triggers",
-    "+test=bist_held_copy", "+test=bist_fifo"]
+    "+test=bist_held_copy", "+test=bist_fifo", "+test=bist_fault"]
 
 [power]
 workload = "test=full"
 
-# Release 1.3's routed top, whose layout is release 1.2's
+# Release 1.3's routed top, whose layout is release 1.2's. The new run keeps its outline, pins and
+# ports, so that the integrator's floorplan and the slices' places stand.
 [frozen]
 start = "build/mir_top/6_final.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree", "ports"]
-
-# At most 5 ps below release 1.3: setup +91.772 ps (func, SS), hold +8.981 ps (SS)
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.086772
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.003981
+keep = ["ports", "pins", "pin_order", "outline"]

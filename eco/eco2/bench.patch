@@ -1,5 +1,5 @@
 diff --git a/tb/mir_tb.sv b/tb/mir_tb.sv
-index 4f818ad..02d516c 100644
+index 4f818ad..fc4729a 100644
 --- a/tb/mir_tb.sv
 +++ b/tb/mir_tb.sv
 @@ -85,6 +85,9 @@ module mir_tb;
@@ -12,7 +12,15 @@ index 4f818ad..02d516c 100644
    realtime drive_delay;
    realtime sample_delay;
    string test_name;
-@@ -177,6 +180,11 @@ module mir_tb;
+@@ -162,6 +165,7 @@ module mir_tb;
+   longint unsigned record_low[SLICES];
+   int slice_bist[SLICES];
+   int top_bist;
++  int top_bist_failed = 0;
+   int expect_top_status;
+   int inflight_value;
+   int reg_wdata_next;
+@@ -177,6 +181,11 @@ module mir_tb;
      return event_time(edge_count);
    endfunction
  
@@ -24,7 +32,7 @@ index 4f818ad..02d516c 100644
    // A run stops at its first error unless +max_errors asks for more
    function automatic void fail(string message);
      errors++;
-@@ -208,10 +216,15 @@ module mir_tb;
+@@ -208,10 +217,15 @@ module mir_tb;
      forever #(period_ns / 2.0) clk = ~clk;
    end
  
@@ -41,7 +49,7 @@ index 4f818ad..02d516c 100644
    end
  
    // Profile and select lookups
-@@ -634,6 +647,9 @@ module mir_tb;
+@@ -634,6 +648,9 @@ module mir_tb;
        beat_formed = t;
      if (mir_valid && !mir_ready)
        model.note_stall(t);
@@ -51,7 +59,7 @@ index 4f818ad..02d516c 100644
  
      if (mir_valid && mir_ready) begin
        held_valid = 0;
-@@ -651,6 +667,7 @@ module mir_tb;
+@@ -651,6 +668,7 @@ module mir_tb;
      forever begin
        @(posedge clk);
        edge_count++;
@@ -59,7 +67,7 @@ index 4f818ad..02d516c 100644
        sample_edge();
        #(drive_delay);
        drive_cycle();
-@@ -739,6 +756,38 @@ module mir_tb;
+@@ -739,6 +757,53 @@ module mir_tb;
      clear_watch_count++;
    endfunction
  
@@ -95,10 +103,46 @@ index 4f818ad..02d516c 100644
 +    bist_held_arrivals[s]++;
 +  endfunction
 +
++  // Macro word faults, from the injectors bound into the top's macro models
++  localparam int MACRO_FAULT_WORD = 37;
++  bit macro_fault_armed = 0;
++  int macro_fault_models = 0;
++  int macro_faults_made = 0;
++
++  function automatic void macro_fault_enroll();
++    macro_fault_models++;
++  endfunction
++
++  function automatic void macro_fault_made(string where);
++    macro_faults_made++;
++    note($sformatf("bit 0 of word %0d flipped in %s", MACRO_FAULT_WORD, where));
++  endfunction
++
    // Register map helpers
  
    function automatic int slice_address(int s, int offset);
-@@ -1502,6 +1551,8 @@ module mir_tb;
+@@ -884,15 +949,16 @@ module mir_tb;
+         TOP_TIME_HI:
+           if (value != 0)
+             return $sformatf("TIME_HI %0d, expected 0", value);
++        // top_bist_failed holds the failure bits that a run expects from faults it put into the macros
+         TOP_BIST_STATUS: begin
+-          if ((value & ~3) != 0)
++          if ((value & ~3 & ~top_bist_failed) != 0)
+             return $sformatf("top BIST_STATUS %h shows a failure or unused bits", value);
+           if (top_bist == 0 && value != 0)
+             return $sformatf("top BIST_STATUS %h before any BIST", value);
+-          if (top_bist == 1 && value != 1 && value != 2)
++          if (top_bist == 1 && (value & 3) != 1 && (value & 3) != 2)
+             return $sformatf("top BIST_STATUS %h while BIST runs", value);
+-          if (top_bist == 2 && value != 2)
+-            return $sformatf("top BIST_STATUS %h after BIST ended", value);
++          if (top_bist == 2 && value != (2 | top_bist_failed))
++            return $sformatf("top BIST_STATUS %h after BIST ended, expected %h", value, 2 | top_bist_failed);
+         end
+         default:
+           if (value != 0)
+@@ -1502,6 +1568,8 @@ module mir_tb;
      limit_us = (test_name == "profiles") ? 80 : (test_name == "overflow" || test_name == "bist" || test_name == "records") ? 40 : 20;
      if (test_name.substr(0, 5) == "clear_")
        limit_us = (test_name == "clear_saturate") ? 200 : 60;
@@ -107,7 +151,7 @@ index 4f818ad..02d516c 100644
      fork
        begin
          #(limit_us * 1000.0);
-@@ -1531,7 +1582,11 @@ module mir_tb;
+@@ -1531,7 +1599,12 @@ module mir_tb;
        "clear_idle",
        "clear_reg_reset",
        "clear_saturate",
@@ -116,11 +160,12 @@ index 4f818ad..02d516c 100644
 +      "bist_trigger",
 +      "bist_two_triggers",
 +      "bist_held_copy",
-+      "bist_fifo":
++      "bist_fifo",
++      "bist_fault":
          run_start = 1;
        default: fail({"unknown test ", test_name});
      endcase
-@@ -1711,4 +1766,36 @@ module mir_tb;
+@@ -1711,4 +1784,44 @@ module mir_tb;
      end
    end
  
@@ -156,12 +201,20 @@ index 4f818ad..02d516c 100644
 +    end
 +  end
 +
++  initial begin : process_bist_fault
++    wait (run_start);
++    if (test_name == "bist_fault") begin
++      run_bist_fault();
++      run_done = 1;
++    end
++  end
++
  endmodule
 diff --git a/tb/mir_tb_runs.svh b/tb/mir_tb_runs.svh
-index 1c4e6ac..760e3b1 100644
+index 1c4e6ac..c8ed954 100644
 --- a/tb/mir_tb_runs.svh
 +++ b/tb/mir_tb_runs.svh
-@@ -2053,3 +2053,384 @@
+@@ -2053,3 +2053,422 @@
      spaced_triggers(0, 2);
      final_checks();
    endtask
@@ -546,15 +599,53 @@ index 1c4e6ac..760e3b1 100644
 +    check_marches();
 +    final_checks();
 +  endtask
++
++  // A march with one word of each of the top's macros flipped, then a clean march
++  task automatic run_bist_fault();
++    int value;
++    start_bist_run();
++    set_register_period(12.467);
++    // Leave the faulty march out where the injectors cannot be bound
++`ifdef MIR_ENABLE_WATCH
++    if (macro_fault_models != 3)
++      fail($sformatf("bench: %0d macro fault injectors bound, expected one in the FIFO and one in each ring bank",
++                     macro_fault_models));
++
++    note($sformatf("march with word %0d of the FIFO and both ring banks flipped once element 0 has written it",
++                   MACRO_FAULT_WORD));
++    wait_engine_empty();
++    macro_fault_armed = 1;
++    top_bist_failed = 'h1C;
++    start_top_bist();
++    await_top_bist(400);
++    macro_fault_armed = 0;
++    read_register(TOP_BIST_STATUS, value);
++    note($sformatf("top BIST_STATUS %h with the FIFO and both ring banks faulty", value));
++    if (macro_faults_made != 3)
++      fail($sformatf("%0d of the 3 macro words were flipped during the march", macro_faults_made));
++`else
++    note("no macro fault injectors in this build, so the faulty march is left out");
++    wait_engine_empty();
++`endif
++
++    note("clean march");
++    start_top_bist();
++    await_top_bist(400);
++    top_bist_failed = 0;
++    read_register(TOP_BIST_STATUS, value);
++    note($sformatf("top BIST_STATUS %h: top BIST passed", value));
++    check_marches();
++    final_checks();
++  endtask
 diff --git a/tb/tb.mk b/tb/tb.mk
-index b908ddb..64f9c23 100644
+index b908ddb..5fd4ed4 100644
 --- a/tb/tb.mk
 +++ b/tb/tb.mk
 @@ -5,6 +5,7 @@ TB_JOBS ?= 2
  TB_PERIOD ?= 1.176
  TB_RUNS := full partial idle wake core_reset core_reset_copy reg_reset reg_reset_access backpressure overflow profiles records bist coherence
  TB_RUNS += clear_rate clear_sweep clear_gated clear_idle clear_reg_reset clear_saturate clear_core_reset
-+TB_RUNS += bist_trigger bist_two_triggers bist_held_copy bist_fifo
++TB_RUNS += bist_trigger bist_two_triggers bist_held_copy bist_fifo bist_fault
  TB_RTL ?=
  TB_FLAGS ?=
  TB_PLUSARGS ?=
@@ -666,3 +757,67 @@ index 0000000..734258f
 +);
 +`endif
 +`endif
+diff --git a/tb/watch/mir_macro_fault.sv b/tb/watch/mir_macro_fault.sv
+new file mode 100644
+index 0000000..abe496c
+--- /dev/null
++++ b/tb/watch/mir_macro_fault.sv
+@@ -0,0 +1,58 @@
++// Macro word faults
++`timescale 1ns/1ps
++
++// Bound into the macro models rather than reached by hierarchical names from the bench, so that the
++// faults go in wherever the models are used, whether around the RTL or a flat netlist. Sign-off's bench
++// takes no bind into the design, so only make's RTL build and the netlist benches carry this file. While
++// mir_tb.macro_fault_armed is set, each model flips bit 0 of word MACRO_FAULT_WORD just after the
++// first write of zeros to it, which in a top BIST march is element 0. Element 1 then reads a one.
++
++module mir_fifo_fault (
++  input wire        clock,
++  input wire        write,
++  input wire [6:0]  address,
++  input wire [63:0] data
++);
++  initial mir_tb.macro_fault_enroll();
++
++  initial forever begin
++    wait (mir_tb.macro_fault_armed);
++    @(posedge clock iff (write && address == mir_tb.MACRO_FAULT_WORD && data == 0));
++    @(negedge clock);
++    fakeregfile_128x64.mem[mir_tb.MACRO_FAULT_WORD][0] = !fakeregfile_128x64.mem[mir_tb.MACRO_FAULT_WORD][0];
++    mir_tb.macro_fault_made($sformatf("%m"));
++    wait (!mir_tb.macro_fault_armed);
++  end
++endmodule
++
++module mir_ring_fault (
++  input wire         clock,
++  input wire         write,
++  input wire [7:0]   address,
++  input wire [127:0] data
++);
++  initial mir_tb.macro_fault_enroll();
++
++  initial forever begin
++    wait (mir_tb.macro_fault_armed);
++    @(posedge clock iff (write && address == mir_tb.MACRO_FAULT_WORD && data == 0));
++    @(negedge clock);
++    fakeram_256x128.mem[mir_tb.MACRO_FAULT_WORD][0] = !fakeram_256x128.mem[mir_tb.MACRO_FAULT_WORD][0];
++    mir_tb.macro_fault_made($sformatf("%m"));
++    wait (!mir_tb.macro_fault_armed);
++  end
++endmodule
++
++bind fakeregfile_128x64 mir_fifo_fault u_fault (
++  .clock   (wclk),
++  .write   (wen_in),
++  .address (waddr_in),
++  .data    (wdata_in & wmask_in)
++);
++
++bind fakeram_256x128 mir_ring_fault u_fault (
++  .clock   (clk),
++  .write   (ce_in && we_in),
++  .address (addr_in),
++  .data    (wd_in)
++);

@@ -2,6 +2,7 @@
 
 set design mir_top
 set build_dir build/mir_top
+if {[info exists ::env(TOP_BUILD)] && $::env(TOP_BUILD) ne ""} { set build_dir $::env(TOP_BUILD) }
 set threads 12
 
 # Inputs

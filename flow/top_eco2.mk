@@ -1,0 +1,15 @@
+# ECO 2 as a new run of the top: the top's own flow on the patched netlist and the ECO 1 slice's views
+
+ECO2_NEW_TOP := $(BUILD)/mir_top_1.4
+ECO2_NEW_TOP_ENV := TOP_BUILD=$(ECO2_NEW_TOP) TOP_NETLIST=$(ECO2_TOP_SYNTH)/mir_top.v TOP_SDC_FUNC=$(TOP_SDC_FUNC) \
+	TOP_VIEWS=$(ECO2_NEW_TOP)/views
+ECO2_NEW_TOP_MAKE = $(MAKE) --no-print-directory TOP=$(ECO2_NEW_TOP) TOP_NETLIST=$(ECO2_TOP_SYNTH)/mir_top.v \
+	TOP_VIEWS=$(ECO2_NEW_TOP)/views SLICE_VIEWS=$(ECO1_VIEWS) SLICE_GDS=$(ECO1_SLICE)/6_final.gds \
+	TOP_ENV="$(ECO2_NEW_TOP_ENV)"
+
+.PHONY: eco2-new-top
+
+# The stages and their checksums are the top's own, in a build folder of their own
+eco2-new-top: eco2-synth
+	@test -f $(ECO1_VIEWS)/mir_slice.lef || { echo "no $(ECO1_VIEWS)/mir_slice.lef, run make eco1-layout"; exit 1; }
+	$(ECO2_NEW_TOP_MAKE) top-views top-final top-reports
