@@ -3,13 +3,14 @@
 ECO2_NEW_TOP := $(BUILD)/mir_top_1.4
 ECO2_NEW_TOP_ENV := TOP_BUILD=$(ECO2_NEW_TOP) TOP_NETLIST=$(ECO2_TOP_SYNTH)/mir_top.v TOP_SDC_FUNC=$(TOP_SDC_FUNC) \
 	TOP_VIEWS=$(ECO2_NEW_TOP)/views
-ECO2_NEW_TOP_MAKE = $(MAKE) --no-print-directory TOP=$(ECO2_NEW_TOP) TOP_NETLIST=$(ECO2_TOP_SYNTH)/mir_top.v \
+ECO2_NEW_TOP_MAKE = TOP_BUILD=$(ECO2_NEW_TOP) $(MAKE) --no-print-directory TOP=$(ECO2_NEW_TOP) TOP_NETLIST=$(ECO2_TOP_SYNTH)/mir_top.v \
 	TOP_VIEWS=$(ECO2_NEW_TOP)/views SLICE_VIEWS=$(ECO1_VIEWS) SLICE_GDS=$(ECO1_SLICE)/6_final.gds \
 	TOP_ENV="$(ECO2_NEW_TOP_ENV)"
 
 .PHONY: eco2-new-top
 
-# The stages and their checksums are the top's own, in a build folder of their own
+# The stages and their checksums are the top's own, in a build folder of their own. TOP_BUILD also
+# goes to the environment, because the report recipe passes no settings to its sessions.
 eco2-new-top: eco2-synth
 	@test -f $(ECO1_VIEWS)/mir_slice.lef || { echo "no $(ECO1_VIEWS)/mir_slice.lef, run make eco1-layout"; exit 1; }
 	$(ECO2_NEW_TOP_MAKE) top-views top-final top-reports

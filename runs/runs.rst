@@ -345,3 +345,19 @@ clocks and wires estimated from placement.
      - 0
      - 0 (router's final list), deck passed at all four levels
      - slice 77.760 x 117.180 um, 53.64%; top 51,972 um2
+   * - ECO 2 stage on release 1.3's routed top, on this session's rebuild of releases 1.2 and 1.3 (``runs/eco2.rst``)
+     - detailed route of the 56 edited nets, 15 passes in 5,334 s, then stopped on the fill's supply pins
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 marker after the last pass
+     - top 51,972 um2
+   * - Release 1.4 top, ``make eco2-new-top`` at ``b5ced4c``, then ``signoff run --record`` of ``mir_top_eco2`` and the own checks of the top (``runs/eco2.rst``)
+     - new run of the top's flow to GDS on the patched netlist and ECO 1's slice, SIGNOFF PASS (30 checks)
+     - top +40.2 ps; flat +21.78 ps
+     - 0 / 0 ps
+     - top +11.7 ps; flat func +6.93 ps FF, shift +24.67 ps SS
+     - 0
+     - 0 (router's final list), deck passed
+     - top 51,972 um2, outline, pins and ports of release 1.3

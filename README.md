@@ -8,37 +8,44 @@ is built in ASAP7 at 850 MHz as four hardened `mir_slice` partitions around a
 `mir_top` spine that holds the trigger FIFO, the snapshot ring and the stream
 logic.
 
-![Routed top](runs/mir_top_units_1.2.png)
+![Routed top](runs/mir_top_units_1.4.png)
 
-The picture is the routed top of release 1.2 (`build/mir_top/6_final.odb`
-of the release run, `make signoff` of commit `7641737`), drawn with the
-picture stage (`flow/stages/image.tcl`, `flow/image.py`). The spine's
-standard cells are shaded by unit, the slices and SRAMs are outlined macros,
-and the pin groups are ticks at the die edge. `runs/mir_slice_units_1.2.png`
-shows the routed slice of the same run.
+The picture is the routed top of release 1.4 (`build/mir_top_1.4/6_final.odb`
+of `make eco2-new-top` at commit `b5ced4c`), drawn with the picture stage
+(`flow/stages/image.tcl`, `flow/image.py`). The spine's standard cells are
+shaded by unit, the slices and SRAMs are outlined macros, and the pin groups
+are ticks at the die edge. `runs/mir_top_units_1.2.png` and
+`runs/mir_slice_units_1.2.png` show release 1.2's top and slice.
 
-**Release 1.3, commit `654b600`. SIGNOFF PASS on `mir_slice_eco1` and
-`mir_top_eco1`, and still on `mir_slice` and `mir_top`.** Release 1.3 is ECO
-1 on release 1.2: DROP_COUNT and SATURATION of each slice clear on a write and
-hold at 0xFFFF (Okapi-MIR interface, Slice registers). `make signoff` ran in
-one piece on a fresh clone of `654b600` with `build/` on an empty folder, in 3
-h 02 min with exit 0. It rebuilt release 1.2 and signed it off, then made the
-ECO on release 1.2's routed slice and signed off both ECO levels, and every own
-check passed on both releases. `signoff run --release` on the same build
-gave SIGNOFF PASS on `mir_slice_eco1` (30 checks), `mir_top_eco1` (31),
-`mir_slice` (29) and `mir_top` (30) (`runs/release_1.3.rst`). The ECO's own
-targets are met: 217 cells changed against 547 allowed, no start cell moved,
-360 nets rerouted against 830, and slack within 5 ps of release 1.2's at both
-levels (section "ECO 1 (release 1.3)" below). `signoff/pending` lists what is
-open.
+**Release 1.4 (ECO 2). SIGNOFF PASS on `mir_top_eco2`, with ECO 1's slice,
+which is signed off as `mir_slice_eco1`.** A start of the top's memory BIST
+now stops trigger grants and waits until the FIFO, the capture and the ring
+are empty, so the march never overwrites a trigger or a copy (Okapi-MIR
+interface, Memory BIST). The RTL and bench changes are patches in `eco/eco2/`
+on release 1.3's. The top was laid out again by its own flow from the patched
+netlist on ECO 1's slice views (`make eco2-new-top`), keeping release 1.3's
+outline, pins and ports, because the ECO stage tried first on the routed top
+needed 89 minutes of routing for 56 nets and did not finish. The figures come
+from this build: releases 1.2 and 1.3 rebuilt by make on an empty folder,
+then ECO 2, the sign-off runs and the own checks one by one
+(`runs/eco2.rst`, section "ECO 2 (release 1.4)" below). `make signoff` in one
+piece has not run on release 1.4. `signoff/pending` lists what is open.
 
-The ECO follows the ECO procedure. Release 1.2 (commit `7641737`) is the
+Release 1.3 (commit `654b600`, `runs/release_1.3.rst`) is ECO 1 on release
+1.2: DROP_COUNT and SATURATION of each slice clear on a write and hold at
+0xFFFF. Its `make signoff` ran in one piece in 3 h 02 min, and `signoff run
+--release` gave SIGNOFF PASS on `mir_slice_eco1` (30 checks), `mir_top_eco1`
+(31), `mir_slice` (29) and `mir_top` (30). Its own targets are met: 217
+cells changed against 547 allowed, no start cell moved, 360 nets rerouted
+against 830, and slack within 5 ps of release 1.2's at both levels.
+
+Both ECOs follow the ECO procedure. Release 1.2 (commit `7641737`) is the
 frozen base, whose RTL and flow scripts stay unchanged so that `make` still
-rebuilds its databases: the release run's release 1.2 DEF files are the same
-byte for byte as release 1.2's. The change is a script stage on its routed
-slice (`make eco1-layout`), with the RTL, model and bench changes as patches
-in `eco/` that make applies to a copy, and `make handoff` delivers release
-1.3 (`make handoff-1.2` release 1.2).
+rebuilds its databases. ECO 1 is a script stage on its routed slice (`make
+eco1-layout`), ECO 2 a new run of the top, and the RTL, model and bench
+changes of both are patches in `eco/` that make applies to a copy. `make
+handoff` delivers release 1.4, and `make handoff-1.3` and `make
+handoff-1.2` the earlier releases.
 
 Release 1.2 (commit `7641737`, `runs/release_1.2.rst`) is signed off at both
 levels, with every own check passing. Its `make signoff` ran in one piece in
@@ -135,6 +142,29 @@ configurations as an extra bench, which counts for coverage and mutants
 outside a release. `make eco1-sim` runs all 21 runs on the patched copy, and
 the final netlist is proved equal to the patched RTL by sign-off `rtl`.
 `make eco1-sim-netlist` runs all 21 on the ECO's netlists too.
+
+## ECO 2 (release 1.4)
+
+The figures come from this session's build, on which releases 1.2 and 1.3
+were rebuilt by make and ECO 2 followed (`runs/eco2.rst`). The slice is ECO
+1's, signed off again on this build as `mir_slice_eco1` (SIGNOFF PASS, 30
+checks, with the same figures as in release 1.3), so the rows below are the
+top's and the engine's.
+
+| Target | Specification | Release 1.3 | Release 1.4 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | `mir_top_eco1` 31 checks | SIGNOFF PASS on `mir_top_eco2`, 30 checks (`--record`) |
+| Setup and hold, top | met in both modes | +91.8 ps SS, +9.0 ps SS | +40.2 ps setup, +11.7 ps hold, worst of SS and FF |
+| Flat timing | met at SS, TT and FF in both modes | func setup +21.78 ps, hold +6.93 ps; shift hold +8.75 ps SS | func setup +21.78 ps, hold +6.93 ps (FF); shift hold +24.67 ps SS |
+| Slice register mean against the top's | within 30 ps at SS and FF (plan) | at most 27.7 ps | missed: slice 3 at FF -35.5 ps; the others within 25.6 ps |
+| Outline, pins and ports | release 1.3's | | kept (sign-off `frozen`) |
+| Hold buffers of the top | | 1,657 | 1,779 |
+| SLVT share, engine | at most 25% | 3.76% | 3.78% of 125,847 placed cells |
+| Idle and partial power | at most 15% and 40% of full | 7.2%, 37.4% of 40.109 mW | 7.2%, 37.4% of 40.112 mW (`runs/power_ratios_eco2.txt`) |
+| IR drop at 1.25 x full load | 3% per rail, top share 1.8% | VDD 1.116%, VSS 1.180% | VDD 1.116% (slice 0.400 + top 0.716), VSS 1.180% (`runs/ir_maps_eco2.txt`) |
+| Memory BIST on the final netlists | passes | passes | passes on all 11 macros; a stuck FIFO bit fails it |
+| Bench on the routed netlists | every run passes | 21 of 21 | not finished when this was written; the release 1.3 netlists fail the patched BIST run (`make eco2-sim-netlist-bad`) |
+| Views against flat timing | at most 5 ps optimistic | not finished when this was written; the hand-off's 18 files read back, and the slice's model is within 5 ps of its netlist |
 
 ## RTL freeze
 
@@ -253,8 +283,19 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-The first item stands in `signoff/pending` with its figures and cause, and
-the others are weaknesses that no check fails on.
+The clock balance of the release 1.4 top and the router's markers stand in
+`signoff/pending` with their figures and causes, and the others are
+weaknesses that no check fails on.
+
+- The release 1.4 top misses the plan's clock balance at one slice: slice 3's
+  register mean is 35.5 ps later than the top's at FF, against 30 ps (`make
+  eco2-clock-report`). The new run's tree put slice 3's pin 152.3 ps from the
+  root at FF, and the tree stage chooses the pin's delay buffers for the
+  worse of SS and FF, where slice 3 is at -14.2 ps at SS. Sign-off's
+  `clocks` and `slack` pass. The fix is a tree stage that weighs FF, and a
+  new run of the top.
+- `make signoff` in one piece has not run on release 1.4. Its parts ran one
+  by one on one build (`runs/eco2.rst`).
 
 - The slice ECO stage passed sign-off on a real violation, but the router's
   checker reports markers on wires that the router wrote and passed: 394 on
@@ -265,10 +306,28 @@ the others are weaknesses that no check fails on.
   row starts with 'tool:').
 - The bench's enable watch runs only in `make sim` and on the routed
   netlists, because sign-off's bench check refuses a `bind` into the design.
-- The top's hold buffers fell from 1,918 to 1,657 in release 1.2. Most of
-  them meet the flow's 15 ps hold margin on paths that pass without it
-  (`runs/mir_top_hold.rst`), and the trunk to the slice pins (197 to 226 ps
-  at SS) was not shortened.
+- The top's hold buffers fell from 1,918 to 1,657 in release 1.2 and are
+  1,779 in release 1.4. Most of them meet the flow's 15 ps hold margin on
+  paths that pass without it (`runs/mir_top_hold.rst`), and the trunk to the
+  slice pins (198 to 238 ps at SS in release 1.4) was not shortened.
+- The flow's own report stage times the core scan inputs' hold budget from
+  another register than sign-off, and reads -6.5 ps of shift hold at
+  `scan_in[34]` on the release 1.4 top (-11.6 ps on release 1.3's), where
+  sign-off reads +24.7 ps. The top's ECO stage times the functional mode
+  only.
+- The ECO stage tried first for ECO 2 on release 1.3's routed top was not
+  finished: its route took 89 minutes for 56 nets and its fill broke the
+  supply check (`runs/eco2.rst`). The top was laid out again instead.
+- The five bench runs of ECO 2 are an extra bench too, so at `--release`
+  the BIST start's waiting branch rests on the model and these runs outside
+  sign-off's coverage. The fault run `bist_fault` kills the mutant of a march
+  without macro access only in make's build and the netlist benches, since
+  sign-off's bench takes no bind into the macro models, and that mutant
+  survives sign-off's draw.
+- An event sampled at the edge where a slice's BIST starts is still taken,
+  its record read falls in the first BIST cycle, and up to four record writes
+  are dropped. The interface forbids events at a slice's BIST start, and the
+  records read as zero after the run.
 - The seven bench runs of ECO 1 are an extra bench of the ECO configurations,
   because sign-off takes twelve runs, so at `--release` its coverage and
   mutants rest on release 1.2's twelve runs, which reach none of the clear
@@ -307,9 +366,11 @@ changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench at both levels with coverage and mutants, for release 1.2 and for ECO 1 on the patched copy, every bench run of ECO 1, macro enable counts, slice through global placement, early sign-off of both levels, floorplan check |
-| `make signoff` | Both levels of release 1.2 from synthesis to GDS, both sign-off runs, the own checks with their bad inputs and the hand-off of release 1.2 (`make handoff-1.2`), then `make eco1-signoff` |
-| `make eco1-signoff` | ECO 1: the patched copy, its synthesis and the layout stage, sign-off of `mir_slice_eco1` and `mir_top_eco1`, every own check on the edited levels with its bad input, and the hand-off of release 1.3 |
+| `make ci` | The test command: bench at both levels with coverage and mutants, for release 1.2 and for both ECOs on their patched copies, every bench run of both ECOs with the bad inputs of ECO 2, macro enable counts, slice through global placement, early sign-off of both levels, floorplan check |
+| `make signoff` | Both levels of release 1.2 from synthesis to GDS, both sign-off runs, the own checks with their bad inputs and the hand-off of release 1.2 (`make handoff-1.2`), then `make eco1-signoff` and `make eco2-signoff` |
+| `make eco1-signoff` | ECO 1: the patched copy, its synthesis and the layout stage, sign-off of `mir_slice_eco1` and `mir_top_eco1`, every own check on the edited levels with its bad input, and the hand-off of release 1.3 (`make handoff-1.3`) |
+| `make eco2-signoff` | ECO 2: the patched copy, the top's synthesis and a new run of the top's flow on ECO 1's slice (`make eco2-new-top`, into `build/mir_top_1.4`), sign-off of `mir_top_eco2`, the own checks that read the top with their bad inputs, and the hand-off of release 1.4 (`make handoff`) |
+| `make eco2-sim` | All 26 bench runs on ECO 2's copy; `make eco2-sim-bad` runs its bench on release 1.3's RTL and expects six checks to fail, `make eco2-sim-fault-bad` the fault run on a march without macro access |
 | `make eco1-source eco1-synth` | The patched copy of `rtl`, `macros`, `model` and `tb` in `build/eco1/source`, and its slice synthesis |
 | `make eco1-layout` | The ECO stage on release 1.2's routed slice, its views and GDS, and the top's database and GDS on the edited slice |
 | `make eco1-sim` | All 21 bench runs on the patched copy; `make eco1-sim-bad` runs the patched bench on the frozen RTL and expects five checks to fail |
@@ -319,7 +380,7 @@ changes.
 | `make slice-final slice-views` | Slice floorplan to GDS, and its views for the top (LEF, Liberty per corner, netlist, SPEF) |
 | `make top-final` | Top floorplan to GDS on the slice's views |
 | `make flat-timing power-ratios ir-maps clock-report m6-reservation utilization` | The own checks of the routed levels |
-| `make handoff` | The hand-off views of release 1.3 (the edited slice, the top and the patched RTL) under `build/handoff/release_1.3/`, with a manifest, each file read back; `make handoff-1.2` writes release 1.2's under `build/handoff/release_1.2/`; `make handoff-timing` times the top on them against flat timing and fails beyond 5 ps of optimism |
+| `make handoff` | The hand-off views of release 1.4 (ECO 1's slice, ECO 2's top and the patched RTL) under `build/handoff/release_1.4/`, with a manifest, each file read back; `make handoff-1.3` and `make handoff-1.2` write the earlier releases'; `make handoff-timing` times the top on them against flat timing and fails beyond 5 ps of optimism |
 | `make view-check` | Each level's timing model against its own routed netlist, port by port in a harness (the top's reads `build/handoff/`) |
 | `make bist-netlist` | The memory BIST on the routed netlists of the whole engine, and `make bist-netlist-bad` with one stuck bit |
 | `make sim-netlist` | Every bench run on the routed netlists of the whole engine, with the macro enable counts in the partial and idle runs (`make sim-partial-netlist sim-idle-netlist`); `make sim-netlist-bad` and `make enables-netlist-bad` |
@@ -338,8 +399,8 @@ Each own check was run once on a bad input and failed as it should
 | `macros/` | Behavioural models of the three SRAM macros |
 | `tb/`, `model/` | Testbench, reference model and Murphi models |
 | `constraints/` | SDC per level and mode |
-| `flow/` | Synthesis and the OpenROAD flow of both levels, and the ECO 1 stage (`flow/eco1/`) |
-| `eco/` | ECO 1's patches on the frozen RTL, model and bench, and the make rules that apply them to a copy |
+| `flow/` | Synthesis and the OpenROAD flow of both levels, the ECO 1 stage (`flow/eco1/`) and the new run of the top for ECO 2 (`flow/top_eco2.mk`) |
+| `eco/` | The patches of both ECOs on the frozen RTL, model and bench, and the make rules that apply them to a copy |
 | `signoff/` | Sign-off configurations, locked limits and open items |
 | `scripts/` | The project's own checks |
 | `doc/` | Plan, interface, design review, model checking, integration notes |
