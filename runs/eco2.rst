@@ -237,6 +237,7 @@ SLVT share, engine       3.76%                   3.78% (125,847 cells)
 BIST on the netlists     pass                    pass, 11 macros
 Scan shift, top          pass                    pass, 36 chains
 Idle, partial power      7.2%, 37.4% of 40.109   7.2%, 37.4% of 40.112 mW
+Views against flat       at most 2.65 ps         at most 2.77 ps
 IR at 1.25 x, VDD, VSS   1.116%, 1.180%          1.116%, 1.180%
 ======================== ======================= ==========================
 
@@ -259,11 +260,11 @@ What failed or was not run
   sign-off run. Run again alone, it passed on
   all 36 chains, 128 bits each after exactly the chain's length.
 - The hand-off of release 1.4 was written and its 18 files read back
-  without an error, the slice's model passed the view check, and the bad
-  inputs of the read-back and the view check were rejected. The top's view
-  check, the hand-off timing against flat timing, the macro enable counts
-  and the 26 bench runs on the routed netlists were still running when this
-  record was written. On release 1.3's netlists the patched ``bist_two_triggers``
+  without an error, both levels' models passed the view check, the views
+  were at most 2.77 ps optimistic against flat timing on every boundary
+  path, and the bad inputs of the read-back and the view check were
+  rejected. The macro enable counts and the 26 bench runs on the routed
+  netlists were still running when this record was written. On release 1.3's netlists the patched ``bist_two_triggers``
   run fails as it should (``make eco2-sim-netlist-bad``), with the first
   copy's depth fields at 0.
 - ``make signoff`` in one piece, which now ends with ``make eco2-signoff``,

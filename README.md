@@ -164,7 +164,7 @@ top's and the engine's.
 | IR drop at 1.25 x full load | 3% per rail, top share 1.8% | VDD 1.116%, VSS 1.180% | VDD 1.116% (slice 0.400 + top 0.716), VSS 1.180% (`runs/ir_maps_eco2.txt`) |
 | Memory BIST on the final netlists | passes | passes | passes on all 11 macros; a stuck FIFO bit fails it |
 | Bench on the routed netlists | every run passes | 21 of 21 | not finished when this was written; the release 1.3 netlists fail the patched BIST run (`make eco2-sim-netlist-bad`) |
-| Views against flat timing | at most 5 ps optimistic | not finished when this was written; the hand-off's 18 files read back, and the slice's model is within 5 ps of its netlist |
+| Views against flat timing | at most 5 ps optimistic | at most 2.77 ps (`make eco2-handoff-timing`); both levels' models within 5 ps of their netlists, and the hand-off's 18 files read back |
 
 ## RTL freeze
 
