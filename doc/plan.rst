@@ -778,10 +778,15 @@ view and holds the top's registers back to the largest of it. Left at that,
 the top's registers ran 80 to 100 ps behind the slices' mean once routed (run
 ``mir_top_lanes``). The clock tree stage therefore delays each slice's clock
 pin instead, with BUFx4 cells beside the pin, until the pin's arrival plus the
-middle of the view's insertion range meets the top registers' mean at SS. The
-slice's register mean lies about 23 ps after that middle at SS, and routing
-moved the slices' pins about 20 ps ahead of the top's registers in the same
-run, so the two are left to cancel.
+slice's register mean lies nearest the top registers' mean at the worse of SS
+and FF. That choice rests on placement estimates. On the first release 1.4 top
+the routed balance lay up to 14 ps from the tree stage's figure at one slice
+and 3 to 5 ps at the others, and the global route's estimate was up to 19 ps
+off. The release 1.4 flow therefore adds a balance stage between the route and
+the hold ECO. It extracts the routed top and chooses each slice's delay chain
+again, by length and by the size and threshold voltage of its last two
+buffers, wherever a slice lies more than 20 ps from the top at either corner.
+The ten picoseconds left are for the route of the changed nets.
 
 ``make clock-report`` judges both criteria on the routed levels, from the
 slice's own timing session for its register mean. Port-register skew is judged

@@ -103,8 +103,10 @@ $(TOP)/5_route.sum: $(TOP)/5_1_global_route.odb top-inputs
 $(TOP)/5_route.odb: $(TOP)/5_route.sum
 	$(call top_stage,,flow/mir_top/stage_route.tcl,5_route)
 
-# Hold repair by ECO on the routed wires, for the few endpoints that routing moved under the margin
-$(TOP)/5_2_eco.sum: $(TOP)/5_route.odb top-inputs
+# Hold repair by ECO on the routed wires, for the few endpoints that routing moved under the margin. A
+# run may put a stage of its own between the route and the ECO (TOP_ECO_INPUT, in its environment too).
+TOP_ECO_INPUT ?= 5_route
+$(TOP)/5_2_eco.sum: $(TOP)/$(TOP_ECO_INPUT).odb top-inputs
 	$(call top_checksum,$< $(TOP_SDC_FUNC) $(TOP_CORNER_VIEWS) $(TOP_COMMON) flow/mir_top/timing.tcl flow/mir_top/stage_eco.tcl)
 
 $(TOP)/5_2_eco.odb: $(TOP)/5_2_eco.sum

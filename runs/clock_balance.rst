@@ -84,3 +84,64 @@ Every balance item passes against the plan's 30 ps (the top registers' mean
 187.4 ps). The item that sits closest to its bound is ``u_slice3`` at FF,
 1.1 ps inside it; the tree stage balances at SS alone. The pending row ``clock_balance`` is closed by this run
 (``runs/release_1.1.rst``).
+
+Release 1.4: balance on the routed top
+--------------------------------------
+
+The first release 1.4 top (``make eco2-new-top`` at ``b5ced4c``) failed the
+clock report at slice 3 at FF. Its tree stage had put slice 3 at -0.0 ps (SS)
+and -25.4 ps (FF) on placement estimates, and the routed top read -14.2 and
+-35.5 ps. The other slices moved by 3 to 5 ps from the tree stage's figures.
+Estimates at global route were no better: on that top's
+``5_1_global_route.odb`` they read slice 3 at +4.6 and -23.3 ps, 18.6 and
+12.1 ps away from the routed figures, and slices 0 and 2 within 2 ps.
+
+The fix is a balance stage between the route and the hold ECO
+(``flow/mir_top/stage_balance.tcl``, run by ``make eco2-new-top``). Its
+find session extracts the routed top and, for each slice more than 20 ps
+from the top's registers at SS or FF, tries every chain within two buffers
+of the present length. The last two buffers range over buffer sizes and both
+threshold voltages, and the first buffer keeps its footprint. It takes the
+chain with the fewest edits within 1 ps of the best. The apply session edits
+the chains, legalizes the new and resized buffers and routes their nets
+again.
+
+The first version also let the first buffer change size. It gave slice 1's
+first buffer a BUFx6f, which took the tree leaf ``clknet_leaf_0_clk`` into
+the route, and 7 shorts on that leaf were left after all 15 passes (FLW-0143).
+The first buffer now changes only to its twin of the other threshold voltage.
+The second version ran on the same routed database (``5_route.odb`` of the
+first release 1.4 top, so the stages before it are that run's):
+
+========= ================= ================= ======================
+Slice     Chain before      Chain after       Find session, SS / FF
+========= ================= ================= ======================
+u_slice0  BUFx4             BUFx4 (SLVT),     +14.3 / -15.4 ps
+                            BUFx4f
+u_slice1  BUFx4, BUFx4      BUFx4, BUFx4f     +10.9 / -15.6 ps
+u_slice2  BUFx4             BUFx4 (SLVT),     +12.7 / -16.8 ps
+                            BUFx4f
+u_slice3  BUFx4, BUFx4      BUFx4             +13.3 / -19.3 ps
+========= ================= ================= ======================
+
+The route changed 20 nets in 3 passes and 1,026 s, with 0 violations, after
+one retry for a pin without access point on an untouched net. The hold ECO
+found no endpoint under 0 ps. ``make eco2-clock-report``, top registers'
+mean less each slice's register mean:
+
+========= ============= ============= ============= =============
+Slice     Before, SS    Before, FF    After, SS     After, FF
+========= ============= ============= ============= =============
+u_slice0  +25.6 ps      -8.1 ps       +13.3 ps      -16.1 ps
+u_slice1  +1.2 ps       -21.9 ps      +9.3 ps       -16.8 ps
+u_slice2  +24.1 ps      -9.4 ps       +11.7 ps      -17.5 ps
+u_slice3  -14.2 ps      -35.5 ps      +11.8 ps      -20.5 ps
+========= ============= ============= ============= =============
+
+Before, the report ended with ``CLOCK REPORT FAIL: 1 of the checked items
+failed``, and after, with ``CLOCK REPORT PASS``
+(``runs/clock_report_eco2_before.txt`` and ``runs/clock_report_eco2.txt``).
+The routed figures lie within 1.5 ps of the find session's. Each slice's
+SS and FF figures are 26 to 32 ps apart, because the slice's own tree runs
+1.52 times faster at FF than at SS and the top's 1.72 times, so 13 to 16 ps
+from the top at both corners is the best that any chain can give.

@@ -62,16 +62,16 @@ mir_top_eco1,timed_endpoints,18098
 mir_top_eco1,wire_length_um,242697
 mir_top_eco2,bench_mirror_cycles_per_trigger,40
 mir_top_eco2,bench_trigger_latency_cycles,8
-mir_top_eco2,cell_area_um2,2607.39
+mir_top_eco2,cell_area_um2,2607.53
 mir_top_eco2,core_area_um2,51858.1
 mir_top_eco2,die_area_um2,51971.9
 mir_top_eco2,excepted_endpoints,576
 mir_top_eco2,exceptions,18
-mir_top_eco2,hold_slack_ns,0.011714
+mir_top_eco2,hold_slack_ns,0.011729
 mir_top_eco2,max_delays_ns,16.176
 mir_top_eco2,period_ns,1.176
-mir_top_eco2,power_mw,94.8771
-mir_top_eco2,setup_slack_ns,0.040237
+mir_top_eco2,power_mw,94.8819
+mir_top_eco2,setup_slack_ns,0.040505
 mir_top_eco2,synth_cells,12992
 mir_top_eco2,timed_endpoints,18098
 mir_top_eco2,wire_length_um,242477

@@ -37,12 +37,10 @@ step lock signoff lock
 step signoff_slice signoff run signoff/mir_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff_slice"
 step signoff_top signoff run signoff/mir_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff_top"
 
-# Apply the ECO's patches to a copy of the sources, and run its bench, coverage and mutants at both levels
+# Apply ECO 1's patches to a copy of the sources, and run the slice's bench, coverage and mutants on it
 step eco1_source make eco1-source
 step signoff_slice_eco1 signoff run signoff/mir_slice_eco1.toml --only lock,design,bench,coverage,mutants -j 8 \
     --out "$out/signoff_slice_eco1"
-step signoff_top_eco1 signoff run signoff/mir_top_eco1.toml --only lock,design,bench,coverage,mutants -j 8 \
-    --out "$out/signoff_top_eco1"
 
 # Run every bench run on the patched copy, the macro enable counts among them, and the four-state run
 step eco1_rtl make TB_JOBS=8 eco1-sim eco1-fourstate

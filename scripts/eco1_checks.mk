@@ -121,7 +121,7 @@ eco1-flat-timing-floor-bad:
 
 # Sign-off of both ECO levels
 eco1-signoff-slice:
-	signoff run signoff/mir_slice_eco1.toml --out $(BUILD)/signoff/mir_slice_eco1
+	signoff run signoff/mir_slice_eco1.toml $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/mir_slice_eco1
 
 eco1-signoff-top:
 	signoff run signoff/mir_top_eco1.toml --out $(BUILD)/signoff/mir_top_eco1

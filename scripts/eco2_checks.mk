@@ -40,7 +40,7 @@ ECO2_CHECK_NAMES := utilization utilization-bad fourstate fourstate-bad scan-shi
 	view-check-top view-check-bad
 ECO2_RUN = $(MAKE) --no-print-directory $(ECO2_VARS)
 
-.PHONY: eco2-signoff eco2-signoff-top eco2-checks eco2-checks-bad eco2-sim-netlist eco2-sim-netlist-bad \
+.PHONY: release-checks eco2-signoff-top eco2-checks eco2-checks-bad eco2-sim-netlist eco2-sim-netlist-bad \
 	eco2-enables-netlist $(addprefix eco2-,$(ECO2_CHECK_NAMES))
 
 $(addprefix eco2-,$(ECO2_CHECK_NAMES)): eco2-%: eco2-source
@@ -69,7 +69,7 @@ eco2-flat-timing-floor-bad:
 		tests/cases/flat_timing_floor_bad.expected)
 
 eco2-signoff-top:
-	signoff run signoff/mir_top_eco2.toml --out $(BUILD)/signoff/mir_top_eco2
+	signoff run signoff/mir_top_eco2.toml $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/mir_top_eco2
 
 # The ECO's own checks in the order of the release's: the RTL checks beside the top's sign-off, the
 # layout checks, then what reads the power activity, the hand-off and its checks. The slice is ECO 1's,
@@ -97,14 +97,13 @@ eco2-checks-bad: eco2-source
 handoff: eco2-source
 	$(ECO2_RUN) handoff-views
 
-# The ECO on release 1.3's routed top, then sign-off and the own checks as the release runs them. The
-# top's sign-off run reads the ECO 1 slice's, which make eco1-signoff writes.
-eco2-signoff:
-	$(MAKE) eco2-source eco2-synth
-	$(MAKE) eco2-new-top
+# Release 1.4's sign-off of the top and the own checks that read it, once the layouts stand, in the
+# order of the release's: the layout checks beside the top's sign-off, then what reads the power
+# activity, the hand-off and its checks, and the bench on the routed netlists. The top's sign-off run
+# reads the ECO 1 slice's report.
+release-checks:
 	status=0; \
-	$(ECO2_RUN) -k -j$(SIGNOFF_JOBS) eco2-signoff-top eco2-sim eco2-sim-bad eco2-sim-fault-bad $(ECO2_SIGNOFF_RTL) \
-		$(ECO2_SIGNOFF_FIRST) || status=1; \
+	$(ECO2_RUN) -k -j$(SIGNOFF_JOBS) eco2-signoff-top $(ECO2_SIGNOFF_FIRST) || status=1; \
 	$(ECO2_RUN) -k -j$(SIGNOFF_JOBS) $(ECO2_SIGNOFF_SECOND) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(ECO2_RUN) -k -j$(SIGNOFF_JOBS) $(ECO2_SIGNOFF_HANDOFF) || status=1; \

@@ -7,7 +7,10 @@ set eco_step $::env(ECO_STEP)
 stage_begin eco_$eco_step
 
 read_corner_views $cts_corners
-read_db $build_dir/5_route.odb
+# The routed top, or the stage that a run puts between the route and this ECO (TOP_ECO_INPUT)
+set eco_input 5_route
+if {[info exists ::env(TOP_ECO_INPUT)] && $::env(TOP_ECO_INPUT) ne ""} { set eco_input $::env(TOP_ECO_INPUT) }
+read_db $build_dir/$eco_input.odb
 set_top_parasitics
 set block [ord::get_db_block]
 

@@ -367,9 +367,10 @@ changes.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench at both levels with coverage and mutants, for release 1.2 and for both ECOs on their patched copies, every bench run of both ECOs with the bad inputs of ECO 2, macro enable counts, slice through global placement, early sign-off of both levels, floorplan check |
-| `make signoff` | Both levels of release 1.2 from synthesis to GDS, both sign-off runs, the own checks with their bad inputs and the hand-off of release 1.2 (`make handoff-1.2`), then `make eco1-signoff` and `make eco2-signoff` |
-| `make eco1-signoff` | ECO 1: the patched copy, its synthesis and the layout stage, sign-off of `mir_slice_eco1` and `mir_top_eco1`, every own check on the edited levels with its bad input, and the hand-off of release 1.3 (`make handoff-1.3`) |
-| `make eco2-signoff` | ECO 2: the patched copy, the top's synthesis and a new run of the top's flow on ECO 1's slice (`make eco2-new-top`, into `build/mir_top_1.4`), sign-off of `mir_top_eco2`, the own checks that read the top with their bad inputs, and the hand-off of release 1.4 (`make handoff`) |
+| `make signoff` | Release 1.4 from a clean checkout to GDS and its sign-off: release 1.2's slice, ECO 1 on it, release 1.2's top (the reference of the new top's frozen outline, pins and ports), the new run of the top (`make eco2-new-top`), `signoff run --release` of `mir_slice_eco1` and `mir_top_eco2`, every own check of the release with its bad input, the hand-off (`make handoff`) and the bench on the routed netlists |
+| `make signoff-1.3` | Releases 1.2 and 1.3 as they were signed off: both levels of release 1.2, their sign-off runs and own checks, the hand-off of release 1.2, then `make eco1-signoff` (ECO 1 on both levels, the hand-off of release 1.3). Outside `make signoff` and CI; it last ran in one piece at `654b600`, as `make signoff` |
+| `make eco2-new-top` | The new run of the top on the patched netlist and ECO 1's slice views, into `build/mir_top_1.4`, with the clock balance stage between the route and the hold ECO |
+| `make release-checks` | The top's sign-off run of release 1.4 and the own checks that read the new top, once its layout stands |
 | `make eco2-sim` | All 26 bench runs on ECO 2's copy; `make eco2-sim-bad` runs its bench on release 1.3's RTL and expects six checks to fail, `make eco2-sim-fault-bad` the fault run on a march without macro access |
 | `make eco1-source eco1-synth` | The patched copy of `rtl`, `macros`, `model` and `tb` in `build/eco1/source`, and its slice synthesis |
 | `make eco1-layout` | The ECO stage on release 1.2's routed slice, its views and GDS, and the top's database and GDS on the edited slice |
