@@ -80,10 +80,11 @@ release-layout:
 	$(MAKE) eco2-synth
 	$(MAKE) -k -j2 eco2-new-top release-slice-signoff
 
+# The slice's sign-off takes four cores, because both tops are laid out beside it
 release-slice-signoff:
 	status=0; \
-	$(MAKE) eco1-signoff-slice || status=1; \
-	$(ECO2_RUN) -k utilization utilization-bad scan-shift scan-shift-bad || status=1; \
+	$(MAKE) SIGNOFF_RUN_FLAGS="$(SIGNOFF_RUN_FLAGS) -j 4" eco1-signoff-slice || status=1; \
+	$(ECO2_RUN) -k utilization scan-shift scan-shift-bad || status=1; \
 	exit $$status
 
 .PHONY: top-layout

@@ -100,10 +100,10 @@ handoff: eco2-source
 # Release 1.4's sign-off of the top and the own checks that read it, once the layouts stand, in the
 # order of the release's: the layout checks beside the top's sign-off, then what reads the power
 # activity, the hand-off and its checks, and the bench on the routed netlists. The top's sign-off run
-# reads the ECO 1 slice's report.
+# reads the ECO 1 slice's report. The utilization check's bad input is release 1.2's routed top.
 release-checks:
 	status=0; \
-	$(ECO2_RUN) -k -j$(SIGNOFF_JOBS) eco2-signoff-top $(ECO2_SIGNOFF_FIRST) || status=1; \
+	$(ECO2_RUN) -k -j$(SIGNOFF_JOBS) eco2-signoff-top $(ECO2_SIGNOFF_FIRST) utilization-bad || status=1; \
 	$(ECO2_RUN) -k -j$(SIGNOFF_JOBS) $(ECO2_SIGNOFF_SECOND) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(ECO2_RUN) -k -j$(SIGNOFF_JOBS) $(ECO2_SIGNOFF_HANDOFF) || status=1; \
