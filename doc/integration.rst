@@ -11,28 +11,35 @@ supply bumps over it, and drive its two clocks and two resets. The ports,
 registers and transfer rules are in the Okapi-MIR interface, and the floorplan
 and budgets are derived in the Okapi-MIR plan.
 
-**Release 1.1 is signed off at both levels** (SIGNOFF PASS of the slice and
-of the top). Three items of the plan stay open (see `Open items`_): the
-slice's insertion delay and utilization, and the balance of two slices
-against the top's registers at SS.
+**Release 1.4 passes sign-off at both levels** (SIGNOFF PASS of
+``mir_slice_eco1`` and ``mir_top_eco2`` with ``--release``), and every own
+check passes, on the development build. A ``make signoff`` in one piece from a
+clean checkout has not yet passed on it (see `Open items`_). Its slice is ECO
+1 on release 1.2's slice, and its top a new run of the top's flow on the RTL
+of ECO 2. No item of the plan is open.
 
-Every measured figure on this page comes from the release 1.1 run of commit
-``ed4a22f`` (``runs/release_1.1.rst``), from the build report named beside
-it. Timing is at SS (0.63 V, 100 C) and FF with 5% on-chip variation and the
-SDC's uncertainty. The kit's views of the three SRAM macro types are typical
-only, so every timing, power and IR figure that rests on them is an estimate.
+The clock arrivals and the slice balance in `Port budgets`_ come from
+release 1.4's build. The other measured figures on this page come from the
+release 1.1 run of commit ``ed4a22f`` (``runs/release_1.1.rst``), from the
+build report named beside each, and were not measured again here. The README
+gives release 1.4's figures. Timing is at SS (0.63 V, 100 C) and FF with 5%
+on-chip variation and the SDC's uncertainty. The kit's views of the three
+SRAM macro types are typical only, so every timing, power and IR figure that
+rests on them is an estimate.
 
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the current release, release 1.3 with
-the slice of ECO 1, into ``build/handoff/release_1.3/mir_slice/`` and
-``build/handoff/release_1.3/mir_top/``, with the power reports under
+``make handoff`` collects the views of the current release, release 1.4 with
+the slice of ECO 1 and the top of ECO 2, into
+``build/handoff/release_1.4/mir_slice/`` and
+``build/handoff/release_1.4/mir_top/``, with the power reports under
 ``power/``, the IR maps under ``ir_maps/`` and the patched RTL under
 ``rtl/``, and writes the top's abstract and Liberty views itself. ``make
-handoff-1.2`` collects release 1.2's levels into
-``build/handoff/release_1.2/`` in the same way. Each hand-off lists every file
+handoff-1.3`` and ``make handoff-1.2`` collect the earlier releases into
+``build/handoff/release_1.3/`` and ``build/handoff/release_1.2/`` in the same
+way. Each hand-off lists every file
 with its size and sha256 in its ``manifest.tsv``, then reads every view back.
 The RTL is listed but not read back. Each
 LEF, Liberty and netlist is read and linked with OpenROAD and OpenSTA. Each
@@ -249,40 +256,44 @@ ns period, every clocked port has 3,000 ps (30%) outside, and the resets have
 the spine's share.
 
 The budgets count from the arrivals below (``clock_arrival`` in
-``build/signoff/mir_top/report.json`` and ``mir_slice/report.json``). Balance
-your clock to the engine so that your registers next to it see ``clk`` at the
-top's mean, as you would for a register at the pin. The port registers of the
-top lie within 52.0 ps of that mean and those of the slice within 31.5 ps
-(``port_skew``).
+``build/signoff/mir_top_eco2/report.json`` and ``mir_slice_eco1/report.json``
+for release 1.4). Balance your clock to the engine so that your registers
+next to it see ``clk`` at the top's mean, as you would for a register at the
+pin. The port registers of the top lie within 40.5 ps of that mean and those
+of the slice within 23.4 ps (``port_skew``).
 
 ================================== ========= ========= =========
 Mean register arrival              SS        TT        FF
 ================================== ========= ========= =========
-Top, ``core_clk``                  530.3 ps  384.0 ps  299.3 ps
-Top, ``reg_clk``                   161.5 ps  117.1 ps  91.5 ps
-Slice alone, from its clock pin    299.4 ps  222.2 ps  178.9 ps
+Top, ``core_clk``                  395.5 ps  287.3 ps  225.1 ps
+Top, ``reg_clk``                   152.1 ps  110.2 ps  85.6 ps
+Slice alone, from its clock pin    167.8 ps  129.6 ps  109.6 ps
 ================================== ========= ========= =========
 
-The top's tree delays each slice's clock pin with BUFx4 cells, so that the
-slice's register mean meets the top's. The delay cells below are from the
-clock tree stage (``build/mir_top/logs/4_cts.log``), and the arrivals and
-balance from ``build/checks/clock_report/report.txt``, which takes late
-arrivals at register and macro pins and so puts the top's mean at 538.2 ps
-(SS) and 308.0 ps (FF).
-The plan allows 30 ps of balance.
+The top delays each slice's clock pin with a short chain of buffers, so that
+the slice's register mean meets the top's. The tree stage chooses each chain
+on placement estimates, and a balance stage chooses it again on the routed
+top. The chains below are from that stage
+(``build/mir_top_1.4/logs/5_2_balance_apply.log``), and the arrivals and
+balance from ``build/checks/eco2/clock_report/report.txt``, which takes late
+arrivals at register and macro pins and so puts the top's mean at 397.2 ps
+(SS) and 230.6 ps (FF). The plan allows 30 ps of balance.
 
-============== ====== ========= ============= ========= =============
-Slice pin      Delay  Pin, SS   Top less      Pin, FF   Top less
-               cells            slice, SS               slice, FF
-============== ====== ========= ============= ========= =============
-``u_slice0``   1      207.8 ps  +21.6 ps      124.6 ps  -1.4 ps
-``u_slice1``   3      227.8 ps  +1.7 ps       136.1 ps  -12.9 ps
-``u_slice2``   1      214.1 ps  +15.4 ps      128.8 ps  -5.6 ps
-``u_slice3``   2      210.6 ps  +18.9 ps      126.8 ps  -3.6 ps
-============== ====== ========= ============= ========= =============
+============== ================ ========= ============= ========= =============
+Slice pin      Delay chain      Pin, SS   Top less      Pin, FF   Top less
+                                          slice, SS               slice, FF
+============== ================ ========= ============= ========= =============
+``u_slice0``   BUFx4 (SLVT),    211.0 ps  +13.3 ps      132.9 ps  -16.1 ps
+               BUFx4f
+``u_slice1``   BUFx4, BUFx4f    215.0 ps  +9.3 ps       133.6 ps  -16.8 ps
+``u_slice2``   BUFx4 (SLVT),    212.6 ps  +11.7 ps      134.4 ps  -17.5 ps
+               BUFx4f
+``u_slice3``   BUFx4            212.5 ps  +11.8 ps      137.3 ps  -20.5 ps
+============== ================ ========= ============= ========= =============
 
-The flow's final report (``build/mir_top/logs/6_final.log``) reads every pin
-about 27 ps later at SS (235.1 to 255.1 ps). The cause has not been traced.
+The flow's final report (``build/mir_top_1.4/logs/6_final.log``) reads every
+pin about 26 ps later at SS (237.5 to 241.5 ps). The cause has not been
+traced.
 
 
 M6 bands over the slices
@@ -527,26 +538,10 @@ its bits equal, so it does not detect a fault between bits of one word.
 Open items
 ----------
 
-Release 1.1 is signed off at both levels. These items of the plan and of the
-hand-off rules stay open, each in ``signoff/pending`` with its cause.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 52 28
-
-   * - Item
-     - What is open
-     - Figure and run
-   * - Slice clock balance
-     - The registers of ``u_slice0`` and ``u_slice2`` see the clock 36.9 and
-       35.8 ps before the top's registers on average at SS, against the
-       plan's 30 ps. Flat timing passes with it.
-     - ``runs/clock_report.txt``
-   * - Slice insertion delay
-     - About ten stages of 30 to 40 ps from the clock pin to a flop, two of
-       them in the small tree under each leaf gate
-     - 272.8 to 339.0 ps at SS against 250 ps
-   * - Slice utilization
-     - The 817 tree buffers took 2.3 points of the core, mostly under the
-       193 leaf gates
-     - 56.73% against 50% to 54%
+No item of the plan or of the hand-off rules is open in release 1.4, but no
+``make signoff`` in one piece has passed on it yet, so it is not yet signed
+off as the requirements define it.
+``signoff/pending`` holds one row, on the router's own check, which reports
+markers on wires that the router wrote and passed in the slice's ECO stage.
+Its reason starts with 'tool:', and sign-off's drawn checks pass on that
+slice. The README lists the weaknesses that no check fails on.

@@ -276,3 +276,16 @@ What failed or was not run
 - CI (``.ci/run``) passed on a clean clone of ``b5ced4c`` with an empty
   ``HOME``: 20 steps in 73 min 44 s, on a machine shared with the layout and
   sign-off runs.
+
+After this record
+-----------------
+
+The netlist benches of that build finished after the landing: all 26 runs
+passed on the first release 1.4 top's netlists with ECO 1's slice (24 with
+``NETLIST RUN PASS`` and the ``partial`` and ``idle`` runs with ``ENABLES
+NETLIST PASS``, 0 macro enables in each counted window), and the bad input of
+the enable counts was rejected.
+
+The clock balance miss was mended by a balance stage on the routed top
+(``runs/clock_balance.rst``), and release 1.4 was rebuilt and signed off in
+one ``make signoff`` (``runs/release_1.4.rst``).

@@ -361,3 +361,19 @@ clocks and wires estimated from placement.
      - 0
      - 0 (router's final list), deck passed
      - top 51,972 um2, outline, pins and ports of release 1.3
+   * - Release 1.4 top with the balance stage, ``make eco2-new-top`` at ``8fb2862`` from the first top's ``5_route.odb``, ``signoff run --record`` then ``--release`` of ``mir_top_eco2`` at ``ed46560`` (``runs/clock_balance.rst``, ``runs/release_1.4.rst``)
+     - four slice delay chains chosen again on the extracted routed top, 20 nets rerouted; clock report from FAIL (-35.5 ps) to PASS (within 20.5 ps); SIGNOFF PASS (31 checks at ``--release``)
+     - top +40.5 ps; flat +21.78 ps
+     - 0 / 0 ps
+     - top +11.7 ps; flat func +6.93 ps FF, shift +25.03 ps SS
+     - 0
+     - 0 (router's final list), deck passed
+     - top 51,972 um2, outline, pins and ports of release 1.3
+   * - ``make signoff SIGNOFF_JOBS=5`` of ``8fb2862`` on a fresh clone with an empty build (``runs/release_1.4.rst``)
+     - stopped after 2 h 17 min on ``utilization-bad``, which ran before its input existed; all else that ran passed, the new top the same byte for byte through global route
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - slice 53.64%

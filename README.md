@@ -11,25 +11,31 @@ logic.
 ![Routed top](runs/mir_top_units_1.4.png)
 
 The picture is the routed top of release 1.4 (`build/mir_top_1.4/6_final.odb`
-of `make eco2-new-top` at commit `b5ced4c`), drawn with the picture stage
+of `make eco2-new-top` at commit `8fb2862`), drawn with the picture stage
 (`flow/stages/image.tcl`, `flow/image.py`). The spine's standard cells are
 shaded by unit, the slices and SRAMs are outlined macros, and the pin groups
 are ticks at the die edge. `runs/mir_top_units_1.2.png` and
 `runs/mir_slice_units_1.2.png` show release 1.2's top and slice.
 
-**Release 1.4 (ECO 2). SIGNOFF PASS on `mir_top_eco2`, with ECO 1's slice,
-which is signed off as `mir_slice_eco1`.** A start of the top's memory BIST
-now stops trigger grants and waits until the FIFO, the capture and the ring
-are empty, so the march never overwrites a trigger or a copy (Okapi-MIR
-interface, Memory BIST). The RTL and bench changes are patches in `eco/eco2/`
-on release 1.3's. The top was laid out again by its own flow from the patched
-netlist on ECO 1's slice views (`make eco2-new-top`), keeping release 1.3's
-outline, pins and ports, because the ECO stage tried first on the routed top
-needed 89 minutes of routing for 56 nets and did not finish. The figures come
-from this build: releases 1.2 and 1.3 rebuilt by make on an empty folder,
-then ECO 2, the sign-off runs and the own checks one by one
-(`runs/eco2.rst`, section "ECO 2 (release 1.4)" below). `make signoff` in one
-piece has not run on release 1.4. `signoff/pending` lists what is open.
+**Release 1.4: SIGNOFF PASS with `--release` on `mir_slice_eco1` and
+`mir_top_eco2`, and every own check passes, on the development build. No
+`make signoff` in one piece has passed on release 1.4 yet, so it is not
+signed off as the requirements define it.** The one-piece run of `8fb2862` was
+stopped after 2 h 17 min, when `utilization-bad` had failed on an ordering
+fault of `make signoff` itself (fixed in `ed46560`). Everything else that had
+run passed, and the new top was the same byte for byte as the development
+build's through global route (`runs/release_1.4.rst`).
+
+A start of the top's memory BIST stops trigger grants and waits until the
+FIFO, the capture and the ring are empty, so the march never overwrites a
+trigger or a copy (Okapi-MIR interface, Memory BIST). The RTL and bench
+changes are patches in `eco/eco2/` on release 1.3's. The top is a new run of
+its own flow on the patched netlist and ECO 1's slice views (`make
+eco2-new-top`), keeping release 1.3's outline, pins and ports, with a clock
+balance stage on the routed top that chooses each slice pin's delay chain
+again (`runs/clock_balance.rst`). The first release 1.4 top, at `b5ced4c`,
+had no such stage and missed the plan's clock balance at slice 3 at FF
+(-35.5 ps against 30 ps).
 
 Release 1.3 (commit `654b600`, `runs/release_1.3.rst`) is ECO 1 on release
 1.2: DROP_COUNT and SATURATION of each slice clear on a write and hold at
@@ -40,9 +46,12 @@ cells changed against 547 allowed, no start cell moved, 360 nets rerouted
 against 830, and slack within 5 ps of release 1.2's at both levels.
 
 Both ECOs follow the ECO procedure. Release 1.2 (commit `7641737`) is the
-frozen base, whose RTL and flow scripts stay unchanged so that `make` still
-rebuilds its databases. ECO 1 is a script stage on its routed slice (`make
-eco1-layout`), ECO 2 a new run of the top, and the RTL, model and bench
+frozen base, whose RTL stays unchanged and whose flow still rebuilds its
+databases. Its flow scripts changed only where a later run selects another
+build folder (`TOP_BUILD`) or puts a stage before the top's hold ECO
+(`TOP_ECO_INPUT`), with release 1.2's own settings as the default. ECO 1 is
+a script stage on its routed slice (`make eco1-layout`), ECO 2 a new run of
+the top, and the RTL, model and bench
 changes of both are patches in `eco/` that make applies to a copy. `make
 handoff` delivers release 1.4, and `make handoff-1.3` and `make
 handoff-1.2` the earlier releases.
@@ -145,26 +154,28 @@ the final netlist is proved equal to the patched RTL by sign-off `rtl`.
 
 ## ECO 2 (release 1.4)
 
-The figures come from this session's build, on which releases 1.2 and 1.3
-were rebuilt by make and ECO 2 followed (`runs/eco2.rst`). The slice is ECO
-1's, signed off again on this build as `mir_slice_eco1` (SIGNOFF PASS, 30
-checks, with the same figures as in release 1.3), so the rows below are the
-top's and the engine's.
+The figures come from the development build: releases 1.2 and 1.3 rebuilt
+by make on an empty folder, ECO 2's new top with the balance stage of
+`8fb2862`, then `signoff run --release` of both levels and `make
+release-checks` of `ed46560` (`runs/release_1.4.rst`). The slice is ECO 1's,
+signed off again as `mir_slice_eco1` with the same figures as in release
+1.3, so the rows below are the top's and the engine's.
 
 | Target | Specification | Release 1.3 | Release 1.4 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | `mir_top_eco1` 31 checks | SIGNOFF PASS on `mir_top_eco2`, 30 checks (`--record`) |
-| Setup and hold, top | met in both modes | +91.8 ps SS, +9.0 ps SS | +40.2 ps setup, +11.7 ps hold, worst of SS and FF |
-| Flat timing | met at SS, TT and FF in both modes | func setup +21.78 ps, hold +6.93 ps; shift hold +8.75 ps SS | func setup +21.78 ps, hold +6.93 ps (FF); shift hold +24.67 ps SS |
-| Slice register mean against the top's | within 30 ps at SS and FF (plan) | at most 27.7 ps | missed: slice 3 at FF -35.5 ps; the others within 25.6 ps |
+| Sign-off | SIGNOFF PASS | `mir_top_eco1` 31 checks | SIGNOFF PASS on `mir_top_eco2`, 31 checks, and `mir_slice_eco1`, 30 checks, both `--release` |
+| Setup and hold, top | met in both modes | +91.8 ps SS, +9.0 ps SS | +40.5 ps setup (SS), +11.7 ps hold (FF) |
+| Flat timing | met at SS, TT and FF in both modes | func setup +21.78 ps, hold +6.93 ps; shift hold +8.75 ps SS | func setup +21.78 ps, hold +6.93 ps (FF); shift hold +25.03 ps SS |
+| Slice register mean against the top's | within 30 ps at SS and FF (plan) | at most 27.7 ps | within 20.5 ps (slice 3 at FF, `runs/clock_report_eco2.txt`); -35.5 ps at slice 3 on the first release 1.4 top |
 | Outline, pins and ports | release 1.3's | | kept (sign-off `frozen`) |
 | Hold buffers of the top | | 1,657 | 1,779 |
-| SLVT share, engine | at most 25% | 3.76% | 3.78% of 125,847 placed cells |
-| Idle and partial power | at most 15% and 40% of full | 7.2%, 37.4% of 40.109 mW | 7.2%, 37.4% of 40.112 mW (`runs/power_ratios_eco2.txt`) |
+| SLVT share, engine | at most 25% | 3.76% | 3.79% of 125,848 placed cells |
+| Idle and partial power | at most 15% and 40% of full | 7.2%, 37.4% of 40.109 mW | 7.2%, 37.4% of 40.117 mW (`runs/power_ratios_eco2.txt`) |
 | IR drop at 1.25 x full load | 3% per rail, top share 1.8% | VDD 1.116%, VSS 1.180% | VDD 1.116% (slice 0.400 + top 0.716), VSS 1.180% (`runs/ir_maps_eco2.txt`) |
 | Memory BIST on the final netlists | passes | passes | passes on all 11 macros; a stuck FIFO bit fails it |
-| Bench on the routed netlists | every run passes | 21 of 21 | not finished when this was written; the release 1.3 netlists fail the patched BIST run (`make eco2-sim-netlist-bad`) |
-| Views against flat timing | at most 5 ps optimistic | at most 2.77 ps (`make eco2-handoff-timing`); both levels' models within 5 ps of their netlists, and the hand-off's 18 files read back |
+| Bench on the routed netlists | every run passes | 21 of 21 | 26 of 26 (`make eco2-sim-netlist`); release 1.3's netlists fail the patched BIST run |
+| Memory enables on the routed netlists | none in an idle slice; none at idle | 0 and 0 | 0 in slices 1 to 3 (partial), 0 in all 11 macros (idle) |
+| Views against flat timing | at most 5 ps optimistic | at most 2.65 ps | at most 2.41 ps (`make handoff-timing`); both levels' models within 5 ps of their netlists, and the hand-off's files read back |
 
 ## RTL freeze
 
@@ -283,41 +294,49 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-The clock balance of the release 1.4 top and the router's markers stand in
-`signoff/pending` with their figures and causes, and the others are
-weaknesses that no check fails on.
+The router's markers stand in `signoff/pending` with their figures and
+cause. The first item is the release's, and the others are weaknesses that
+no check fails on.
 
-- The release 1.4 top misses the plan's clock balance at one slice: slice 3's
-  register mean is 35.5 ps later than the top's at FF, against 30 ps (`make
-  eco2-clock-report`). The new run's tree put slice 3's pin 152.3 ps from the
-  root at FF, and the tree stage chooses the pin's delay buffers for the
-  worse of SS and FF, where slice 3 is at -14.2 ps at SS. Sign-off's
-  `clocks` and `slack` pass. The fix is a tree stage that weighs FF, and a
-  new run of the top.
-- `make signoff` in one piece has not run on release 1.4. Its parts ran one
-  by one on one build (`runs/eco2.rst`).
-
+- `make signoff` in one piece has not passed on release 1.4. The run of
+  `8fb2862` stopped on its own ordering fault (`runs/release_1.4.rst`), and
+  the run of `ed46560` has not been made. Release 1.4's sign-off and own
+  checks passed on the development build instead.
 - The slice ECO stage passed sign-off on a real violation, but the router's
   checker reports markers on wires that the router wrote and passed: 394 on
   the routed slice of the release 1.2 run, all on kept nets, on a route that
-  ended with 0 violations, and the same 394 in the release 1.3 run. The same
-  394 appear when the check runs in the routing session right after the
-  route, so no stage, write or read-back adds them (`runs/mir_slice_eco.rst`, `scripts/route_probe/`; the pending
-  row starts with 'tool:').
+  ended with 0 violations, and the same 394 in the release 1.3 and 1.4 runs.
+  The same 394 appear when the check runs in the routing session right after
+  the route, so no stage, write or read-back adds them
+  (`runs/mir_slice_eco.rst`, `scripts/route_probe/`; the pending row starts
+  with 'tool:').
+- `make signoff` signs off release 1.4's two levels. Release 1.2's top is
+  built in it only as the reference of the new top's frozen check, and
+  neither it nor release 1.2's slice is signed off there. ECO 1's top stage
+  (`make eco1-top-gds`, `flow/eco1/top_database.tcl`,
+  `flow/eco1/stage_final.tcl`), its configuration `signoff/mir_top_eco1.toml`
+  and its checks belong to release 1.3, whose top the new layout does not
+  use. They stay in the tree, outside `make signoff` and CI. They ran in
+  release 1.3's `make signoff` at `654b600`, where `signoff run --release`
+  passed on `mir_slice`, `mir_top`, `mir_slice_eco1` and `mir_top_eco1`, and
+  `make signoff-1.3` runs them.
 - The bench's enable watch runs only in `make sim` and on the routed
   netlists, because sign-off's bench check refuses a `bind` into the design.
 - The top's hold buffers fell from 1,918 to 1,657 in release 1.2 and are
   1,779 in release 1.4. Most of them meet the flow's 15 ps hold margin on
   paths that pass without it (`runs/mir_top_hold.rst`), and the trunk to the
-  slice pins (198 to 238 ps at SS in release 1.4) was not shortened.
+  slice pins (211.0 to 215.0 ps at SS in release 1.4) was not shortened.
 - The flow's own report stage times the core scan inputs' hold budget from
-  another register than sign-off, and reads -6.5 ps of shift hold at
-  `scan_in[34]` on the release 1.4 top (-11.6 ps on release 1.3's), where
-  sign-off reads +24.7 ps. The top's ECO stage times the functional mode
-  only.
-- The ECO stage tried first for ECO 2 on release 1.3's routed top was not
-  finished: its route took 89 minutes for 56 nets and its fill broke the
-  supply check (`runs/eco2.rst`). The top was laid out again instead.
+  another register than sign-off, and reads -6.5 ps of shift hold at SS at
+  `scan_in[34]` and -4.4 ps at FF into slice 2's event inputs on the release
+  1.4 top, where sign-off reads +25.2 ps and +11.7 ps. The top's ECO stage
+  times the functional mode only.
+- The balance stage (`runs/clock_balance.rst`) chooses chains on the
+  extracted wires, but a new buffer's nets have no extracted wires until the
+  final stage. On the release 1.4 top the routed balance came within 1.5 ps
+  of the stage's figures. The stage stops the flow if no chain brings a slice
+  within 25 ps, and its first buffer keeps its footprint, so a chain can
+  grow at the pin but never lose its first buffer.
 - The five bench runs of ECO 2 are an extra bench too, so at `--release`
   the BIST start's waiting branch rests on the model and these runs outside
   sign-off's coverage. The fault run `bist_fault` kills the mutant of a march
