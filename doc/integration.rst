@@ -12,14 +12,17 @@ registers and transfer rules are in the Okapi-MIR interface, and the floorplan
 and budgets are derived in the Okapi-MIR plan.
 
 **Release 1.4 passes sign-off at both levels** (SIGNOFF PASS of
-``mir_slice_eco1`` and ``mir_top_eco2`` with ``--release``), and every own
-check passes, on the development build. A ``make signoff`` in one piece from a
-clean checkout has not yet passed on it (see `Open items`_). Its slice is ECO
-1 on release 1.2's slice, and its top a new run of the top's flow on the RTL
-of ECO 2. No item of the plan is open.
+``mir_slice_eco1`` and ``mir_top_eco2`` with ``--release``) in ``make
+signoff`` of commit ``419ebd5``, run in one piece from a clean checkout
+(``runs/release_1.4.rst``). Every own check passed there but the top's scan
+shift, which ran out of its time limit, and passes with the longer limit now
+set. A ``make signoff`` in one piece with that limit has not been made, so
+release 1.4 is not yet signed off (see `Open items`_). Its slice is ECO 1 on
+release 1.2's slice, and its top a new run of the top's flow on the RTL of
+ECO 2. No item of the plan is open.
 
 The clock arrivals and the slice balance in `Port budgets`_ come from
-release 1.4's build. The other measured figures on this page come from the
+that run. The other measured figures on this page come from the
 release 1.1 run of commit ``ed4a22f`` (``runs/release_1.1.rst``), from the
 build report named beside each, and were not measured again here. The README
 gives release 1.4's figures. Timing is at SS (0.63 V, 100 C) and FF with 5%
@@ -539,8 +542,8 @@ Open items
 ----------
 
 No item of the plan or of the hand-off rules is open in release 1.4, but no
-``make signoff`` in one piece has passed on it yet, so it is not yet signed
-off as the requirements define it.
+``make signoff`` in one piece has passed on it yet: the run of ``419ebd5``
+failed only the top's scan shift, on the check's own time limit.
 ``signoff/pending`` holds one row, on the router's own check, which reports
 markers on wires that the router wrote and passed in the slice's ECO stage.
 Its reason starts with 'tool:', and sign-off's drawn checks pass on that

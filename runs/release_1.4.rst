@@ -10,6 +10,76 @@ release 1.2's top as the reference of the new top's frozen outline, pins and
 ports, lays out the new top, and signs off and checks ``mir_slice_eco1`` and
 ``mir_top_eco2`` with ``signoff run --release``.
 
+Run in one piece at ``419ebd5``
+-------------------------------
+
+``make signoff SIGNOFF_JOBS=5`` started on a fresh clone of commit
+``419ebd5``, beside the lock, with ``build/`` on an empty folder, at
+2026-12-27 05:46:45 UTC, and ended at 10:23:02 (4 h 36 min) with exit
+status 2. ``signoff run --release`` passed at both levels,
+and every own check passed but one, the top's scan shift:
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mir_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   scan shift: 36 chains, longest 1284 flops, 1414 shift cycles at 10.0 ns
+   ...
+   scan shift: cycle 1300 of 1414
+   SCAN SHIFT FAIL: no verdict within 300 s
+   make[2]: *** [scripts/checks.mk:55: scan-shift-top] Error 1
+   make[1]: *** [scripts/eco2_checks.mk:105: release-checks] Error 1
+   make: *** [Makefile:36: signoff] Error 1
+
+The other verdicts of the run, in the order of the log: the 26 bench runs
+and the four-state run on the patched RTL, ``UTILIZATION PASS: 53.64%``,
+the slice's ``SCAN SHIFT PASS: 8 chains``, ``CELL SHARE PASS``, ``CLOCK
+REPORT PASS``, ``M6 RESERVATION PASS``, ``FLAT TIMING PASS``, ``BIST
+NETLIST PASS: 11 macros``, ``POWER RATIO idle/full 7.2%`` and
+``partial/full 37.4%``, ``IR MAPS PASS``, ``READ BACK PASS``, ``VIEW CHECK
+PASS`` at both levels, ``HANDOFF TIMING PASS``, ``ENABLES NETLIST PASS``
+idle and partial (0 macro enables each), and 24 ``NETLIST RUN PASS`` lines,
+one for every other run of the patched bench. The log holds 39 lines
+``expecting ... to fail``, one for each bad input of an own check, and 39
+lines ``rejected the bad input as expected`` or ``rejected the missing input
+as expected``; the flow's abstract check rejected its bloated abstract in
+both slice layouts. No make target failed but the one above.
+
+The cause of the failure is the check's own time limit, not the chains. The
+simulation of the top's 1,414 shift cycles started at 09:09:43, beside the
+other checks of ``make release-checks``, and ``timeout`` ended it at 09:14:43, 114 cycles before its end. Run alone
+afterwards on the same databases with a limit of 1,200 s, the script took
+301 s, 268 s of it in the simulation, and passed
+(``SCAN SHIFT PASS: 36 chains, 128 bits each after exactly the chain's
+length``). The default of 300 s had left 11% of margin on an idle machine.
+
+The mend gives the top's scan shift a limit of its own,
+``SCAN_SHIFT_TOP_TIME_LIMIT`` of 1,200 s (``scripts/checks.mk``), which
+still stops a simulation that hangs. On the development build, whose top and
+slice databases are the same byte for byte as this run's, ``make
+eco2-scan-shift-top`` with the mend passed in 293 s, and with
+``SCAN_SHIFT_TOP_TIME_LIMIT=30`` it failed with ``SCAN SHIFT FAIL: no
+verdict within 30 s``. ``make signoff`` has not run in one piece with the
+mend.
+
+The run's databases against the development build's (``cmp``):
+
+- The same byte for byte: the slice's final DEF, the router check's report
+  of 394 markers before the slice's ECO, ECO 1's final DEF, the new top's
+  ``5_route.odb``, ``5_2_balance.odb``, ``5_2_eco.odb``, ``6_final.odb``,
+  ``6_final.def`` and ``6_final.v``, and the reports of the IR maps, power
+  and M6 checks.
+- The same but for the date line: both levels' final SPEF. The GDS files
+  differ, and were not compared beyond that.
+- The same but for the build paths in the header: the clock report and the
+  flat timing report.
+- The same: every figure of both levels' ``report.json`` but the bench's
+  run time.
+
+So the figures of the development build below are this run's too. The
+layout picture ``runs/mir_top_units_1.4.png`` is drawn from this run's
+``6_final.odb``.
+
 Run in one piece at ``8fb2862``
 -------------------------------
 
@@ -117,8 +187,10 @@ Views against flat timing           at most 2.77 ps           at most 2.41 ps
 Not run or open
 ---------------
 
-* ``make signoff`` in one piece has not passed on release 1.4. A run of
-  ``ed46560`` on a fresh clone with an empty build is the next step.
+* ``make signoff`` in one piece has not passed on release 1.4. The run of
+  ``419ebd5`` failed only the top's scan shift, on the check's time limit,
+  which is now 1,200 s for the top; no run in one piece has been made with
+  it.
 * ``signoff run --release`` ran on release 1.4's two levels. Release 1.2's
   levels and ``mir_top_eco1`` were not signed off again; their last
   ``--release`` runs were at ``654b600``.

@@ -377,3 +377,11 @@ clocks and wires estimated from placement.
      - not reached
      - not reached
      - slice 53.64%
+   * - ``make signoff SIGNOFF_JOBS=5`` of ``419ebd5`` on a fresh clone with an empty build, 4 h 36 min (``runs/release_1.4.rst``)
+     - release 1.4 to GDS at both levels, SIGNOFF PASS at ``--release`` on ``mir_slice_eco1`` (30 checks) and ``mir_top_eco2`` (31); every own check passed but the top's scan shift, stopped by its 300 s limit at cycle 1,300 of 1,414; databases the same byte for byte as the development build's
+     - top +40.5 ps; flat +21.78 ps
+     - 0 / 0 ps
+     - top +11.7 ps; flat func +6.93 ps FF, shift +25.03 ps SS
+     - 0
+     - 0 (router's final list), deck passed; 394 (router's checker on the slice before its ECO, the same report)
+     - slice 53.64%; top 51,972 um2, outline, pins and ports of release 1.3

@@ -51,8 +51,13 @@ fourstate-bad:
 scan-shift:
 	bash scripts/scan_shift/run.sh $(CHECKS)/scan_shift/mir_slice mir_slice clk $(SCAN_SLICE_DB)
 
+# The time limit stops a simulation that hangs. The top's shift of 1,414 cycles through both netlists
+# took 268 s on a machine with little else running, and more beside the sessions that make signoff
+# runs at once, where the default limit of 300 s ended it at cycle 1,300 of release 1.4's top.
+SCAN_SHIFT_TOP_TIME_LIMIT ?= 1200
+
 scan-shift-top:
-	bash scripts/scan_shift/run.sh $(CHECKS)/scan_shift/mir_top mir_top "clk reg_clk" $(SCAN_TOP_DB) $(SCAN_SLICE_DB)
+	SCAN_SHIFT_TIME_LIMIT=$(SCAN_SHIFT_TOP_TIME_LIMIT) bash scripts/scan_shift/run.sh $(CHECKS)/scan_shift/mir_top mir_top "clk reg_clk" $(SCAN_TOP_DB) $(SCAN_SLICE_DB)
 
 # Damage a copy of the slice netlist that scan-shift wrote, and traced. The netlist is named after the
 # database's folder and stage.

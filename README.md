@@ -11,20 +11,21 @@ logic.
 ![Routed top](runs/mir_top_units_1.4.png)
 
 The picture is the routed top of release 1.4 (`build/mir_top_1.4/6_final.odb`
-of `make eco2-new-top` at commit `8fb2862`), drawn with the picture stage
+of `make signoff` at commit `419ebd5`), drawn with the picture stage
 (`flow/stages/image.tcl`, `flow/image.py`). The spine's standard cells are
 shaded by unit, the slices and SRAMs are outlined macros, and the pin groups
 are ticks at the die edge. `runs/mir_top_units_1.2.png` and
 `runs/mir_slice_units_1.2.png` show release 1.2's top and slice.
 
-**Release 1.4: SIGNOFF PASS with `--release` on `mir_slice_eco1` and
-`mir_top_eco2`, and every own check passes, on the development build. No
-`make signoff` in one piece has passed on release 1.4 yet, so it is not
-signed off as the requirements define it.** The one-piece run of `8fb2862` was
-stopped after 2 h 17 min, when `utilization-bad` had failed on an ordering
-fault of `make signoff` itself (fixed in `ed46560`). Everything else that had
-run passed, and the new top was the same byte for byte as the development
-build's through global route (`runs/release_1.4.rst`).
+**Release 1.4 is not yet signed off.** In `make signoff` of commit
+`419ebd5`, run in one piece on a fresh clone with an empty build folder,
+`signoff run --release` gave SIGNOFF PASS on `mir_slice_eco1` (30 checks)
+and `mir_top_eco2` (31 checks), and every own check of the release passed
+and rejected its bad input, except the top's scan shift: its simulation
+reached cycle 1,300 of 1,414 within the check's time limit of 300 s and gave
+no verdict (`runs/release_1.4.rst`). The top's limit is now 1,200 s
+(`scripts/checks.mk`), and the check passes with it on the same databases,
+but `make signoff` has not run in one piece with it.
 
 A start of the top's memory BIST stops trigger grants and waits until the
 FIFO, the capture and the ring are empty, so the march never overwrites a
@@ -33,9 +34,7 @@ changes are patches in `eco/eco2/` on release 1.3's. The top is a new run of
 its own flow on the patched netlist and ECO 1's slice views (`make
 eco2-new-top`), keeping release 1.3's outline, pins and ports, with a clock
 balance stage on the routed top that chooses each slice pin's delay chain
-again (`runs/clock_balance.rst`). The first release 1.4 top, at `b5ced4c`,
-had no such stage and missed the plan's clock balance at slice 3 at FF
-(-35.5 ps against 30 ps).
+again (`runs/clock_balance.rst`).
 
 Release 1.3 (commit `654b600`, `runs/release_1.3.rst`) is ECO 1 on release
 1.2: DROP_COUNT and SATURATION of each slice clear on a write and hold at
@@ -154,10 +153,10 @@ the final netlist is proved equal to the patched RTL by sign-off `rtl`.
 
 ## ECO 2 (release 1.4)
 
-The figures come from the development build: releases 1.2 and 1.3 rebuilt
-by make on an empty folder, ECO 2's new top with the balance stage of
-`8fb2862`, then `signoff run --release` of both levels and `make
-release-checks` of `ed46560` (`runs/release_1.4.rst`). The slice is ECO 1's,
+The figures come from the release 1.4 run, `make signoff` of commit
+`419ebd5` in one piece (`runs/release_1.4.rst`), where all passed but the
+top's scan shift, which ran out of time, and from that check run again with
+the top's new time limit on the same databases. The slice is ECO 1's,
 signed off again as `mir_slice_eco1` with the same figures as in release
 1.3, so the rows below are the top's and the engine's.
 
@@ -166,7 +165,7 @@ signed off again as `mir_slice_eco1` with the same figures as in release
 | Sign-off | SIGNOFF PASS | `mir_top_eco1` 31 checks | SIGNOFF PASS on `mir_top_eco2`, 31 checks, and `mir_slice_eco1`, 30 checks, both `--release` |
 | Setup and hold, top | met in both modes | +91.8 ps SS, +9.0 ps SS | +40.5 ps setup (SS), +11.7 ps hold (FF) |
 | Flat timing | met at SS, TT and FF in both modes | func setup +21.78 ps, hold +6.93 ps; shift hold +8.75 ps SS | func setup +21.78 ps, hold +6.93 ps (FF); shift hold +25.03 ps SS |
-| Slice register mean against the top's | within 30 ps at SS and FF (plan) | at most 27.7 ps | within 20.5 ps (slice 3 at FF, `runs/clock_report_eco2.txt`); -35.5 ps at slice 3 on the first release 1.4 top |
+| Slice register mean against the top's | within 30 ps at SS and FF (plan) | at most 27.7 ps | within 20.5 ps (slice 3 at FF, `runs/clock_report_eco2.txt`) |
 | Outline, pins and ports | release 1.3's | | kept (sign-off `frozen`) |
 | Hold buffers of the top | | 1,657 | 1,779 |
 | SLVT share, engine | at most 25% | 3.76% | 3.79% of 125,848 placed cells |
@@ -299,9 +298,9 @@ cause. The first item is the release's, and the others are weaknesses that
 no check fails on.
 
 - `make signoff` in one piece has not passed on release 1.4. The run of
-  `8fb2862` stopped on its own ordering fault (`runs/release_1.4.rst`), and
-  the run of `ed46560` has not been made. Release 1.4's sign-off and own
-  checks passed on the development build instead.
+  `419ebd5` failed only the top's scan shift, on its time limit, which is
+  now 1,200 s for the top; a run in one piece with that limit takes about
+  4.5 hours and has not been made.
 - The slice ECO stage passed sign-off on a real violation, but the router's
   checker reports markers on wires that the router wrote and passed: 394 on
   the routed slice of the release 1.2 run, all on kept nets, on a route that
