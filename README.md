@@ -20,10 +20,10 @@ are ticks at the die edge. `runs/mir_top_units_1.2.png` and
 **Release 1.4 is not yet signed off.** In `make signoff` of commit
 `419ebd5`, run in one piece on a fresh clone with an empty build folder,
 `signoff run --release` gave SIGNOFF PASS on `mir_slice_eco1` (30 checks)
-and `mir_top_eco2` (31 checks), and every own check of the release passed
-and rejected its bad input, except the top's scan shift: its simulation
-reached cycle 1,300 of 1,414 within the check's time limit of 300 s and gave
-no verdict (`runs/release_1.4.rst`). The top's limit is now 1,200 s
+and `mir_top_eco2` (31 checks), every bad input of an own check was
+rejected, and every own check of the release passed except the top's scan
+shift: its simulation reached cycle 1,300 of 1,414 within the check's time
+limit of 300 s and gave no verdict (`runs/release_1.4.rst`). The top's limit is now 1,200 s
 (`scripts/checks.mk`), and the check passes with it on the same databases,
 but `make signoff` has not run in one piece with it.
 
